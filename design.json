@@ -1,0 +1,46 @@
+{
+  "top": "imr_top",
+  "files": [
+    "rtl/imr_pkg.sv",
+    "rtl/imr_sync.sv",
+    "rtl/imr_rst_sync.sv",
+    "rtl/imr_icg.sv",
+    "rtl/imr_sram_lb.sv",
+    "rtl/imr_sram_store.sv",
+    "rtl/imr_sram_tpl.sv",
+    "rtl/imr_collar_sp.sv",
+    "rtl/imr_collar_rf.sv",
+    "rtl/imr_mbist.sv",
+    "rtl/imr_memories.sv",
+    "rtl/imr_regs.sv",
+    "rtl/imr_writer.sv",
+    "rtl/imr_loader.sv",
+    "rtl/imr_flatpred.sv",
+    "rtl/imr_lane.sv",
+    "rtl/imr_sorter.sv",
+    "rtl/imr_seq.sv",
+    "rtl/imr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "imr_tb",
+    "files": ["model/imr_model_pkg.sv", "tb/imr_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/function.rst",
+  "model": "model/imr_model_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/imr_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,188 @@
+Interface
+=========
+
+The unit has two clocks. core_clk (1.0 GHz) runs the data path and the memory
+test, and cfg_clk (200 MHz, asynchronous to core_clk) runs the register port.
+Every input and output below is sampled or launched on the rising edge of its
+clock. A valid/ready transfer takes place in a cycle in which both are 1. A
+source keeps valid and its data stable until the transfer.
+
+Ports
+-----
+
+=================  ====  =====  =========  ============================================
+port               dir   width  clock      meaning
+=================  ====  =====  =========  ============================================
+core_clk           in    1                 core clock
+cfg_clk            in    1                 register-port clock
+core_rst_n         in    1                 core reset, active low, asynchronous
+cfg_rst_n          in    1                 register-port reset, active low, asynchronous
+rec_valid          in    1      core_clk   reconstructed block offered
+rec_ready          out   1      core_clk   reconstructed block accepted
+rec_data           in    160    core_clk   4x4 samples, raster order
+rec_pos            in    16     core_clk   {x / 4 (11 bits), y / 4 in the CTU row (5 bits)}
+cand_valid         in    1      core_clk   candidate list offered
+cand_ready         out   1      core_clk   candidate list accepted
+cand_modes         in    154    core_clk   22 modes of 7 bits, candidate 0 in bits 6:0
+cand_geom          in    26     core_clk   {x0 / 4 (11), y0 / 4 (11), width code (2), height code (2)}
+sort_valid         out   1      core_clk   sorted list offered
+sort_ready         in    1      core_clk   sorted list accepted
+sort_modes         out   154    core_clk   22 modes of 7 bits, first in bits 6:0
+cfg_req            in    1      cfg_clk    register access requested
+cfg_we             in    1      cfg_clk    1 for a write
+cfg_addr           in    8      cfg_clk    register index
+cfg_wdata          in    32     cfg_clk    write data
+cfg_ack            out   1      cfg_clk    access done
+cfg_rdata          out   32     cfg_clk    read data, valid while cfg_ack is 1
+test_mode          in    1      core_clk   scan test; held 0 in use
+scan_en            in    1      core_clk   scan shift enable
+scan_in            in    16     core_clk   scan chain inputs
+scan_out           out   16     core_clk   scan chain outputs
+mbist_en           in    1      core_clk   memories given to the memory test
+mbist_start        in    1      core_clk   starts a memory test run
+mbist_done         out   1      core_clk   memory test run finished
+mbist_fail         out   1      core_clk   some memory failed the last run
+=================  ====  =====  =========  ============================================
+
+Size codes 0, 1 and 2 mean 8, 16 and 32 samples. In rec_data, sample
+(row r, column c) of the block is bits 10 * (4r + c) + 9 down to 10 * (4r + c).
+In the RTL the scan outputs are tied low. Scan chains are stitched after
+placement.
+
+Reconstructed samples
+---------------------
+
+A beat writes one 4x4 block at x = 4 * rec_pos[15:5] and at row
+4 * rec_pos[4:0] of the CTU row that the writer is filling. The writer fills
+the CTUs of a picture in raster order, and moves on to the next CTU once every
+block of the current one that lies inside the picture has been written. The
+source must send the beats of a CTU only after every beat of the previous CTU.
+A beat may be written more than once, and the last write counts.
+
+A beat outside the picture, or outside the current CTU, is accepted, dropped,
+and sets error bit REC. The exception is a beat for the next CTU while the
+writer is still finishing the current one: rec_ready is then held low until
+the writer has moved on. rec_ready is also low while the line buffer copy of a
+finished CTU is in progress, while CONTROL.ENABLE is 0, while mbist_en is 1,
+and while core_rst_n is low. The writer accepts at most one beat every two
+cycles.
+
+Candidate lists and sorted lists
+--------------------------------
+
+A candidate list describes one CU. The unit accepts up to two lists ahead of
+the one being scored, and returns sorted lists in the order in which lists
+were accepted. A CU is scored only once every available sample that it reads
+has been written (the CU waits otherwise), and, where it reads the three rows
+above its CTU row, once the line buffer holds them at every x that it reads.
+In pictures at least three CTUs wide this never waits, and in narrower
+pictures it waits only for the CTU row above to finish. The CU's own samples
+are normally sent after its sorted list has been returned.
+
+A CU at (0, 0) starts a picture: before it is scored, the writer finishes what
+it holds, clears every written flag, forgets the line buffer's contents and
+starts filling CTU (0, 0). Every beat of the previous picture must have been
+accepted before this CU is offered.
+
+sort_valid stays 1, with sort_modes unchanged, until sort_ready is 1. While a
+sorted list waits, the unit goes on accepting beats, goes on accepting up to
+two candidate lists, and finishes the CU it is scoring. It starts the next CU
+only when its result has room.
+
+cand_ready is low while CONTROL.ENABLE is 0, while mbist_en is 1 and while
+core_rst_n is low.
+
+Throughput and latency
+----------------------
+
+With four lanes a 16x16 CU is scored in 6 rounds of 32 cycles, so CUs whose
+samples are all written follow each other every 192 cycles. From the transfer
+of the last beat that a waiting 16x16 CU reads to sort_valid, with nothing
+else in progress, at most 240 cycles pass.
+
+Registers
+---------
+
+The register port uses a four-phase handshake on cfg_clk. The master raises
+cfg_req with cfg_we, cfg_addr and cfg_wdata stable. The unit performs the
+access and raises cfg_ack, with cfg_rdata valid for a read. The master then
+lowers cfg_req, and the unit lowers cfg_ack. cfg_ack rises at least one cycle
+after cfg_req and falls in the cycle after cfg_req is seen low. An unmapped
+address reads as 0 and ignores writes.
+
+======  ============  ======  ==========================================================
+index   name          access  fields
+======  ============  ======  ==========================================================
+0x00    ID            R       31:16 0x494D, 15:8 version 0x01, 7:0 LANES
+0x01    CONTROL       RW      0 ENABLE (reset 0)
+0x02    PIC_SIZE      RW      10:0 WIDTH4 and 26:16 HEIGHT4, the picture's size in 4-sample units (reset 0)
+0x03    STATUS        R/W1C   0 GEOM, 1 MODE, 2 ORDER, 3 LOST, 4 REC (sticky errors); 8 CONFIGURED (R)
+0x04    CU_COUNT      R       sorted lists delivered since the core reset, modulo 2^32
+0x05    MBIST_STATUS  R       21:0 FAIL per macro, 30 DONE, 31 FAIL (any)
+======  ============  ======  ==========================================================
+
+Writing 1 to a sticky bit of STATUS clears it. A bit that is set by an event
+and cleared in the same access stays set. CONFIGURED is 1 when the core holds
+a copy of CONTROL and PIC_SIZE.
+
+The FAIL bits of MBIST_STATUS are numbered by macro: bit 5q + b is line
+buffer row q (0 to 2), bank b (0 to 4); bits 15 to 20 are store banks 0 to 5;
+bit 21 is the template RAM.
+
+Configuration and status transfer
+---------------------------------
+
+The core uses its own copy of CONTROL and PIC_SIZE. A write to either register
+sends both to the core through a synchronized request and acknowledge. The
+copy takes effect in the core a few core cycles after cfg_ack. Software
+changes PIC_SIZE only between pictures, and a write during a picture takes
+effect at an unspecified CU boundary.
+
+Status moves the other way in a continuous loop. The core captures its error
+events, its CU count and the memory test status, and the register port takes
+them over some 30 ns later. A read of STATUS, CU_COUNT or MBIST_STATUS
+therefore returns a value at most about 50 ns old. The order of a register
+access and a transfer on the data ports is free: a read during a CU returns
+either the count before or after that CU.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released inside the unit through a
+two-flop synchronizer of its own domain. A reset of one domain alone acts as
+follows.
+
+core_rst_n low
+  rec_ready, cand_ready and sort_valid fall at once, without waiting for a
+  clock edge, so no transfer is accepted or offered while the core is in reset.
+  Lists in progress and the written flags are lost, and the core's copy of
+  the configuration returns to its reset value. Once the reset ends, the core
+  asks the register port for a full copy of the configuration, and accepts
+  beats and candidate lists again only once the copy has arrived
+  (CONFIGURED). Until the next CU at a picture start, every CU returns its
+  input order and sets LOST, and beats are accepted and dropped. CU_COUNT
+  restarts from 0. The register port is not disturbed.
+
+cfg_rst_n low
+  cfg_ack falls at once. The registers return to their reset values, and
+  the sticky bits are cleared. The core keeps its configuration and goes on.
+  A status transfer in progress completes after the reset ends. CONTROL and
+  PIC_SIZE read as 0 until they are written again, and a later core reset
+  then copies those values.
+
+An access in the first cfg_clk cycle after cfg_rst_n is released internally
+is served normally. A beat or a candidate list offered in the first cycle
+after the core is configured again is accepted normally.
+
+Memory test
+-----------
+
+While mbist_en is 1 the memories belong to the memory test, and rec_ready and
+cand_ready are low. A rising edge of mbist_start starts March C-
+({any(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); any(r0)}) on
+all 22 macros at once, with all-zero and all-one words. mbist_done falls at
+the start and rises when the run ends, after fewer than 6,000 cycles.
+mbist_fail then gives the OR of the per-macro FAIL bits, which MBIST_STATUS
+also reports. The stored samples are lost, so the next picture starts with a
+CU at (0, 0). mbist_start is ignored while a run is in progress or while
+mbist_en is 0.
