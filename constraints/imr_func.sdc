@@ -1,0 +1,2 @@
+set imr_mode func
+source [file join [file dirname [info script]] imr_common.sdc]

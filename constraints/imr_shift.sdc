@@ -1,0 +1,2 @@
+set imr_mode shift
+source [file join [file dirname [info script]] imr_common.sdc]
