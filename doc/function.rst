@@ -105,7 +105,7 @@ Mode 0 is planar, mode 1 is DC and modes 2 to 66 are angular. Every mode
 predicts the template samples at their extended-block positions (i, j).
 
 Angular modes use the angle table below and the inverse angle
-invA = round(8192 / |A|) for A < 0.
+invA = round(8192 / \|A|) for A < 0.
 
 =========  ===================================================================
 modes      angle A
@@ -117,7 +117,7 @@ modes      angle A
 =========  ===================================================================
 
 The inverse angles are 256, 282, 315, 356, 410, 455, 512, 585, 683, 819, 1024,
-1365, 2048, 2731, 4096 and 8192 for |A| = 32, 29, 26, 23, 20, 18, 16, 14, 12,
+1365, 2048, 2731, 4096 and 8192 for \|A| = 32, 29, 26, 23, 20, 18, 16, 14, 12,
 10, 8, 6, 4, 3, 2 and 1.
 
 A mode of 34 or more is vertical: its main side is top and its other side is
@@ -159,7 +159,7 @@ Cost
 
 For each scored block, D[r][c] = template[r][c] - pred[r][c] over its 4x4
 positions (row r, column c), with the zero rows described above. The block's
-SATD is (sum of |Y[p][q]| + 1) >> 1, where Y = H4 * D * H4 and H4 is the 4x4
+SATD is (sum of \|Y[p][q]| + 1) >> 1, where Y = H4 * D * H4 and H4 is the 4x4
 Hadamard matrix with rows (1 1 1 1), (1 -1 1 -1), (1 1 -1 -1) and
 (1 -1 -1 1). A candidate's cost is the sum of its blocks' SATD, which fits in
 21 bits. A mode above 66 is given the cost 2^21 - 1 and sets the sticky error
