@@ -1,0 +1,176 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by reviewers who had no
+part in it. They worked concrete cases through it and recomputed its budgets,
+and each finding below carries the case that fails without its fix. R1 to R12
+are the findings of that review, and the fix of each is part of the
+specification. R13 to R15 were found later, while the budgets of the
+specification were derived, and change nothing in the architecture so far.
+
+The last column names the testbench run or the layout run that covers the
+finding. Results are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+   * - R1
+     - At the end of CTU 1 the copy into the line buffer stops at x = 247,
+       inside the word x = 246 to 251. A whole-word write puts the new row's
+       x = 248 to 251 over the old row's, which the first CU of CTU 2 at the
+       CTU-row top still reads (its corner is at x = 251). Two of every three
+       CTU boundaries split a word.
+     - high
+     - A split word is written by read-modify-write.
+     - ctu_row
+   * - R2
+     - A 16x16 CU at CTU-local (16, 16) has its reference corner at (11, 11).
+       That sample and the samples (11..15, 11) and (11, 11..15) were written by
+       the CU at (0, 0) but fell outside the first availability rule, so they
+       were substituted, and mode 50 scored the left template against a flat
+       value.
+     - high
+     - Inside the current CTU a sample is available when y < y0 and
+       x < x0 + W, or x < x0 and y < y0 + H, which includes the corner.
+     - edges
+   * - R3
+     - The store is circular in x, so its written flags are shared by
+       successive CTUs. The CU of CTU c+1 at x = 16 finds the flags that CTU
+       c's columns 3 to 7 set while CTU c's last CU is still being
+       reconstructed, and starts at once on CTU c's samples. CTU 59 of a row
+       and the first CUs of the next row fail the same way.
+     - high
+     - Flags are cleared when their column is copied, and a CU waits on flags
+       of its own CTU only after the copy of the previous CTU is done.
+     - ctu_row, with the reconstruction side slowed down
+   * - R4
+     - In a picture one CTU wide the CU at (0, 128) reads rows 125 to 127 at
+       x = 0 to 35 before the only CTU of row 0 is complete and copied, and
+       gets the previous picture's samples. In a picture two CTUs wide a 32x32
+       CU at (96, 128) reaches x = 163.
+     - high
+     - A CU that reads the line buffer waits until it holds the row above at
+       every x that the CU reads.
+     - narrow
+   * - R5
+     - An 8x32 CU has Wt = 12 and Ht = 36. A top side of 25 samples is too
+       short, since mode 66 on the last row of the left template reads
+       samples 40 and 41, and modes 61 to 66 read past the end. 32x8 with modes
+       2 to 7 is the mirror case, and 16x8 at a CTU-row top fails with mode 2.
+     - high
+     - Each side holds Wt + Ht + 1 samples, with the extension substituted,
+       at most 73 a side and 146 in all.
+     - edges
+   * - R6
+     - M5 and M7 run north to south and the macros obstruct M1 to M4, so only
+       M6 crosses the band. The first estimate put 798 wires for store column
+       2, 900 line-buffer read bits and 190 address and MBIST wires on it,
+       1,888 before any write data, against about 2,570 usable M6 tracks. The
+       wide outline cannot hold the 252 um store column.
+     - high
+     - Crossing traffic is capped at 70% of the usable M6 tracks. The store
+       merge sits in the channel, each line-buffer row shares one 60-bit
+       write bus, and bank addresses are decoded in the channels. The wide
+       outline is dropped.
+     - first global route (runs/), M6 use over the band and the congestion
+       map
+   * - R7
+     - A line-buffer row's five banks stand over 210 um. A five-way mux per
+       bit inside a 12 um channel needs 600 to 720 vertical wires a row, or
+       1,200 to 1,440 for the two rows of one channel, against about 770
+       vertical tracks on M3, M5 and M7.
+     - medium
+     - Each bank's 60 read bits go straight west over the bank's height, and
+       the bank rotation is done in the loader. The channels keep only the
+       collars, the merge and the address decode.
+     - placed and routed timing of the line-buffer read path at SS (runs/),
+       with the 30 ps macro margin
+   * - R8
+     - The first round of a 16x16 CU holds planar, DC, 50 and 18. Mode 50
+       takes row 0 in the first cycle while the three others need column 0,
+       which spans all four words of the block, and the template RAM gives one
+       word a cycle.
+     - medium
+     - Each block is staged in a 16-sample register one block ahead of the
+       lanes. Staging the first block is part of the 28-cycle load step,
+       which leaves 6 cycles of the latency bound.
+     - latency16
+   * - R9
+     - A 32x32 CU after a 16x16 CU writes all 64 words of the template RAM
+       while rounds 2 to 6 of the 16x16 CU still read words 0 to 31.
+     - medium
+     - A CU of more than 8 blocks loads only when the RAM is idle and uses
+       both halves.
+     - stream16, second part
+   * - R10
+     - core_rst_n falls in a cycle with rec_valid and rec_ready high. The
+       flops reset at the next edge with rec_ready still high, so the source
+       counts a beat as delivered. A core reset in mid-picture also clears the
+       written flags, after which the first CU of the next CTU waits for edge
+       columns that are never sent again, and the core's copy of the
+       configuration returns to its reset value.
+     - medium
+     - Each domain's reset forces its handshake outputs inactive directly.
+       After a core reset the core requests a full copy of the configuration,
+       and until a CU at a picture start each CU returns its input order with
+       the sticky bit LOST. A cfg reset alone leaves the core running.
+     - core_reset, cfg_reset, each with an access in the first cycle after
+       the reset ends
+   * - R11
+     - The DC rule said both that no boundary filter is applied and that DC
+       follows Section II B, whose equations (3a) to (3c) filter row 0 and
+       column 0. 32 of the 128 scored samples of a 16x16 DC candidate depend
+       on the reading.
+     - medium
+     - DC predicts its DC value at all positions, without boundary filters.
+     - edges
+   * - R12
+     - For a 16x16 CU at (128, 32), rows 48 to 67 of the reference column lie
+       in the left CTU's edge columns. One rule made them available and the
+       below-left rule unavailable, and mode 2 reads rows 48 to 51.
+     - medium
+     - Below-left samples are unavailable only inside the current CTU. The
+       left CTU is complete, so its edge columns are available in all rows
+       of the CTU row.
+     - edges
+   * - R13
+     - The outline at 56% must be about 256 um tall to hold the 252 um store
+       column with its halos and the supply straps at the die edge, which
+       needs at least 5,300 um2 of cells. 50,000 cells at an average of
+       0.10 um2 give 5,000 um2 and a die of 170 x 255 um, which leaves 2.6 um
+       above the column for the halos, the straps and the row margins.
+     - medium
+     - None yet. The estimate of 6,800 um2 gives a 264 um die. The outline is
+       derived again from the synthesized area at RTL freeze, and a shortfall
+       changes the floorplan and is reviewed as an architecture change.
+     - first full synthesis (runs/), cell area; make check-floorplan
+   * - R14
+     - After the fix of R6 the traffic over the store columns is 1,790 wires
+       (160 for beats, 360 store read bits, 180 line-buffer write bits, 900
+       line-buffer read bits and the 190 address and MBIST wires of the first
+       estimate), against a cap of 1,799. Scan stitching by location puts the
+       collars' compare flops on chains, and five chain segments that enter
+       and leave the channels add 10 crossings, which exceeds the cap.
+     - low
+     - None. The 190 wires count one address a bank, and the decode in the
+       channels removes most of them. The routed M6 figure includes the scan
+       segments and the clock.
+     - first global route (runs/), M6 use over the band
+   * - R15
+     - core_rst_n falls a few picoseconds before a core_clk edge while
+       rec_valid and rec_ready are high. rec_ready then falls inside the
+       setup window of the reconstruction block's flop, which can resolve
+       either way or become metastable. cfg_ack and cfg_rst_n behave the
+       same towards the register-port master.
+     - low
+     - None in the unit, because the transfer of that cycle is lost with the
+       unit's state either way. The partners are reset together with the
+       unit, or the reset is asserted on a clock edge (doc/integration.rst).
+     - core_reset and cfg_reset at cycle level; metastability is not
+       simulated

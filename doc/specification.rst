@@ -1,0 +1,376 @@
+Specification
+=============
+
+The intra mode-list reorder unit (imr) belongs to the decode core of the video
+decoder. The SoC carries two decode cores with one unit each, and both units
+are the same hard block. A unit sits between the reconstruction block, on its
+west side, and the syntax parser, on its north side. For each intra CU from
+8x8 to 32x32 the parser sends a list of 22 candidate modes. The unit predicts
+the CU's template from the reference line beyond it with each candidate,
+scores each prediction by 4x4 Hadamard SATD against the reconstructed
+template, and returns the 22 modes stably sorted by cost. The reconstruction
+block sends the unit the reconstructed luma samples, which the unit keeps in
+a store for the current CTU and in a line buffer for the CTU row above.
+
+The result is fixed bit for bit in the function chapter (doc/function.rst).
+The ports, registers, handshakes and resets are specified in the interface
+chapter (doc/interface.rst), and the split into units and the memory maps in
+the microarchitecture chapter (doc/microarchitecture.rst). This chapter gives
+the targets and the physical design, and derives the main sizes and margins.
+
+Level and names
+---------------
+
+==================  ============================================================
+item                value
+==================  ============================================================
+level               imr, one flat level, signed off as a block
+top module          imr_top
+kit                 ASAP7, with OpenROAD-flow-scripts
+standard cells      about 50,000 (estimate), at most 100,000
+macros              15 fakeram_256x64, 6 fakeram_256x128, 1 fakeregfile_64x64
+threshold voltages  LVT unrestricted, SLVT at most 25% of cells
+sizing parameter    LANES in imr_pkg (see Lane count)
+clocks              core_clk and cfg_clk, named so in every mode
+resets              core_rst_n and cfg_rst_n, active low
+timing modes        func, mbist, shift
+limits              signoff/imr.limits.toml
+==================  ============================================================
+
+Function
+--------
+
+The prediction follows "FPGA Implementation of HEVC Intra Prediction Using
+High-Level Synthesis". The main reference array, its projection for negative
+angles and the two-tap interpolation at 1/32 sample are those of Section II A,
+used with the codec's 65 angular directions (modes 2 to 66), so the main side
+changes from left to top at mode 34 instead of the paper's mode 18. DC is the
+DC value of Section II B at all positions, without the boundary filters (3a)
+to (3c). Planar is the interpolation of Section II C, taken over the extended
+block of the CU and its template with an exact division, which reduces to
+equation (4) for a square block of power-of-two size. No reference smoothing, boundary
+filter or position-dependent correction is applied. The function chapter
+gives the availability rules, the substitution, the template blocks, the cost
+and the order.
+
+Clocks and modes
+----------------
+
+core_clk runs the data path and the memory test at 1.0 GHz. cfg_clk runs the
+register port at 200 MHz and is asynchronous to core_clk. Each mode holds the
+three test inputs by case analysis as follows.
+
+=====  ==========  ==========  ===================  =========  =======  ========
+mode   core_clk    cfg_clk     relation             test_mode  scan_en  mbist_en
+=====  ==========  ==========  ===================  =========  =======  ========
+func   1.000 ns    5.000 ns    asynchronous         0          0        0
+mbist  1.000 ns    5.000 ns    asynchronous         0          0        1
+shift  10.0 ns     10.0 ns     one tester clock     1          1        0
+=====  ==========  ==========  ===================  =========  =======  ========
+
+In func the scan multiplexers select functional data, the reset synchronizers
+work and each clock gate follows its enable. In mbist the test collars connect
+the 22 macros to the March C- controller, and rec_ready and cand_ready stay
+low. In shift both clock ports carry the same 100 MHz tester clock, so the two
+domains are timed together and a scan chain may pass from one domain to the
+other through a lockup latch. test_mode holds the outputs of the reset
+synchronizers inactive and opens the clock gates through their test pins.
+Scan capture is not a separate timing mode.
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and at FF (0.77 V,
+0 C), with extracted parasitics. The uncertainty is 30 ps for setup and 10 ps
+for hold on core_clk, and 150 ps and 10 ps on cfg_clk, in all modes. Cells
+and nets carry 5% on-chip variation. The three SRAM masters carry 10%, because
+their Liberty has only a typical view.
+
+In func and mbist every path between the two clocks ends in an imr_sync stage
+or in a word that is held stable under a synchronized request. Such a path is
+bounded by a maximum delay of one core_clk period, without clock latency, and
+has no hold check. No crossing is cut by a clock group or a false path on
+setup.
+
+Resets
+------
+
+Each clock domain has one reset, active low. It is asserted asynchronously and
+released through imr_rst_sync, two flops clocked by the domain's clock. The
+other flops reset synchronously on the synchronized reset, which lets all of
+them except the four of the two reset synchronizers be scan flops. The handshake outputs
+of a domain (rec_ready, cand_ready and sort_valid for core_rst_n, cfg_ack for
+cfg_rst_n) are gated by the reset port itself, so they fall before any clock
+edge. What a reset of one domain alone does is specified in the interface
+chapter (Resets), and the order of release is free (doc/integration.rst).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 1 : 1.5 rectangle in portrait, 1 wide from west to east and 1.5
+tall from south to north. Its area is fixed at RTL freeze from the synthesized
+cell area and the macro area at 56% utilization.
+
+=================  ============  =====  ==========
+master             size (um)     count  area (um2)
+=================  ============  =====  ==========
+fakeram_256x64     16.72 x 42.0  15     10,534
+fakeram_256x128    16.72 x 84.0  6      8,427
+fakeregfile_64x64  8.36 x 28.0   1      234
+total                            22     19,195
+=================  ============  =====  ==========
+
+The die area is A = (cell area + 19,195 um2) / 0.56, its width sqrt(A / 1.5)
+and its height 1.5 times the width. The estimate of 50,000 cells at about
+0.136 um2 a cell gives 6,800 um2 of cells, A = 46,420 um2 and a die of about
+176 x 264 um. The flops are swapped for scan flops after the floorplan
+(SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1), so the utilization
+after the swap is somewhat above 56%.
+
+The store column is 3 x 84 = 252 um tall and must fit the die height together
+with its halos and the supply straps at the die edge, about 256 um in all. At 56% this holds
+while the cell area is at least 5,300 um2 (design review R13). A wide
+outline, 176 um tall, cannot hold the column at all.
+
+Macro band
+~~~~~~~~~~
+
+The 21 single-port macros stand in a band of five columns along the east edge.
+Their pins lie on one long edge on M4 (the west edge in R0), so a macro is
+placed in R0 or mirrored (MY) and never rotated by 90 degrees. Columns are
+placed back to back in pairs with their pins facing outward, and a channel of
+about 12 um serves the two columns whose pins face it.
+
+======  ==============================  ===========  ============
+column  contents                        orientation  pins face
+======  ==============================  ===========  ============
+1       store, three fakeram_256x128    R0           logic region
+2       store, three fakeram_256x128    MY           channel A
+3       line-buffer row 0, five banks   R0           channel A
+4       line-buffer row 1, five banks   MY           channel B
+5       line-buffer row 2, five banks   R0           channel B
+======  ==============================  ===========  ============
+
+Column 1 is the westmost and faces the logic. Column 5 stands at the die's east
+edge. Each channel holds the test collars of its two columns, the per-bank
+address decode and, in channel A, the store's read-modify-write merge for
+column 2. The band is 5 x 16.72 + 2 x 12 = 107.6 um wide, which leaves about
+68 um for the logic region at a 176 um width. The template RAM stands at the
+band's west edge, at the height of the lanes.
+
+Logic region
+~~~~~~~~~~~~
+
+The logic region follows the data flow from the west pins to the band and to
+the north pins. The writer is placed along the west edge under the rec_* pins.
+The loader stands against the band. The reference arrays are at the centre,
+with the lanes above and below them, because the 146-sample arrays fan out to
+the window select of each lane and form the densest routing of the block. The
+sequencer, the sorter and the output register are at the north edge under the
+parser's pins. The register port, the MBIST controller and the test pins are
+at the south edge.
+
+Pins
+~~~~
+
+=====  ====================================================  ====  ===========
+edge   ports                                                 pins  layers
+=====  ====================================================  ====  ===========
+west   rec_*                                                 178   M4, M6
+north  cand_*, sort_*                                        338   M5, M7
+south  cfg_*, test_mode, scan_*, mbist_*, clocks and resets  117   M5, M7
+east   none                                                  0
+=====  ====================================================  ====  ===========
+
+The north pins stand over the logic region only, about 0.2 um apart over its
+68 um. Other macros of the chip may abut the east edge. The budgets of each
+edge are in doc/integration.rst.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals use M1 to M7. M8 and M9 carry the chip's grid. The macros obstruct M1
+to M4, and M5 and M7 run north to south, so M6 is the only layer on which
+signals cross the band. The heaviest cut is over columns 1 and 2, which all
+the traffic of channels A and B crosses. The crossing traffic is kept under
+70% of the M6 tracks left after the power straps, about 2,570 tracks over the
+252 um of the store column (3,937 tracks at the 64 nm pitch before the
+straps). To keep it there, the store merge sits in channel A, so only beats and
+read data cross for column 2, each line-buffer row has one 60-bit write bus
+shared by its five banks, and each bank's 60 read bits go straight west over
+the bank's 42 um. The bank rotation is done in the loader.
+
+========================================================  =====
+traffic over columns 1 and 2                              wires
+========================================================  =====
+beats to the store merge in channel A                     160
+store read data of column 2, 3 banks x 120 bits           360
+line-buffer write buses, 3 rows x 60 bits                 180
+line-buffer read data, 15 banks x 60 bits                 900
+addresses and MBIST, counted with one address a bank      190
+total                                                     1,790
+70% of 2,570 usable tracks                                1,799
+========================================================  =====
+
+The address figure still counts a separate address for each bank, which the
+decode in the channels removes, so the real total is lower. Scan chain
+segments, scan_en and the clock are not counted (design review R14). The first
+global route reports M6 use over the band.
+
+Power grid
+----------
+
+The grid is a mesh from the M1 and M2 follow-pin rails through straps on M5
+and M6 up to M9, where the chip's grid lands. Over the band the straps reach
+the macros' M4 supply stripes. For sign-off the two rails are fed from a
+regular pattern of supply bumps on M9 over the block, at the pitch that
+signoff/imr.toml states, and the static drop on each rail must stay within 3%
+of the supply. The drop is judged at the typical corner, where 3% is 21 mV of the
+0.70 V supply.
+
+=================  =====  =============  ==========
+master             count  power (mW)     total (mW)
+=================  =====  =============  ==========
+fakeram_256x64     15     2.0            30.0
+fakeram_256x128    6      3.5            21.0
+fakeregfile_64x64  1      1.2            1.2
+macros                                   52.2
+=================  =====  =============  ==========
+
+The macro powers are estimates at full rate and draw about 75 mA at 0.70 V.
+The cells' power comes from the activity of the workload run of the testbench.
+
+Memories
+--------
+
+===========  ===============================  ==========  =====  ==========
+store        macros                           word        depth  capacity
+===========  ===============================  ==========  =====  ==========
+line buffer  15 fakeram_256x64, 3 rows of 5   6 samples   256    3 x 7,680
+current CTU  6 fakeram_256x128                12 samples  256    128 x 144
+template     1 fakeregfile_64x64              4 samples   64     16 blocks
+===========  ===============================  ==========  =====  ==========
+
+The line buffer holds rows 125, 126 and 127 of the CTU row above across the
+7,680 samples of the widest picture, which is 1,280 words a row in five banks
+of 256. One cycle reads 30 contiguous samples of all three rows. The store
+holds 128 rows of 144 columns, circular in x, of which the current CTU and the
+left CTU's last 8 columns use 136. One cycle reads a row span of 72 samples or
+a span of 6 rows of one word. The template RAM holds up to 16 blocks of 4x4
+samples, in two halves of 8 blocks used in turn. The mappings are given in the
+microarchitecture chapter (Memory maps).
+
+The fakeram macros have no write mask. A beat is therefore written into the
+store by read-modify-write, and so is a line-buffer word that the end of a
+copy range splits. The kit's simulation model of fakeregfile_64x64 has the
+wrong ports, so the testbench uses models of the three masters written by
+the project.
+
+In func every path into or out of a macro keeps at least 30 ps of setup slack
+at SS, to cover the abstract SRAM model. The macros' Liberty asks 50 ps of
+setup and 50 ps of hold on each input, so paths into the macros leave room
+for about 50 ps of hold buffers at both hold corners.
+
+Pipeline and budgets
+--------------------
+
+Each CU passes three stages: wait and load, scoring in ceil(22 / LANES)
+rounds, then sort and output. Because the reference arrays are double buffered and the
+template RAM is used in halves, a CU can load while the previous one is
+scored. A round presents each scored template block for four cycles, so it
+lasts W + H cycles for a CU whose template has both parts.
+
+The sustained interval between independent 16x16 CUs is 6 x 32 = 192 cycles
+with four lanes. The latency from the last neighbour beat accepted to
+sort_valid is bounded by 240 cycles for a 16x16 CU without contention. This
+bound closes the loop with the reconstruction block.
+
+=====================================================================  ========
+step (16x16, four lanes)                                               cycles
+=====================================================================  ========
+last neighbour beat to reference arrays ready and first block staged   28 max
+6 rounds of 8 blocks x 4 cycles                                        192
+lane drain after the last block (LANE_LATENCY)                         8 max
+last insertions and output register                                    6 max
+total                                                                  234
+bound                                                                  240
+=====================================================================  ========
+
+Only 6 cycles are spare, so a stage added anywhere in this chain must be paid
+for by removing another. The testbench prints the figures latency16_cycles,
+cu16_interval_cycles and mbist_cycles, and the limits hold them to 240, 192
+and 5,999 cycles.
+
+A line-buffer read must fit the macro access, the wire, the five-way bank mux
+and the capturing flop's setup into one core_clk cycle.
+
+=====================================================  =====
+line-buffer read path at SS                            ps
+=====================================================  =====
+core_clk period                                        1,000
+setup uncertainty                                      -30
+macro margin                                           -30
+macro access, 218 ps typical with 10% derate           -240
+left for wire, five-way bank mux and setup             700
+=====================================================  =====
+
+The farthest bank (column 5) is about 100 um of M6 from the loader. With the
+kit's M6 resistance and capacitance (11.9 ohm and 0.176 fF per um) that wire
+adds about 10 ps by itself, and the macro's output transition stays near
+15 ps, so most of the 700 ps is left for the mux and the capture. The
+collars take their compare copy of the read data from a flop, not from the
+macro pin, and the functional read path carries no test logic.
+
+Test
+----
+
+Every flop except the four of the reset synchronizers is replaced by its scan
+flop after the floorplan, and the flops are stitched into 16 chains by
+location after global placement. The longest chain holds at most 5% more flops
+than the shortest. A chain passes between the core_clk and cfg_clk domains
+only through a lockup latch (DLLx1_ASAP7_75t_R). The chains shift at 100 MHz
+with both clock ports on the tester clock. In the RTL scan_out is tied low,
+and the stitch connects the chains between scan_in and scan_out. The macros
+are not on the chains.
+
+Each lane sits behind its own clock gate (imr_icg, an ICGx1_ASAP7_75t_R cell),
+which stops the lane's clock while it has nothing to score. With four lanes,
+two lanes are idle in the sixth round (22 = 5 x 4 + 2).
+
+The memory test runs March C- ({any(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+down(r1, w0); any(r0)}) on all 22 macros in parallel at core_clk, each over its
+depth. The test is 10 operations a word, one a cycle, so the 256-word
+macros take 10 x 256 = 2,560 cycles and the template RAM 640 cycles in
+parallel with them. With a few cycles for the read latency and the compare
+flop the run takes about 2,570 cycles, against the bound of 6,000 in RTL and
+in netlist simulation. Each collar keeps a fail flag, and MBIST_STATUS reports
+one fail bit a macro.
+
+Lane count
+----------
+
+LANES in imr_pkg sets the number of mode lanes. It is 4 now, and it may be 4
+to 6. After the first full synthesis it is set to the value whose cell count
+is nearest 50,000. The ID register reports it in bits 7:0. The other figures
+follow from it.
+
+=====  ======  ===================  ===================  =====================
+LANES  rounds  16x16 interval       16x16 latency        idle in last round
+=====  ======  ===================  ===================  =====================
+4      6       192                  234                  2
+5      5       160                  202                  3
+6      4       128                  170                  2
+=====  ======  ===================  ===================  =====================
+
+The latencies assume that the load, drain and output steps stay as in the
+budget above.
+
+Status
+------
+
+The RTL is not frozen yet. The outline and LANES are fixed at RTL freeze.
+Figures that depend on the implementation (cell count, area, timing, routing
+congestion, IR drop and the testbench's figures) come from the runs recorded
+in runs/, and the figures in this chapter are estimates until those runs
+confirm them. Figures that rest on the SRAMs' abstract, typical-only model
+remain estimates after sign-off.
