@@ -43,15 +43,15 @@ Function
 The prediction follows "FPGA Implementation of HEVC Intra Prediction Using
 High-Level Synthesis". The main reference array, its projection for negative
 angles and the two-tap interpolation at 1/32 sample are those of Section II A,
-used with the codec's 65 angular directions (modes 2 to 66), so the main side
-changes from left to top at mode 34 instead of the paper's mode 18. DC is the
-DC value of Section II B at all positions, without the boundary filters (3a)
-to (3c). Planar is the interpolation of Section II C, taken over the extended
-block of the CU and its template with an exact division, which reduces to
-equation (4) for a square block of power-of-two size. No reference smoothing, boundary
-filter or position-dependent correction is applied. The function chapter
-gives the availability rules, the substitution, the template blocks, the cost
-and the order.
+used with the codec's 65 angular directions (modes 2 to 66). The main side
+changes from left to top at mode 34, where the paper's set of 35 modes changes
+at mode 18. DC is the DC value of Section II B at all positions, without the
+boundary filters (3a) to (3c). Planar is the interpolation of Section II C,
+taken over the extended block of the CU and its template with an exact
+division, which reduces to equation (4) for a square block of power-of-two
+size. No reference smoothing, boundary filter or position-dependent correction
+is applied. The function chapter gives the availability rules, the
+substitution, the template blocks, the cost and the order.
 
 Clocks and modes
 ----------------
@@ -93,13 +93,14 @@ Resets
 ------
 
 Each clock domain has one reset, active low. It is asserted asynchronously and
-released through imr_rst_sync, two flops clocked by the domain's clock. The
-other flops reset synchronously on the synchronized reset, which lets all of
-them except the four of the two reset synchronizers be scan flops. The handshake outputs
-of a domain (rec_ready, cand_ready and sort_valid for core_rst_n, cfg_ack for
-cfg_rst_n) are gated by the reset port itself, so they fall before any clock
-edge. What a reset of one domain alone does is specified in the interface
-chapter (Resets), and the order of release is free (doc/integration.rst).
+released through imr_rst_sync, two flops clocked by the domain's clock. Only
+these four flops have an asynchronous clear. The other flops reset
+synchronously on the synchronized reset, so that they can all be scan flops.
+The handshake outputs of a domain (rec_ready, cand_ready and sort_valid for
+core_rst_n, cfg_ack for cfg_rst_n) are gated by the reset port itself and fall
+before any clock edge. What a reset of one domain alone does is specified in
+the interface chapter (Resets), and the order of release is free
+(doc/integration.rst).
 
 Floorplan
 ---------
@@ -128,9 +129,9 @@ and its height 1.5 times the width. The estimate of 50,000 cells at about
 after the swap is somewhat above 56%.
 
 The store column is 3 x 84 = 252 um tall and must fit the die height together
-with its halos and the supply straps at the die edge, about 256 um in all. At 56% this holds
-while the cell area is at least 5,300 um2 (design review R13). A wide
-outline, 176 um tall, cannot hold the column at all.
+with its halos and the supply straps at the die edge, about 256 um in all. At
+56% this holds while the cell area is at least 5,300 um2 (design review R13).
+A wide outline, 176 um tall, cannot hold the column at all.
 
 Macro band
 ~~~~~~~~~~
@@ -220,13 +221,14 @@ global route reports M6 use over the band.
 Power grid
 ----------
 
-The grid is a mesh from the M1 and M2 follow-pin rails through straps on M5
-and M6 up to M9, where the chip's grid lands. Over the band the straps reach
-the macros' M4 supply stripes. For sign-off the two rails are fed from a
-regular pattern of supply bumps on M9 over the block, at the pitch that
-signoff/imr.toml states, and the static drop on each rail must stay within 3%
-of the supply. The drop is judged at the typical corner, where 3% is 21 mV of the
-0.70 V supply.
+The grid is a mesh from the M1 and M2 follow-pin rails through straps on M5,
+M6 and the layers above up to M9, where the chip's grid lands. Over the band
+the straps reach the macros' M4 supply stripes. For sign-off each rail is fed
+from 15 supply bumps on M9 over the block, on a 50 um grid (VDD at x = 25, 75
+and 125 um and y = 25 to 225 um, VSS at x = 50, 100 and 150 um and y = 50 to
+250 um), so the two grids are offset by 25 um in both directions. The static
+drop on each rail must stay within 3% of the supply. The drop is judged at the
+typical corner, where 3% is 21 mV of the 0.70 V supply.
 
 =================  =====  =============  ==========
 master             count  power (mW)     total (mW)
@@ -268,16 +270,17 @@ the project.
 
 In func every path into or out of a macro keeps at least 30 ps of setup slack
 at SS, to cover the abstract SRAM model. The macros' Liberty asks 50 ps of
-setup and 50 ps of hold on each input, so paths into the macros leave room
-for about 50 ps of hold buffers at both hold corners.
+setup and 50 ps of hold on each input. A path into a macro therefore needs
+about 50 ps of hold buffers at both hold corners, and its setup budget leaves
+room for them.
 
 Pipeline and budgets
 --------------------
 
 Each CU passes three stages: wait and load, scoring in ceil(22 / LANES)
-rounds, then sort and output. Because the reference arrays are double buffered and the
-template RAM is used in halves, a CU can load while the previous one is
-scored. A round presents each scored template block for four cycles, so it
+rounds, then sort and output. Because the reference arrays are double buffered
+and the template RAM is used in halves, a CU can load while the previous one
+is scored. A round presents each scored template block for four cycles, so it
 lasts W + H cycles for a CU whose template has both parts.
 
 The sustained interval between independent 16x16 CUs is 6 x 32 = 192 cycles
@@ -337,14 +340,13 @@ Each lane sits behind its own clock gate (imr_icg, an ICGx1_ASAP7_75t_R cell),
 which stops the lane's clock while it has nothing to score. With four lanes,
 two lanes are idle in the sixth round (22 = 5 x 4 + 2).
 
-The memory test runs March C- ({any(w0); up(r0, w1); up(r1, w0); down(r0, w1);
-down(r1, w0); any(r0)}) on all 22 macros in parallel at core_clk, each over its
-depth. The test is 10 operations a word, one a cycle, so the 256-word
-macros take 10 x 256 = 2,560 cycles and the template RAM 640 cycles in
-parallel with them. With a few cycles for the read latency and the compare
-flop the run takes about 2,570 cycles, against the bound of 6,000 in RTL and
-in netlist simulation. Each collar keeps a fail flag, and MBIST_STATUS reports
-one fail bit a macro.
+The memory test runs March C- (interface chapter, Memory test) on all 22
+macros in parallel at core_clk, each over its depth. March C- is 10 operations
+a word, one a cycle, so the 256-word macros take 10 x 256 = 2,560 cycles and
+the template RAM takes 640 cycles in parallel with them. With a few cycles for
+the read latency and the compare flop the run takes about 2,570 cycles,
+against the bound of 6,000 in RTL and in netlist simulation. Each collar keeps
+a fail flag, and MBIST_STATUS reports one fail bit a macro.
 
 Lane count
 ----------
