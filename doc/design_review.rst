@@ -40,11 +40,12 @@ finding. Results are recorded in runs/.
        x < x0 + W, or x < x0 and y < y0 + H, which includes the corner.
      - edges
    * - R3
-     - The store is circular in x, so its written flags are shared by
-       successive CTUs. The CU of CTU c+1 at x = 16 finds the flags that CTU
-       c's columns 3 to 7 set while CTU c's last CU is still being
-       reconstructed, and starts at once on CTU c's samples. CTU 59 of a row
-       and the first CUs of the next row fail the same way.
+     - The store is circular in x, so a store column and its written flags
+       serve different CTUs in turn. The CU of CTU c+1 at x = 16 finds its
+       left columns already flagged by the earlier CTU that used the same
+       store columns, while that CTU's last CU is still being reconstructed,
+       and starts at once on the old samples. CTU 59 of a row and the first
+       CUs of the next row fail the same way.
      - high
      - Flags are cleared when their column is copied, and a CU waits on flags
        of its own CTU only after the copy of the previous CTU is done.
@@ -75,9 +76,9 @@ finding. Results are recorded in runs/.
        wide outline cannot hold the 252 um store column.
      - high
      - Crossing traffic is capped at 70% of the usable M6 tracks. The store
-       merge sits in the channel, each line-buffer row shares one 60-bit
-       write bus, and bank addresses are decoded in the channels. The wide
-       outline is dropped.
+       merge sits in the channel, each line-buffer row has one 60-bit write
+       bus for its banks, and bank addresses are decoded in the channels. The
+       wide outline is dropped.
      - first global route (runs/), M6 use over the band and the congestion
        map
    * - R7
@@ -149,7 +150,7 @@ finding. Results are recorded in runs/.
      - None yet. The estimate of 6,800 um2 gives a 264 um die. The outline is
        derived again from the synthesized area at RTL freeze, and a shortfall
        changes the floorplan and is reviewed as an architecture change.
-     - first full synthesis (runs/), cell area; make check-floorplan
+     - cell area of the first full synthesis (runs/) and make check-floorplan
    * - R14
      - After the fix of R6 the traffic over the store columns is 1,790 wires
        (160 for beats, 360 store read bits, 180 line-buffer write bits, 900
@@ -172,5 +173,5 @@ finding. Results are recorded in runs/.
      - None in the unit, because the transfer of that cycle is lost with the
        unit's state either way. The partners are reset together with the
        unit, or the reset is asserted on a clock edge (doc/integration.rst).
-     - core_reset and cfg_reset at cycle level; metastability is not
-       simulated
+     - core_reset and cfg_reset at cycle level, without simulating
+       metastability

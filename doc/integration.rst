@@ -31,17 +31,23 @@ clock must run. The synchronizer keeps the internal reset low for two edges
 after the pin rises, so a pulse at the pin needs only to meet the minimum
 pulse width of the synchronizer's flops.
 
-=============  ===========================  ================================================
-reset alone    falls at once                lost, and what follows
-=============  ===========================  ================================================
-core_rst_n     rec_ready, cand_ready,       lists in progress, written flags, the core's copy
-               sort_valid                   of the configuration and CU_COUNT; after release
-                                            the core fetches the configuration, and until a
-                                            CU at a picture start each CU returns its input
-                                            order with LOST
-cfg_rst_n      cfg_ack                      the registers and sticky bits; the core keeps its
-                                            configuration and goes on
-=============  ===========================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - reset alone
+     - falls at once
+     - effect
+   * - core_rst_n
+     - rec_ready, cand_ready, sort_valid
+     - The lists in progress, the written flags, the core's copy of the
+       configuration and CU_COUNT are lost. After the release the core fetches
+       the configuration, and until a CU at a picture start each CU returns
+       its input order with LOST.
+   * - cfg_rst_n
+     - cfg_ack
+     - The registers and their sticky bits return to their reset values. The
+       core keeps its configuration and goes on.
 
 The full rules are in the interface chapter (Resets). Because the core fetches
 its configuration only when it leaves reset and the register port can answer
@@ -97,7 +103,7 @@ shift  constraints/imr_shift.sdc   test_mode 1, scan_en 1, mbist_en 0
 The chip's constraints must hold the same values on the nets that drive
 these pins. In func and mbist the paths between core_clk and cfg_clk are
 bounded to one core_clk period without clock latency, and have no hold check.
-In shift the two clocks are one clock. The specification (Clocks and modes)
+In shift the two clocks are timed as one. The specification (Clocks and modes)
 gives the periods, the uncertainty and the derates.
 
 Scan and memory test
@@ -116,11 +122,11 @@ Since the run overwrites the stored samples, mbist_en is raised between
 pictures. A rising edge of mbist_start while mbist_en is 1 starts the run.
 mbist_done rises after fewer than 6,000 core_clk cycles, and mbist_fail then
 gives the OR of the per-macro results. MBIST_STATUS on the register port
-reports one fail bit a macro (interface chapter, Registers). A read can
-return a value up to about 50 ns old, so it follows mbist_done by at least
-that time. While mbist_en is 1 the block accepts no beats and
-no candidate lists, and the next picture starts with a CU at (0, 0). Both
-instances in the chip can run their tests at the same time.
+reports one fail bit a macro (interface chapter, Registers). A read can return
+a value up to about 50 ns old, so it follows mbist_done by at least that time.
+While mbist_en is 1 the block accepts no beats and no candidate lists, and the
+next picture starts with a CU at (0, 0). Both instances in the chip can run
+their tests at the same time.
 
 Power
 -----
@@ -130,11 +136,11 @@ chip's grid on M8 and M9 lands on the block's M9 straps. The block uses M1 to
 M7 for signals, so the chip routes over it only on M8 and M9.
 
 Sign-off feeds each rail from the bump pattern of the specification (Power
-grid), and the 3% static drop is measured from those points. The chip's
-drop from its bumps to the block's M9 adds to that of the block, so the chip
-must feed the block at least as densely and keep its share of the drop
-within the chip's limit less 3%. The macros account for an estimated 52.2 mW,
-and the power of the whole block is recorded in runs/ from the workload run.
+grid), and the 3% static drop is measured from those points. The chip's drop
+from its bumps to the block's M9 adds to that of the block, so the chip must
+feed the block at least as densely and keep its share of the drop within the
+chip's limit less 3%. The macros account for an estimated 52.2 mW, and the
+power of the whole block is recorded in runs/ from the workload run.
 
 Hand-off views
 --------------
@@ -151,8 +157,8 @@ timing, slow       imr_ss.lib                      SS, 0.63 V, 100 C
 timing, fast       imr_ff.lib                      FF, 0.77 V, 0 C
 netlist            imr.v                           after scan stitching, clock tree and routing
 parasitics         imr.spef                        extracted from the routed database
-constraints        imr_func.sdc, imr_mbist.sdc,    the three modes, with imr_common.sdc
-                   imr_shift.sdc
+constraints        imr_func.sdc, imr_mbist.sdc,    the three modes, written out from the
+                   imr_shift.sdc                   routed database, self-contained
 =================  ==============================  =====================================
 
 The BIST register map is part of the interface chapter (Registers, Memory
@@ -163,10 +169,10 @@ Estimates
 ---------
 
 The SRAM macros come with an abstract and a Liberty model of the typical
-corner only (0.70 V, 25 C). Every figure that passes through a macro is
-therefore an estimate: the macro paths in the block's SS and FF models, which
-use the typical view with a 10% derate, the macro powers, and the IR drop that
-rests on them. The 30 ps of setup slack kept on every macro path covers the
-model. The macros have no layout in the kit, so the GDS holds them as empty
-cells, and the chip must place the real memories' layout in them. The outline
-and the cell count remain estimates until RTL freeze.
+corner only (0.70 V, 25 C). Every figure that rests on a macro is therefore an
+estimate: the macro paths in the block's SS and FF models, which use the
+typical view with a 10% derate, the macro powers, and the IR drop computed
+from them. The 30 ps of setup slack kept on every macro path covers the model.
+The macros have no layout in the kit, so the GDS holds them as empty cells,
+and the chip must place the real memories' layout in them. The outline and the
+cell count remain estimates until RTL freeze.

@@ -198,7 +198,7 @@ the traffic of channels A and B crosses. The crossing traffic is kept under
 252 um of the store column (3,937 tracks at the 64 nm pitch before the
 straps). To keep it there, the store merge sits in channel A, so only beats and
 read data cross for column 2, each line-buffer row has one 60-bit write bus
-shared by its five banks, and each bank's 60 read bits go straight west over
+for its five banks, and each bank's 60 read bits go straight west over
 the bank's 42 um. The bank rotation is done in the loader.
 
 ========================================================  =====
