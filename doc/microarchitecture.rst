@@ -158,8 +158,8 @@ samples. A lane with a mode above 66 reports COST_MAX.
 imr_flatpred computes the DC value from the shadow arrays and shadow_wt and
 shadow_ht after ld_ready (dc_ready), takes it over at ref_swap, and presents for each step the planar
 prediction of the step's column (flat_planar, row j - step_by in bits
-10 (j - step_by) + 9 down to ...) and the DC value, at the lane stage that
-uses them.
+10 (j - step_by) + 9 down to 10 (j - step_by)) and the DC value, at the lane
+stage that uses them.
 
 Sorter
 ------
