@@ -1,0 +1,65 @@
+module imr_collar_sp #(
+  parameter int ADDR_BITS = 8,
+  parameter int DATA_BITS = 64
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 mbist_en,
+
+  // functional port
+  input  logic                 func_ce,
+  input  logic                 func_we,
+  input  logic [ADDR_BITS-1:0] func_addr,
+  input  logic [DATA_BITS-1:0] func_wdata,
+  output logic [DATA_BITS-1:0] func_rdata,
+
+  // test port
+  input  logic                 test_ce,
+  input  logic                 test_we,
+  input  logic [ADDR_BITS-1:0] test_addr,
+  input  logic                 test_wbit,
+  input  logic                 test_capture,
+  input  logic                 test_check,
+  input  logic                 test_expect,
+  input  logic                 test_clear,
+  output logic                 fail,
+
+  // macro pins
+  output logic                 mem_ce,
+  output logic                 mem_we,
+  output logic [ADDR_BITS-1:0] mem_addr,
+  output logic [DATA_BITS-1:0] mem_wdata,
+  input  logic [DATA_BITS-1:0] mem_rdata
+);
+
+  logic [DATA_BITS-1:0] read_copy;
+  logic                 mismatch;
+
+  // input select
+  assign mem_ce = mbist_en ? test_ce : func_ce;
+  assign mem_we = mbist_en ? test_we : func_we;
+  assign mem_addr = mbist_en ? test_addr : func_addr;
+  assign mem_wdata = mbist_en ? {DATA_BITS{test_wbit}} : func_wdata;
+
+  // the read data goes out untouched, the compare works on a flopped copy
+  assign func_rdata = mem_rdata;
+
+  always_ff @(posedge clk) begin
+    if (test_capture) begin
+      read_copy <= mem_rdata;
+    end
+  end
+
+  assign mismatch = test_expect ? ~&read_copy : |read_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail <= 1'b0;
+    end else if (test_clear) begin
+      fail <= 1'b0;
+    end else if (test_check && mismatch) begin
+      fail <= 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+module imr_sram_tpl (
+  input  logic        clk,
+  input  logic        we,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        re,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // both ports run on the core clock, and words are always written whole
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (we),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .ren_in    (re),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
