@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; functional mode holds scan and test mode off"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no field of the register map lies in these write-data bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
@@ -47,6 +52,21 @@ scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in shift the tester holds both resets inactive and test_mode bypasses the reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.copy_req", "u_regs.copy_ack", "u_regs.core_configured", "u_regs.status_req", "u_regs.status_ack"]
+reason = "request and acknowledge of the configuration copy and of the status loop, and the core's call for a full copy, each through imr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.copy_enable", "u_regs.copy_width4", "u_regs.copy_height4"]
+reason = "configuration words, held still while copy_req is high and taken on core_clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_events", "u_regs.status_count", "u_regs.status_fail", "u_regs.status_done", "u_regs.status_configured"]
+reason = "status words, held still while status_req is high and taken on cfg_clk once the synchronized request arrives"
 
 # supply bumps 50 um apart on each rail, VDD and VSS staggered by 25 um, each on its own
 # M9 strap (VDD at x = 25 + 50k, VSS at x = 50 + 50k); three feed points span a bump's pad
