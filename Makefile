@@ -1,0 +1,83 @@
+BUILD ?= build/imr
+export LAYOUT_BUILD := $(abspath $(BUILD))
+WORK := $(LAYOUT_BUILD)/flow
+RESULTS := $(WORK)/results/asap7/imr/base
+STAMPS := $(BUILD)/stamps
+NETLIST := $(BUILD)/synth.v
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
+
+all: place
+
+include tools/tools.mk
+include tools/flow.mk
+
+# The stages below are judged by their inputs' content, so the flow's own make
+# is told to take its copy of the netlist as up to date.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all floorplan place ci-flow ci-checks picture check-floorplan FORCE
+
+# content stamps: each is rewritten only when the sums of its files change
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/config.mk flow/rc.tcl tools/flow.mk
+$(eval $(call stamp,netlist,$(NETLIST) $(wildcard constraints/*.sdc) $(FLOW_COMMON)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,place,flow/pins.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+
+# the flow reads the layout constraints through one absolute path, since it copies the file it is given
+$(BUILD)/flow.sdc: FORCE
+	@mkdir -p $(BUILD)
+	@echo "source $(CURDIR)/constraints/imr_flow.sdc" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# stages, each from the saved database of the one before
+$(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sum $(BUILD)/flow.sdc
+	$(ORFS) do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/%.odb.def: $(RESULTS)/%.odb
+	$(ORFS) $*.odb.def
+
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(BUILD)/placed.v
+
+# placed netlist with the scan chains, for the equivalence proof
+$(BUILD)/placed.v: $(RESULTS)/3_place.odb
+	$(ORFS) 3_place.odb.v
+	cp $(RESULTS)/3_place.odb.v $@
+
+# continuous integration: the flow through global placement, then its checks
+ci-flow: ci-checks check-floorplan
+
+ci-checks: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_ODB=$< FLOW_SDC=$(CURDIR)/constraints/imr_flow.sdc
+
+# floorplan and scan targets on the placed design
+CHECK_DEF ?= $(RESULTS)/3_3_place_gp.odb.def
+check-floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(KIT_LEFS)" CHECK_CONFIG=flow/config.mk \
+	  openroad -no_init -no_splash -exit tests/check_floorplan.tcl
+
+# picture of the placed design
+picture: $(RESULTS)/3_place.odb.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(BUILD)/placed.png \
+	  PICTURE_RESOLUTION=0.25 openroad -no_init -no_splash -exit flow/picture.tcl

@@ -1,0 +1,46 @@
+IMR_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+IMR_ROOT := $(abspath $(IMR_FLOW)/..)
+LAYOUT_BUILD ?= $(IMR_ROOT)/build/imr
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = imr_top
+export DESIGN_NICKNAME = imr
+export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD)/synth.v
+export SDC_FILE = $(LAYOUT_BUILD)/flow.sdc
+export NUM_CORES = 4
+
+# cells and macros
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+IMR_MACROS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+IMR_MACRO_LIBS = $(foreach macro,$(IMR_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(IMR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(IMR_MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: setup at SS, hold at SS and FF; the macros have a typical view only
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IMR_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IMR_MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 0.02
+export LAYER_PARASITICS_FILE = $(IMR_FLOW)/rc.tcl
+
+# floorplan
+export DIE_AREA = 0 0 176 264
+export CORE_AREA = 1.08 1.08 176 262.92
+export MACRO_PLACEMENT_TCL = $(IMR_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
+export PDN_TCL = $(IMR_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(IMR_FLOW)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export PRE_IO_PLACEMENT_TCL = $(IMR_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IMR_FLOW)/scan_stitch.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

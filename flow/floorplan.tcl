@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+# macros snap to the rows' sites, which are on the manufacturing grid
+proc snap {value origin step} {
+  return [expr {$origin + (($value - $origin) / $step) * $step}]
+}
+
+# macros by master, ordered by the bank number in the instance name
+proc macros_of {master pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
+      lappend found [list $index $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    utl::error FLW 901 "expected $count instances of $master matching $pattern, found [llength $found]"
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+set line_banks [macros_of fakeram_256x64 {lb\D*(\d+)} 15]
+set store_banks [macros_of fakeram_256x128 {store\D*(\d+)} 6]
+set template_ram [macros_of fakeregfile_64x64 {(tpl)} 1]
+
+set line_width [[[lindex $line_banks 0] getMaster] getWidth]
+set line_height [[[lindex $line_banks 0] getMaster] getHeight]
+set store_width [[[lindex $store_banks 0] getMaster] getWidth]
+set store_height [[[lindex $store_banks 0] getMaster] getHeight]
+set template_width [[$template_ram getMaster] getWidth]
+set template_height [[$template_ram getMaster] getHeight]
+
+# band columns, east to west
+# Pins sit on the west edge in R0, so the columns stand back to back in pairs
+# and MY turns a column's pins east, into the channel that it shares.
+set channel [expr {round(12.0 * $dbu)}]
+set x_line2 [snap [expr {[$die xMax] - $line_width}] [$core xMin] $site_width]
+set x_line1 [snap [expr {$x_line2 - $channel - $line_width}] [$core xMin] $site_width]
+set x_line0 [snap [expr {$x_line1 - $line_width}] [$core xMin] $site_width]
+set x_store1 [snap [expr {$x_line0 - $channel - $store_width}] [$core xMin] $site_width]
+set x_store0 [snap [expr {$x_store1 - $store_width}] [$core xMin] $site_width]
+
+# columns stack from the north edge, each macro on a whole number of rows
+proc place_column {insts x orient height top bottom row} {
+  set pitch [expr {(($height + $row - 1) / $row) * $row}]
+  set stack [expr {([llength $insts] - 1) * $pitch + $height}]
+  set y [snap [expr {$top - $stack}] $bottom $row]
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set y [expr {$y + $pitch}]
+  }
+}
+
+set top [$die yMax]
+set bottom [$core yMin]
+place_column [lrange $store_banks 0 2] $x_store0 R0 $store_height $top $bottom $row_height
+place_column [lrange $store_banks 3 5] $x_store1 MY $store_height $top $bottom $row_height
+place_column [lrange $line_banks 0 4] $x_line0 R0 $line_height $top $bottom $row_height
+place_column [lrange $line_banks 5 9] $x_line1 MY $line_height $top $bottom $row_height
+place_column [lrange $line_banks 10 14] $x_line2 R0 $line_height $top $bottom $row_height
+
+# template ram beside the lanes, pins to the logic
+# The gap keeps the store column's pins behind it reachable from M5 and M6.
+set template_gap [expr {round(4.32 * $dbu)}]
+set x_template [snap [expr {$x_store0 - $template_gap - $template_width}] [$core xMin] $site_width]
+set y_template [snap [expr {([$die yMin] + [$die yMax] - $template_height) / 2}] [$core yMin] $row_height]
+$template_ram setOrient R0
+$template_ram setLocation $x_template $y_template
+$template_ram setPlacementStatus FIRM
+
+# rows and taps
+set row_halo_x 1.62
+set row_halo_y 1.08
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# channel blockages
+# Collars, the store merge and the bank address decode belong in the channels,
+# so a density cap leaves them room and keeps other logic out. The cap stops
+# short of the taps at the row ends, since a fixed cell under a blockage fails
+# the placement check.
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set store_channel [list [expr {$x_store1 + $store_width}] [[lindex $store_banks 0] getBBox] $x_line0]
+set line_channel [list [expr {$x_line1 + $line_width}] [[lindex $line_banks 10] getBBox] $x_line2]
+foreach channel_span [list $store_channel $line_channel] {
+  lassign $channel_span west column east
+  set inner_west $west
+  set inner_east $east
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMin] >= $west && [$box xMax] <= $east
+        && [$box yMin] >= [$column yMin]} {
+      if {[$box xMin] - $west < $east - [$box xMax]} {
+        set inner_west [expr {max($inner_west, [$box xMax])}]
+      } else {
+        set inner_east [expr {min($inner_east, [$box xMin])}]
+      }
+    }
+  }
+  create_blockage -region [list [microns $inner_west] [microns [$column yMin]] [microns $inner_east] [microns $top]] \
+    -max_density 40
+}

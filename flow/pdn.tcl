@@ -1,0 +1,38 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core mesh up to M9, where the chip's grid lands
+# M6 straps run at twice the stock pitch, because M6 carries every signal that
+# crosses the macro band. The M9 straps lie under the supply bumps, VDD at
+# x = 25 + 50k um and VSS at x = 50 + 50k um, and are wide because M9 is thin.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set bump_strap 4.0
+add_pdn_stripe -grid core -layer M9 -nets VDD -width $bump_strap -pitch 50 -offset [expr {25 - $core_x}] -number_of_straps 3
+add_pdn_stripe -grid core -layer M9 -nets VSS -width $bump_strap -pitch 50 -offset [expr {50 - $core_x}] -number_of_straps 3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen packs V6 and V8 cuts closer than the rules allow
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros: supply pins on M4, reached by the core's M5 straps
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
+  -halo {1.62 1.08 1.62 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}
