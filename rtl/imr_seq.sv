@@ -333,7 +333,12 @@ module imr_seq
       head_wt <= {size_w4[3:0], 2'b00} + 6'd4;
       head_ht <= {size_h4[3:0], 2'b00} + (two_row ? 6'd2 : 6'd4);
     end
-    if ((head_state == HEAD_DISPATCH) && half_ok) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_half <= 1'b0;
+    end else if ((head_state == HEAD_DISPATCH) && half_ok) begin
       head_half <= half_pick && !head_both;
     end
   end
