@@ -26,6 +26,7 @@ module imr_mbist
   output logic              fail_any
 );
 
+  logic       start_in;
   logic       start_seen;
   logic       start;
   logic       running;
@@ -67,14 +68,16 @@ module imr_mbist
   // the template RAM has 64 words, so it idles over the upper addresses
   assign in_tpl = address[7:6] == 2'd0;
 
-  // start on a rising edge, ignored while a run is in progress
-  assign start = mbist_start && !start_seen && mbist_en && !running && (drain == 3'd0);
+  // start on a rising edge, ignored while a run is in progress; the port is flopped first for its late arrival
+  assign start = start_in && !start_seen && mbist_en && !running && (drain == 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_in <= 1'b0;
       start_seen <= 1'b0;
     end else begin
-      start_seen <= mbist_start;
+      start_in <= mbist_start;
+      start_seen <= start_in;
     end
   end
 
