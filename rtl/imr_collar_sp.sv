@@ -18,7 +18,6 @@ module imr_collar_sp #(
   input  logic                 test_we,
   input  logic [ADDR_BITS-1:0] test_addr,
   input  logic                 test_wbit,
-  input  logic                 test_capture,
   input  logic                 test_check,
   input  logic                 test_expect,
   input  logic                 test_clear,
@@ -44,10 +43,9 @@ module imr_collar_sp #(
   // the read data goes out untouched, the compare works on a flopped copy
   assign func_rdata = mem_rdata;
 
+  // loaded every cycle, since an enable would cost a mux on each of the 1,792 bits
   always_ff @(posedge clk) begin
-    if (test_capture) begin
-      read_copy <= mem_rdata;
-    end
+    read_copy <= mem_rdata;
   end
 
   assign mismatch = test_expect ? ~&read_copy : |read_copy;

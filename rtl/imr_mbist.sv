@@ -14,9 +14,7 @@ module imr_mbist
   output logic [7:0]        test_addr,
   output logic              test_wbit,
 
-  // compare strobes, one and two cycles after a read
-  output logic              capture,
-  output logic              capture_tpl,
+  // compare strobes, two cycles after a read
   output logic              check,
   output logic              check_tpl,
   output logic              expect_bit,
@@ -139,8 +137,6 @@ module imr_mbist
     end
   end
 
-  assign capture = read_d1;
-  assign capture_tpl = read_tpl_d1;
   assign check = read_d2;
   assign check_tpl = read_tpl_d2;
   assign expect_bit = value_d2;

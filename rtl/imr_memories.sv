@@ -42,8 +42,6 @@ module imr_memories
   logic       test_we;
   logic [7:0] test_addr;
   logic       test_wbit;
-  logic       capture;
-  logic       capture_tpl;
   logic       check;
   logic       check_tpl;
   logic       expect_bit;
@@ -61,8 +59,6 @@ module imr_memories
     .test_we     (test_we),
     .test_addr   (test_addr),
     .test_wbit   (test_wbit),
-    .capture     (capture),
-    .capture_tpl (capture_tpl),
     .check       (check),
     .check_tpl   (check_tpl),
     .expect_bit  (expect_bit),
@@ -97,7 +93,6 @@ module imr_memories
       .test_we      (test_we),
       .test_addr    (test_addr),
       .test_wbit    (test_wbit),
-      .test_capture (capture),
       .test_check   (check),
       .test_expect  (expect_bit),
       .test_clear   (clear),
@@ -143,7 +138,6 @@ module imr_memories
       .test_we      (test_we),
       .test_addr    (test_addr),
       .test_wbit    (test_wbit),
-      .test_capture (capture),
       .test_check   (check),
       .test_expect  (expect_bit),
       .test_clear   (clear),
@@ -190,7 +184,6 @@ module imr_memories
     .test_we      (test_we),
     .test_addr    (test_addr[5:0]),
     .test_wbit    (test_wbit),
-    .test_capture (capture_tpl),
     .test_check   (check_tpl),
     .test_expect  (expect_bit),
     .test_clear   (clear),
