@@ -83,6 +83,7 @@ module imr_regs
   logic                 status_done;
   logic                 status_configured;
   logic [EVENTS-1:0]    core_events;
+  logic                 cu_delivered;
   logic [EVENTS-1:0]    pending_events;
   logic [31:0]          cu_count;
   logic [1:0]           core_settle;
@@ -239,13 +240,21 @@ module imr_regs
   // an unconfigured core asks for a full copy
   assign copy_need = !core_configured;
 
-  // status loop, core side
-  assign core_events = {ev_rec, ev_lost, ev_order, ev_mode, ev_geom};
+  // status loop, core side; the events come from across the core and are flopped on arrival
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_events <= '0;
+      cu_delivered <= 1'b0;
+    end else begin
+      core_events <= {ev_rec, ev_lost, ev_order, ev_mode, ev_geom};
+      cu_delivered <= cu_done;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cu_count <= 32'd0;
-    end else if (cu_done) begin
+    end else if (cu_delivered) begin
       cu_count <= cu_count + 32'd1;
     end
   end
