@@ -43,7 +43,7 @@ module imr_collar_sp #(
   // the read data goes out untouched, the compare works on a flopped copy
   assign func_rdata = mem_rdata;
 
-  // loaded every cycle, since an enable would cost a mux on each of the 1,792 bits
+  // loaded every cycle, because an enable would cost a mux on every bit
   always_ff @(posedge clk) begin
     read_copy <= mem_rdata;
   end

@@ -66,9 +66,10 @@ module imr_mbist
   // the template RAM has 64 words, so it idles over the upper addresses
   assign in_tpl = address[7:6] == 2'd0;
 
-  // start on a rising edge, ignored while a run is in progress; the port is flopped first for its late arrival
+  // start on a rising edge, ignored while a run is in progress
   assign start = start_in && !start_seen && mbist_en && !running && (drain == 3'd0);
 
+  // the port arrives late in the cycle and is flopped before the edge detect
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_in <= 1'b0;

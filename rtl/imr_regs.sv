@@ -240,7 +240,8 @@ module imr_regs
   // an unconfigured core asks for a full copy
   assign copy_need = !core_configured;
 
-  // status loop, core side; the events come from across the core and are flopped on arrival
+  // status loop, core side
+  // the events come from across the core, so they are flopped on arrival
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_events <= '0;

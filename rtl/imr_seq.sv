@@ -506,7 +506,7 @@ module imr_seq
     fetch_step.half = above_part && fetch_two_row;
   end
 
-  // reads reach the lanes five cycles later, the first of a CU maybe later still
+  // a read reaches the lanes as a step five cycles later, or later while a CU's first step waits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_line[0].valid <= 1'b0;
