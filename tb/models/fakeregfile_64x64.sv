@@ -1,0 +1,80 @@
+module fakeregfile_64x64 (
+  output logic [63:0] rdata_out,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic        wclk,
+  input  logic        rclk
+);
+
+  logic [63:0] mem [64];
+  logic [63:0] stuck_mask = '0;
+  logic [5:0]  stuck_addr = '0;
+  longint      stuck_from_ns = 0;
+  int          fault = -1;
+
+  // name of macro K, compared with separators and escapes removed
+  function automatic string plain_name(string text);
+    string result = "";
+    bit gap = 0;
+    for (int k = 0; k < text.len(); k++) begin
+      if ((text[k] >= "a" && text[k] <= "z") || (text[k] >= "A" && text[k] <= "Z") || (text[k] >= "0" && text[k] <= "9")) begin
+        if (gap && result.len() > 0)
+          result = {result, "."};
+        result = {result, $sformatf("%c", text[k])};
+        gap = 0;
+      end else begin
+        gap = 1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic bit is_macro(string place, int number);
+    string want;
+    string have;
+    if (number >= 0 && number < 15)
+      want = $sformatf("u_memories.g_lb[%0d].u_sram.u_macro", number);
+    else if (number >= 15 && number < 21)
+      want = $sformatf("u_memories.g_store[%0d].u_sram.u_macro", number - 15);
+    else if (number == 21)
+      want = "u_memories.u_tpl_sram.u_macro";
+    else
+      return 0;
+    want = plain_name(want);
+    have = plain_name(place);
+    if (have.len() < want.len())
+      return 0;
+    if (have.substr(have.len() - want.len(), have.len() - 1) != want)
+      return 0;
+    return have.len() == want.len() || have[have.len() - want.len() - 1] == ".";
+  endfunction
+
+  // +fault=K holds one cell of macro K at 1, from +fault_ns on
+  initial begin
+    if ($value$plusargs("fault=%d", fault) && is_macro($sformatf("%m"), fault)) begin
+      stuck_mask[fault % 64] = 1'b1;
+      stuck_addr = 6'(37 + 11 * fault);
+      void'($value$plusargs("fault_ns=%d", stuck_from_ns));
+      $display("fault: %m holds bit %0d of word %0d at 1 from %0d ns", fault % 64, stuck_addr, stuck_from_ns);
+    end
+  end
+
+  // a mask bit of 1 writes that bit
+  always @(posedge wclk)
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+
+  // a read in the cycle of a write to the same word returns the old word
+  always @(posedge rclk)
+    if (ren_in) begin
+      if (raddr_in == stuck_addr && $time >= stuck_from_ns)
+        rdata_out <= mem[raddr_in] | stuck_mask;
+      else
+        rdata_out <= mem[raddr_in];
+    end
+
+endmodule
