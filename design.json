@@ -34,7 +34,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stream16",
+      "+test=latency16",
+      "+test=edges",
+      "+test=narrow",
+      "+test=ctu_row",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=mbist +fault=3 +fault_ns=20000"
+    ]
   },
   "spec": "doc/function.rst",
   "model": "model/imr_model_pkg.sv",
