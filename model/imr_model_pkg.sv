@@ -1,6 +1,6 @@
 package imr_model_pkg;
 
-  localparam int PIC_MAX_W = 640;
+  localparam int PIC_MAX_W = 7680;
   localparam int PIC_MAX_H = 512;
   localparam int CANDS = 22;
   localparam int SIDE_MAX = 73;

@@ -270,11 +270,13 @@ module imr_tb;
     $display("  got order%s", line);
   endfunction
 
+  bit sort_random = 0;
+
   initial
     forever begin
       @(core_cb);
       if (!sort_held)
-        core_cb.sort_ready <= 1'b1;
+        core_cb.sort_ready <= !sort_random || traffic_below(100) < 60;
     end
 
   // long stretches of sort_ready low
@@ -586,7 +588,7 @@ module imr_tb;
       end
       while (count < CANDS) begin
         mode = below(67);
-        if (!used[mode]) begin
+        if (!used[mode] || mode_style == 0 && below(40) == 0) begin
           used[mode] = 1;
           modes[7 * count +: 7] = 7'(mode);
           count++;
@@ -726,6 +728,16 @@ module imr_tb;
             if (!covered[k] && 128 * column + 4 * (k % 32) < width && 128 * row + 4 * (k / 32) < height)
               items[items.size() - 1].beats.push_back(((32 * column + k % 32) << 16) | (32 * row + k / 32));
         end
+    endfunction
+
+    function CuItem anywhere_item();
+      int w = 8 << below(3);
+      int h = 8 << below(3);
+      int x0 = 4 * below((128 - w) / 4 + 1);
+      int y0 = 4 * below((128 - h) / 4 + 1);
+      if (x0 == 0 && y0 == 0)
+        x0 = 4;
+      return new_cu(x0, y0, w, h, random_modes());
     endfunction
 
     function CuItem stream_item(int size);
@@ -879,10 +891,16 @@ module imr_tb;
 
   // every sample of CTU 0 but its last block is written first, so these CUs never wait
   task automatic prepare_stream();
-    CuItem item;
+    Beat beat;
     prepare_picture(128, 128);
-    item = new_item(0, 0, 16, 16, stimulus.random_modes());
-    score(item);
+    score(new_item(0, 0, 16, 16, stimulus.random_modes()));
+
+    // rows 20 to 23 are written twice, and the second write counts
+    for (int bx = 0; bx < 32; bx++) begin
+      beat = queue_beat(bx, 5);
+      beat.own_data = 1;
+      beat.data = ~beat_data(bx, 5);
+    end
     for (int by = 0; by < 32; by++)
       for (int bx = 0; bx < 32; bx++)
         if (bx != 31 || by != 31)
@@ -986,12 +1004,19 @@ module imr_tb;
     run_picture(332, 172);
     check_cu_count();
     expect_status('0);
+
+    // every size at positions on the 4-sample grid, inside a CTU whose samples are all written
+    prepare_stream();
+    repeat (40)
+      offer_list(stimulus.anywhere_item());
+    wait_idle();
+    check_cu_count();
   endtask
 
   task automatic test_narrow();
     list_depth = 3;
     stimulus.split_style = 4;
-    run_picture(128, 256);
+    run_picture(128, 384);
     stimulus.split_style = 2;
     run_picture(256, 192);
     expect_status('0);
@@ -1002,8 +1027,10 @@ module imr_tb;
     stimulus.split_style = 3;
     rec_gap_percent = 40;
     rec_gap_max = 12;
+    sort_random = 1;
     run_picture(384, 160);
     rec_gap_percent = 0;
+    sort_random = 0;
     expect_status('0);
   endtask
 
