@@ -4,6 +4,7 @@ WORK := $(LAYOUT_BUILD)/flow
 RESULTS := $(WORK)/results/asap7/imr/base
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth.v
+DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -19,7 +20,7 @@ include tools/flow.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all floorplan place ci-flow ci-checks picture check-floorplan FORCE
+.PHONY: all floorplan place ci-flow ci-checks placed-report picture check-floorplan FORCE
 
 # content stamps: each is rewritten only when the sums of its files change
 define stamp
@@ -33,6 +34,7 @@ FLOW_COMMON := flow/config.mk flow/rc.tcl tools/flow.mk
 $(eval $(call stamp,netlist,$(NETLIST) $(wildcard constraints/*.sdc) $(FLOW_COMMON)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place,flow/pins.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,detail,flow/detail_place.tcl $(FLOW_COMMON)))
 
 # the flow reads the layout constraints through one absolute path, since it copies the file it is given
 $(BUILD)/flow.sdc: FORCE
@@ -50,7 +52,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(RESULTS)/%.odb.def: $(RESULTS)/%.odb
@@ -77,7 +79,16 @@ check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_LEFS="$(KIT_LEFS)" CHECK_CONFIG=flow/config.mk \
 	  openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 
+# placed timing at the slow corner in functional mode, and a first global route
+placed-report: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=placed_report \
+	  REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/imr_func.sdc REPORT_DIR=$(LAYOUT_BUILD)/placed_report
+	python3 flow/congestion_map.py $(LAYOUT_BUILD)/placed_report/congestion.rpt $(LAYOUT_BUILD)/placed_report/macros.txt \
+	  $(word 3,$(DIE)) $(word 4,$(DIE)) $(LAYOUT_BUILD)/placed_report/congestion.png
+
 # picture of the placed design
+# Cells narrower than a pixel are left out of the picture, so 0.27 um a pixel
+# is the coarsest resolution that still shows them.
 picture: $(RESULTS)/3_place.odb.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(BUILD)/placed.png \
-	  PICTURE_RESOLUTION=0.25 openroad -no_init -no_splash -exit flow/picture.tcl
+	  PICTURE_RESOLUTION=0.27 openroad -no_init -no_splash -exit flow/picture.tcl

@@ -35,11 +35,12 @@ export PDN_TCL = $(IMR_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(IMR_FLOW)/scan_swap.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_IO_PLACEMENT_TCL = $(IMR_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IMR_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(IMR_FLOW)/detail_place.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

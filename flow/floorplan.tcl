@@ -83,31 +83,41 @@ cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
-# channel blockages
-# Collars, the store merge and the bank address decode belong in the channels,
-# so a density cap leaves them room and keeps other logic out. The cap stops
-# short of the taps at the row ends, since a fixed cell under a blockage fails
-# the placement check.
+# density caps
+# A fixed cell under a blockage fails the placement check, so each cap is cut
+# into spans between the columns of taps and end caps.
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-set store_channel [list [expr {$x_store1 + $store_width}] [[lindex $store_banks 0] getBBox] $x_line0]
-set line_channel [list [expr {$x_line1 + $line_width}] [[lindex $line_banks 10] getBBox] $x_line2]
-foreach channel_span [list $store_channel $line_channel] {
-  lassign $channel_span west column east
-  set inner_west $west
-  set inner_east $east
-  foreach inst [$block getInsts] {
+
+proc capped_blockage {west south east north density} {
+  set least [[ord::get_db_block] getDbUnitsPerMicron]
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
     set box [$inst getBBox]
-    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMin] >= $west && [$box xMax] <= $east
-        && [$box yMin] >= [$column yMin]} {
-      if {[$box xMin] - $west < $east - [$box xMax]} {
-        set inner_west [expr {max($inner_west, [$box xMax])}]
-      } else {
-        set inner_east [expr {min($inner_east, [$box xMin])}]
-      }
+    if {[string match TAPCELL* [[$inst getMaster] getName]] && [$box xMax] > $west && [$box xMin] < $east
+        && [$box yMax] > $south && [$box yMin] < $north} {
+      lappend taps [list [$box xMin] [$box xMax]]
     }
   }
-  create_blockage -region [list [microns $inner_west] [microns [$column yMin]] [microns $inner_east] [microns $top]] \
-    -max_density 40
+  set start $west
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap left right
+    if {$left - $start >= $least} {
+      create_blockage -region [list [microns $start] [microns $south] [microns $left] [microns $north]] -max_density $density
+    }
+    set start [expr {max($start, $right)}]
+  }
+  if {$east - $start >= $least} {
+    create_blockage -region [list [microns $start] [microns $south] [microns $east] [microns $north]] -max_density $density
+  }
 }
+
+# channels
+# Collars, the store merge and the bank address decode belong in the channels,
+# so a cap leaves them room and keeps other logic out.
+set store_column [[lindex $store_banks 0] getBBox]
+set line_column [[lindex $line_banks 10] getBBox]
+capped_blockage [expr {$x_store1 + $store_width}] [$store_column yMin] $x_line0 $top 40
+capped_blockage [expr {$x_line1 + $line_width}] [$line_column yMin] $x_line2 $top 40
+

@@ -10,6 +10,7 @@ proc picture_view {} {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Blockages/Placement" visible false
   save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE)
 }
 gui::show picture_view false

@@ -201,6 +201,20 @@ foreach unit $ordered {
     set chain {}
   }
 }
+
+# the last chain has no cut to move, so a lone first stage at its end trades places with a plain flop of its domain
+set last [expr {[llength $chain] - 1}]
+if {[info exists first_stage([lindex $chain end])]} {
+  for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $chain $index]
+    if {![info exists first_stage($flop)] && ![info exists follows($flop)] && ![info exists next_stage($flop)]
+        && [clock_domain $flop] eq [clock_domain [lindex $chain end]]} {
+      set chain [lreplace $chain $index $index [lindex $chain end]]
+      set chain [lreplace $chain end end $flop]
+      break
+    }
+  }
+}
 lappend chains $chain
 
 # stitch: scan_in, SI of each flop from the previous QN, lockup latches between domains, scan_out

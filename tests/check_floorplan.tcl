@@ -177,7 +177,7 @@ set band_west [tcl::mathfunc::min {*}[lmap inst $macros {
 }]]
 report [expr {[$die xMax] - $band_east < round(0.1 * $dbu)}] "band [um [expr {[$die xMax] - $band_east}]] um from the east edge"
 
-# channels between facing pin edges carry a density cap over most of their width
+# channels between facing pin edges: capped while globally placed, and holding cells without filling up
 set channels [dict create]
 foreach inst $macros {
   if {[$inst getOrient] ne "MY"} {
@@ -190,25 +190,50 @@ foreach inst $macros {
     if {[$other getOrient] ne "R0" || $gap < 8 * $dbu || $gap > 16 * $dbu || [$near yMin] >= [$box yMax] || [$near yMax] <= [$box yMin]} {
       continue
     }
+    set span [list [$box xMax] [$near xMin]]
     set low [expr {max([$box yMin], [$near yMin])}]
     set high [expr {min([$box yMax], [$near yMax])}]
-    set capped 0
-    foreach blockage [$block getBlockages] {
-      set area [$blockage getBBox]
-      set density [$blockage getMaxDensity]
-      set covered [expr {min([$area xMax], [$near xMin]) - max([$area xMin], [$box xMax])}]
-      if {$density > 0 && $density <= 60 && $covered >= 0.6 * $gap && [$area yMin] <= $low && [$area yMax] >= $high} {
-        set capped 1
-      }
+    if {[dict exists $channels $span]} {
+      lassign [dict get $channels $span] old_low old_high
+      set low [expr {min($low, $old_low)}]
+      set high [expr {max($high, $old_high)}]
     }
-    set span "[um [$box xMax]] to [um [$near xMin]] um"
-    if {![dict exists $channels $span] || [dict get $channels $span]} {
-      dict set channels $span $capped
-    }
+    dict set channels $span [list $low $high]
   }
 }
-dict for {span capped} $channels {
-  report $capped "channel from $span has a density cap"
+dict for {span rise} $channels {
+  lassign $span west east
+  lassign $rise low high
+  set capped 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    set covered [expr {min([$area xMax], $east) - max([$area xMin], $west)}]
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= 60 && $covered >= 0.6 * ($east - $west)
+        && [$area yMin] <= $low && [$area yMax] >= $high} {
+      set capped 1
+    }
+  }
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $low && [$box yMax] <= $high} {
+      set row_area [expr {$row_area + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
+    }
+  }
+  set used 0.0
+  foreach cell [$block getInsts] {
+    set box [$cell getBBox]
+    if {![[$cell getMaster] isBlock] && ![string match TAPCELL* [[$cell getMaster] getName]]
+        && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $low && [$box yMax] <= $high} {
+      set used [expr {$used + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
+    }
+  }
+  set density [expr {$row_area > 0 ? $used / $row_area : 0}]
+  set name "channel [um $west] to [um $east] um"
+  if {$unplaced} {
+    report $capped "$name has a density cap for global placement"
+  }
+  report [expr {$density > 0 && $density <= 0.6}] [format "%s holds cells at %.0f%% of its rows, at most 60%%" $name [expr {100 * $density}]]
 }
 report [expr {[dict size $channels] == 2}] "[dict size $channels] channels, each shared by two facing columns"
 
@@ -416,8 +441,12 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
         lappend loads $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}]
+        if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+          lappend nets [[lindex $outputs 0] getNet]
+        }
       }
     }
   }
