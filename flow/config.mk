@@ -23,7 +23,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IMR_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IMR_MACRO_LIBS)
-export HOLD_SLACK_MARGIN = 0.02
+# in ps, the time unit of the kit's first Liberty file
+export HOLD_SLACK_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(IMR_FLOW)/rc.tcl
 
 # floorplan

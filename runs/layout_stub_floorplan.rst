@@ -50,6 +50,20 @@ one with rec_data[0] moved to the east edge::
 
 Both runs ended with exit code 1.
 
+The checks of ``make ci-flow`` were shown to fail on the placed full
+netlist: once with constraints that name a port that does not exist and
+drop the output delay of sort_modes[1], once on a database with line-buffer
+bank 7 turned R90 and bank 3 moved off its column::
+
+  FAIL constraints: [WARNING STA-0366] port 'rec_data_typo*' not found.
+  FAIL constraints: 1 unconstrained endpoints
+  FAIL macro u_memories.g_lb\[3\].u_sram.u_macro is PLACED, not fixed
+  FAIL macro u_memories.g_lb\[7\].u_sram.u_macro is turned R90
+  FAIL macros u_memories.g_lb\[2\].u_sram.u_macro and u_memories.g_lb\[7\].u_sram.u_macro overlap
+
+The lockup latch without supply connection above is the case of a loose
+supply pin.
+
 Not checked
 -----------
 
