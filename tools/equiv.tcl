@@ -48,13 +48,24 @@ puts $job "verilog_design1_top: 'imr_top'"
 puts $job "verilog_design2_top: 'imr_top'"
 puts $job "liberty_files: \[[join [lmap lib [concat $cell_libs $macro_libs] {format '%s' $lib}] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+# an x of the RTL (a read past an array's end) may take any value the netlist gives it
+set channel [open $build/$work/ref.findings]
+set findings [read $channel]
+close $channel
+set golden_x free
+if {[regexp -line {^(x|undriven|full_case|parallel_case) } $findings]} {
+  set golden_x dont_care
+}
+puts $job "golden_x: $golden_x"
 puts $job "coarse_cells: true"
 puts $job "clock: \['core_clk', 'cfg_clk'\]"
 # two clocks: glitches and crossings are left to the crossing check
 puts $job "control_rule: off"
 # functional mode only: scan is held off
 puts $job "constants: {scan_en: 0, test_mode: 0}"
+# both resets held through the synchronizers' two flops and one more edge
+puts $job "reset: {core_rst_n: 0, cfg_rst_n: 0}"
+puts $job "reset_cycles: 4"
 puts $job "hints: \['synth/stages'\]"
 puts $job "threads: 4"
 puts $job "budget_wall_s: 3600"
