@@ -130,6 +130,8 @@ module imr_tb;
     logic [4:0]   errors;
     logic [4:0]   protocol_errors;
     bit           send_beats;
+    bit           order_allowed;
+    bit           returned_in_order;
     bit           settled;
     bit           taken;
     bit           done;
@@ -236,7 +238,9 @@ module imr_tb;
             fail($sformatf("sorted list %h without a list outstanding", core_cb.sort_modes));
           end else begin
             item = outstanding.pop_front();
-            if (core_cb.sort_modes !== item.sorted)
+            if (item.order_allowed && core_cb.sort_modes === item.modes && item.sorted !== item.modes)
+              item.returned_in_order = 1;
+            else if (core_cb.sort_modes !== item.sorted)
               report_mismatch(item, core_cb.sort_modes);
             item.done = 1;
             sorted_count++;
@@ -707,6 +711,12 @@ module imr_tb;
               if (split == 0) begin
                 item = new_cu(x, y, w, h, random_modes());
                 item.add_area(x, y, w, h);
+                for (int k = item.beats.size() - 1; k > 0; k--) begin
+                  int other = below(k + 1);
+                  int held = item.beats[k];
+                  item.beats[k] = item.beats[other];
+                  item.beats[other] = held;
+                end
                 items.push_back(item);
                 for (int a = (y % 128) / 4; a < (y % 128 + h) / 4; a++)
                   for (int b = (x % 128) / 4; b < (x % 128 + w) / 4; b++)
@@ -730,10 +740,10 @@ module imr_tb;
         end
     endfunction
 
-    function CuItem anywhere_item();
+    function CuItem anywhere_item(int ctu_x);
       int w = 8 << below(3);
       int h = 8 << below(3);
-      int x0 = 4 * below((128 - w) / 4 + 1);
+      int x0 = ctu_x + 4 * below((128 - w) / 4 + 1);
       int y0 = 4 * below((128 - h) / 4 + 1);
       if (x0 == 0 && y0 == 0)
         x0 = 4;
@@ -889,22 +899,23 @@ module imr_tb;
     expect_status('0);
   endtask
 
-  // every sample of CTU 0 but its last block is written first, so these CUs never wait
-  task automatic prepare_stream();
+  // every sample up to CTU column but its last block is written first, so these CUs never wait
+  task automatic prepare_stream(int column = 0);
     Beat beat;
-    prepare_picture(128, 128);
+    prepare_picture(128 * column + 128, 128);
     score(new_item(0, 0, 16, 16, stimulus.random_modes()));
 
     // rows 20 to 23 are written twice, and the second write counts
     for (int bx = 0; bx < 32; bx++) begin
-      beat = queue_beat(bx, 5);
+      beat = queue_beat(32 * column + bx, 5);
       beat.own_data = 1;
-      beat.data = ~beat_data(bx, 5);
+      beat.data = ~beat_data(32 * column + bx, 5);
     end
-    for (int by = 0; by < 32; by++)
-      for (int bx = 0; bx < 32; bx++)
-        if (bx != 31 || by != 31)
-          void'(queue_beat(bx, by));
+    for (int c = 0; c <= column; c++)
+      for (int by = 0; by < 32; by++)
+        for (int bx = 32 * c; bx < 32 * c + 32; bx++)
+          if (c < column || bx != 32 * c + 31 || by != 31)
+            void'(queue_beat(bx, by));
     wait_beats_done();
   endtask
 
@@ -1008,9 +1019,43 @@ module imr_tb;
     // every size at positions on the 4-sample grid, inside a CTU whose samples are all written
     prepare_stream();
     repeat (40)
-      offer_list(stimulus.anywhere_item());
+      offer_list(stimulus.anywhere_item(0));
+    wait_idle();
+
+    // the same in CTU 1, whose columns wrap round the store
+    prepare_stream(1);
+    repeat (40)
+      offer_list(stimulus.anywhere_item(128));
     wait_idle();
     check_cu_count();
+  endtask
+
+  // The CTU's last beat is one that a waiting CU at the CTU-row top reads, so the CTU's copy
+  // into the line buffer meets the CU's load. The CU returns either sorted or, once the writer
+  // has moved past its CTU, in input order with ORDER.
+  task automatic copy_meets_load(int width, int x0, int w, int last_x, int last_y);
+    CuItem item;
+    prepare_picture(width, 256);
+    score(new_item(0, 0, 8, 8, stimulus.random_modes()));
+    for (int by = 0; by < 32; by++)
+      for (int bx = 0; bx < width / 4; bx++)
+        void'(queue_beat(bx, by));
+    for (int by = 32; by < 64; by++)
+      for (int bx = 0; bx < 32; bx++)
+        if (bx != last_x / 4 || by != last_y / 4)
+          void'(queue_beat(bx, by));
+    wait_beats_done();
+    item = new_item(x0, 128, w, 16, stimulus.random_modes());
+    item.order_allowed = 1;
+    offer_list(item);
+    repeat (100) @(core_cb);
+    send_beat(last_x / 4, last_y / 4);
+    while (!item.done)
+      @(core_cb);
+    if (item.returned_in_order) begin
+      expect_status(5'b00100);
+      clear_status(5'b00100);
+    end
   endtask
 
   task automatic test_narrow();
@@ -1020,6 +1065,12 @@ module imr_tb;
     stimulus.split_style = 2;
     run_picture(256, 192);
     expect_status('0);
+
+    copy_meets_load(128, 16, 16, 12, 140);
+    copy_meets_load(128, 96, 32, 92, 140);
+    if ($test$plusargs("copy_race"))
+      copy_meets_load(256, 16, 16, 12, 140);
+    expect_status('0);
   endtask
 
   task automatic test_ctu_row();
@@ -1028,7 +1079,7 @@ module imr_tb;
     rec_gap_percent = 40;
     rec_gap_max = 12;
     sort_random = 1;
-    run_picture(384, 160);
+    run_picture(512, 160);
     rec_gap_percent = 0;
     sort_random = 0;
     expect_status('0);
@@ -1452,11 +1503,13 @@ module imr_tb;
   task automatic test_mbist();
     int fault = -1;
     longint fault_ns = 0;
+    longint fault_all_ns = 0;
     longint clean_cycles = 0;
     longint cycles;
     logic done_before;
     void'($value$plusargs("fault=%d", fault));
     void'($value$plusargs("fault_ns=%d", fault_ns));
+    void'($value$plusargs("fault_all_ns=%d", fault_all_ns));
 
     // mbist_start is ignored while mbist_en is 0
     done_before = core_cb.mbist_done;
@@ -1488,6 +1541,15 @@ module imr_tb;
         $display("FIGURE mbist_cycles %0d", cycles);
       else if (cycles != clean_cycles)
         fail($sformatf("runs of %0d and %0d cycles: the second start was not ignored", clean_cycles, cycles));
+    end
+
+    // every macro with a cell stuck at 1 and another stuck at 0
+    if (fault_all_ns > 0) begin
+      if ($realtime > real'(fault_all_ns))
+        fail("the time of the faults in every macro passed before their run");
+      while ($realtime < real'(fault_all_ns))
+        @(core_cb);
+      mbist_run('1, 0, cycles);
     end
   endtask
 

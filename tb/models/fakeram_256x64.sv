@@ -8,9 +8,10 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [256];
-  logic [63:0] stuck_mask = '0;
-  logic [7:0]  stuck_addr = '0;
-  longint      stuck_from_ns = 0;
+  logic [63:0] one_mask = '0;
+  logic [7:0]  one_addr = '0;
+  longint      one_from_ns = 0;
+  longint      all_from_ns = -1;
   int          fault = -1;
 
   // name of macro K, compared with separators and escapes removed
@@ -50,25 +51,37 @@ module fakeram_256x64 (
     return have.len() == want.len() || have[have.len() - want.len() - 1] == ".";
   endfunction
 
-  // +fault=K holds one cell of macro K at 1, from +fault_ns on
+  // +fault=K holds a cell of macro K at 1 from +fault_ns on; from +fault_all_ns on, every
+  // macro holds one cell at 1 and another at 0, so each collar sees both kinds of miss
   initial begin
     if ($value$plusargs("fault=%d", fault) && is_macro($sformatf("%m"), fault)) begin
-      stuck_mask[fault % 64] = 1'b1;
-      stuck_addr = 8'(37 + 11 * fault);
-      void'($value$plusargs("fault_ns=%d", stuck_from_ns));
-      $display("fault: %m holds bit %0d of word %0d at 1 from %0d ns", fault % 64, stuck_addr, stuck_from_ns);
+      one_mask[fault % 64] = 1'b1;
+      one_addr = 8'(37 + 11 * fault);
+      void'($value$plusargs("fault_ns=%d", one_from_ns));
+      $display("fault: %m holds bit %0d of word %0d at 1 from %0d ns", fault % 64, one_addr, one_from_ns);
     end
+    void'($value$plusargs("fault_all_ns=%d", all_from_ns));
   end
+
+  function automatic logic [63:0] faulty(logic [7:0] addr, logic [63:0] word);
+    logic [63:0] result = word;
+    if (addr == one_addr && one_mask != 0 && $time >= one_from_ns)
+      result |= one_mask;
+    if (all_from_ns >= 0 && $time >= all_from_ns) begin
+      if (addr == 8'(21))
+        result[3] = 1'b1;
+      if (addr == 8'(100))
+        result[59] = 1'b0;
+    end
+    return result;
+  endfunction
 
   // writes replace the word, a read returns it one cycle later, and the output holds while idle
   always @(posedge clk)
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      if (addr_in == stuck_addr && $time >= stuck_from_ns)
-        rd_out <= mem[addr_in] | stuck_mask;
-      else
-        rd_out <= mem[addr_in];
+      rd_out <= faulty(addr_in, mem[addr_in]);
     end
 
 endmodule
