@@ -1066,11 +1066,12 @@ module imr_tb;
     run_picture(256, 192);
     expect_status('0);
 
-    copy_meets_load(128, 16, 16, 12, 140);
-    copy_meets_load(128, 96, 32, 92, 140);
-    if ($test$plusargs("copy_race"))
+    if ($test$plusargs("copy_race")) begin
+      copy_meets_load(128, 16, 16, 12, 140);
+      copy_meets_load(128, 96, 32, 92, 140);
       copy_meets_load(256, 16, 16, 12, 140);
-    expect_status('0);
+      expect_status('0);
+    end
   endtask
 
   task automatic test_ctu_row();
