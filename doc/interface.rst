@@ -60,11 +60,12 @@ source must send the beats of a CTU only after every beat of the previous CTU.
 A beat may be written more than once, and the last write counts.
 
 A beat outside the picture, or outside the current CTU, is accepted, dropped,
-and sets error bit REC. The exception is a beat for the next CTU while the
-writer is still finishing the current one: rec_ready is then held low until
-the writer has moved on. rec_ready is also low while the line buffer copy of a
-finished CTU is in progress, while CONTROL.ENABLE is 0, while mbist_en is 1,
-and while core_rst_n is low. The writer accepts at most one beat every two
+and sets error bit REC. rec_ready is held low from the transfer of a CTU's
+last block until the writer has copied that CTU and moved on, so a source
+that waits for rec_ready never sends a beat of the next CTU early. rec_ready
+is also low while CONTROL.ENABLE is 0, while mbist_en is 1, and while
+core_rst_n is low. After a core reset, beats are accepted and dropped without
+REC until the first CU at a picture start. The writer accepts at most one beat every two
 cycles.
 
 Candidate lists and sorted lists

@@ -69,6 +69,8 @@ last row it returns to CTU (0, 0).
 lb_valid, lb_row and lb_front describe the line buffer: for x < lb_front it
 holds the bottom rows of CTU row lb_row, and for x >= lb_front those of row
 lb_row - 1. lb_valid is 0 after a picture start until the first copy.
+lb_row and lb_front move when a copy starts, not when it ends, so a CU that
+could read words that the copy is writing waits instead.
 
 The writer owns the store and line-buffer ports. The loader's requests have
 priority: in a cycle with ld_store_req (or ld_lb_req) the store (or the line
