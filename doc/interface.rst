@@ -65,8 +65,8 @@ last block until the writer has copied that CTU and moved on, so a source
 that waits for rec_ready never sends a beat of the next CTU early. rec_ready
 is also low while CONTROL.ENABLE is 0, while mbist_en is 1, and while
 core_rst_n is low. After a core reset, beats are accepted and dropped without
-REC until the first CU at a picture start. The writer accepts at most one beat every two
-cycles.
+REC until the first CU at a picture start. The writer accepts at most one
+beat every two cycles.
 
 Candidate lists and sorted lists
 --------------------------------
