@@ -1,6 +1,6 @@
 # the project's own checks of targets that sign-off does not measure
 
-CHECKS_BUILD ?= build/imr
+CHECKS_BUILD ?= $(or $(BUILD),build/imr)
 CHECKS_OUT := $(CHECKS_BUILD)/checks
 CHECKS_RESULTS ?= $(CHECKS_BUILD)/flow/results/asap7/imr/base
 CHECKS_KIT := $(FLOW_HOME)/platforms/asap7
