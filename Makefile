@@ -14,6 +14,8 @@ all: place
 
 include tools/tools.mk
 include tools/flow.mk
+include tests/checks.mk
+include tools/checks.mk
 
 # The stages below are judged by their inputs' content, so the flow's own make
 # is told to take its copy of the netlist as up to date.
