@@ -41,6 +41,11 @@ what = "unread_input"
 names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no field of the register map lies in these write-data bits"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
@@ -67,6 +72,13 @@ reason = "configuration words, held still while copy_req is high and taken on co
 scheme = "qualified"
 from = ["u_regs.status_events", "u_regs.status_count", "u_regs.status_fail", "u_regs.status_done", "u_regs.status_configured"]
 reason = "status words, held still while status_req is high and taken on cfg_clk once the synchronized request arrives"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "a chain may end on a cfg_clk flop of the register port; its scan output carries data only in shift, where both clocks are the tester's clock"
 
 # supply bumps 50 um apart on each rail, VDD and VSS staggered by 25 um, each on its own
 # M9 strap (VDD at x = 25 + 50k, VSS at x = 50 + 50k); three feed points span a bump's pad
