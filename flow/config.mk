@@ -28,8 +28,8 @@ export HOLD_SLACK_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(IMR_FLOW)/rc.tcl
 
 # floorplan
-export DIE_AREA = 0 0 176 264
-export CORE_AREA = 1.08 1.08 176 262.92
+export DIE_AREA = 0 0 194.4 291.6
+export CORE_AREA = 1.08 1.08 194.4 290.52
 export MACRO_PLACEMENT_TCL = $(IMR_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL = $(IMR_FLOW)/pdn.tcl

@@ -14,10 +14,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
 set bump_strap 4.0
-add_pdn_stripe -grid core -layer M9 -nets VDD -width $bump_strap -pitch 50 -offset [expr {25 - $core_x}] -number_of_straps 3
-add_pdn_stripe -grid core -layer M9 -nets VSS -width $bump_strap -pitch 50 -offset [expr {50 - $core_x}] -number_of_straps 3
+set vdd_straps [expr {int(($core_east - 25 - $bump_strap) / 50) + 1}]
+set vss_straps [expr {int(($core_east - 50 - $bump_strap) / 50) + 1}]
+add_pdn_stripe -grid core -layer M9 -nets VDD -width $bump_strap -pitch 50 -offset [expr {25 - $core_x}] -number_of_straps $vdd_straps
+add_pdn_stripe -grid core -layer M9 -nets VSS -width $bump_strap -pitch 50 -offset [expr {50 - $core_x}] -number_of_straps $vss_straps
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
