@@ -94,3 +94,22 @@ placed-report: $(RESULTS)/3_place.odb
 picture: $(RESULTS)/3_place.odb.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(BUILD)/placed.png \
 	  PICTURE_RESOLUTION=0.27 openroad -no_init -no_splash -exit flow/picture.tcl
+
+# continuous integration: the bench, mutants and lock, the flow through
+# placement with its checks, the early sign-off on the placed design and the
+# equivalence of the placed netlist; the last line counts the steps
+CI_STEPS := ci-function ci-flow place ci-early equiv-placed
+.PHONY: ci ci-function ci-early
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "CI step $$step: PASS"; \
+	  else fail=$$((fail + 1)); echo "CI step $$step: FAIL"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+
+ci-function:
+	signoff run signoff/imr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+ci-early: $(RESULTS)/3_place.odb.def
+	signoff run signoff/imr.toml --early $< --out $(BUILD)/signoff-early
