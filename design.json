@@ -46,7 +46,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=mbist +fault=3 +fault_ns=15000 +fault_all_ns=20000"
+      "+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000"
     ]
   },
   "spec": "doc/function.rst",

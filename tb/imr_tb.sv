@@ -124,17 +124,17 @@ module imr_tb;
 
   // lists, beats and register accesses are each driven by one process, which takes requests in order
   class CuItem;
-    logic [25:0]  geom;
-    logic [153:0] modes;
-    logic [153:0] sorted;
-    logic [4:0]   errors;
-    logic [4:0]   protocol_errors;
-    bit           send_beats;
-    bit           order_allowed;
-    bit           returned_in_order;
-    bit           settled;
-    bit           taken;
-    bit           done;
+    logic [25:0]  geom = '0;
+    logic [153:0] modes = '0;
+    logic [153:0] sorted = '0;
+    logic [4:0]   errors = '0;
+    logic [4:0]   protocol_errors = '0;
+    bit           send_beats = 0;
+    bit           order_allowed = 0;
+    bit           returned_in_order = 0;
+    bit           settled = 0;
+    bit           taken = 0;
+    bit           done = 0;
     int           beats[$];
 
     function void add_area(int x0, int y0, int w, int h);
@@ -146,22 +146,22 @@ module imr_tb;
   endclass
 
   class Beat;
-    int           bx;
-    int           by;
-    bit           own_data;
-    logic [159:0] data;
-    bit           gaps;
-    bit           settled;
-    bit           taken;
+    int           bx = 0;
+    int           by = 0;
+    bit           own_data = 0;
+    logic [159:0] data = '0;
+    bit           gaps = 0;
+    bit           settled = 0;
+    bit           taken = 0;
   endclass
 
   class Access;
-    bit           write;
-    logic [7:0]   addr;
-    logic [31:0]  data;
-    logic [31:0]  rdata;
-    bit           reset_inside;
-    bit           settled;
+    bit           write = 0;
+    logic [7:0]   addr = '0;
+    logic [31:0]  data = '0;
+    logic [31:0]  rdata = '0;
+    bit           reset_inside = 0;
+    bit           settled = 0;
   endclass
 
   CuItem list_requests[$];
@@ -783,10 +783,10 @@ module imr_tb;
 
   // pictures: set the size between pictures, fill the samples, and with run set, send the whole picture
   class PictureJob;
-    int  width;
-    int  height;
-    bit  run;
-    bit  settled;
+    int  width = 0;
+    int  height = 0;
+    bit  run = 0;
+    bit  settled = 0;
   endclass
 
   PictureJob picture_requests[$];
@@ -1037,9 +1037,10 @@ module imr_tb;
     CuItem item;
     prepare_picture(width, 256);
     score(new_item(0, 0, 8, 8, stimulus.random_modes()));
-    for (int by = 0; by < 32; by++)
-      for (int bx = 0; bx < width / 4; bx++)
-        void'(queue_beat(bx, by));
+    for (int column = 0; column < width / 128; column++)
+      for (int by = 0; by < 32; by++)
+        for (int bx = 32 * column; bx < 32 * column + 32; bx++)
+          void'(queue_beat(bx, by));
     for (int by = 32; by < 64; by++)
       for (int bx = 0; bx < 32; bx++)
         if (bx != last_x / 4 || by != last_y / 4)
@@ -1066,12 +1067,11 @@ module imr_tb;
     run_picture(256, 192);
     expect_status('0);
 
-    if ($test$plusargs("copy_race")) begin
-      copy_meets_load(128, 16, 16, 12, 140);
-      copy_meets_load(128, 96, 32, 92, 140);
-      copy_meets_load(256, 16, 16, 12, 140);
-      expect_status('0);
-    end
+    copy_meets_load(128, 16, 16, 12, 140);
+    copy_meets_load(128, 96, 32, 92, 140);
+    copy_meets_load(256, 16, 16, 12, 140);
+    copy_meets_load(256, 120, 8, 116, 140);
+    expect_status('0);
   endtask
 
   task automatic test_ctu_row();
@@ -1504,13 +1504,14 @@ module imr_tb;
   task automatic test_mbist();
     int fault = -1;
     longint fault_ns = 0;
-    longint fault_all_ns = 0;
+    longint every_ns [2] = '{0, 0};
     longint clean_cycles = 0;
     longint cycles;
     logic done_before;
     void'($value$plusargs("fault=%d", fault));
     void'($value$plusargs("fault_ns=%d", fault_ns));
-    void'($value$plusargs("fault_all_ns=%d", fault_all_ns));
+    void'($value$plusargs("fault_ones_ns=%d", every_ns[0]));
+    void'($value$plusargs("fault_zeros_ns=%d", every_ns[1]));
 
     // mbist_start is ignored while mbist_en is 0
     done_before = core_cb.mbist_done;
@@ -1544,14 +1545,15 @@ module imr_tb;
         fail($sformatf("runs of %0d and %0d cycles: the second start was not ignored", clean_cycles, cycles));
     end
 
-    // every macro with a cell stuck at 1 and another stuck at 0
-    if (fault_all_ns > 0) begin
-      if ($realtime > real'(fault_all_ns))
-        fail("the time of the faults in every macro passed before their run");
-      while ($realtime < real'(fault_all_ns))
-        @(core_cb);
-      mbist_run('1, 0, cycles);
-    end
+    // every macro with a cell stuck at 1, then every macro with a cell stuck at 0
+    foreach (every_ns[k])
+      if (every_ns[k] > 0) begin
+        if ($realtime > real'(every_ns[k]))
+          fail("the time of the faults in every macro passed before their run");
+        while ($realtime < real'(every_ns[k]))
+          @(core_cb);
+        mbist_run('1, 0, cycles);
+      end
   endtask
 
   initial begin

@@ -14,7 +14,8 @@ module fakeregfile_64x64 (
   logic [63:0] one_mask = '0;
   logic [5:0]  one_addr = '0;
   longint      one_from_ns = 0;
-  longint      all_from_ns = -1;
+  longint      ones_from_ns = -1;
+  longint      zeros_from_ns = -1;
   int          fault = -1;
 
   // name of macro K, compared with separators and escapes removed
@@ -54,8 +55,9 @@ module fakeregfile_64x64 (
     return have.len() == want.len() || have[have.len() - want.len() - 1] == ".";
   endfunction
 
-  // +fault=K holds a cell of macro K at 1 from +fault_ns on; from +fault_all_ns on, every
-  // macro holds one cell at 1 and another at 0, so each collar sees both kinds of miss
+  // +fault=K holds a cell of macro K at 1 from +fault_ns on. From +fault_ones_ns on every macro
+  // holds a cell at 1, and from +fault_zeros_ns on a cell at 0 instead, so that each collar's
+  // compare is needed for both values.
   initial begin
     if ($value$plusargs("fault=%d", fault) && is_macro($sformatf("%m"), fault)) begin
       one_mask[fault % 64] = 1'b1;
@@ -63,18 +65,20 @@ module fakeregfile_64x64 (
       void'($value$plusargs("fault_ns=%d", one_from_ns));
       $display("fault: %m holds bit %0d of word %0d at 1 from %0d ns", fault % 64, one_addr, one_from_ns);
     end
-    void'($value$plusargs("fault_all_ns=%d", all_from_ns));
+    void'($value$plusargs("fault_ones_ns=%d", ones_from_ns));
+    void'($value$plusargs("fault_zeros_ns=%d", zeros_from_ns));
   end
 
   function automatic logic [63:0] faulty(logic [5:0] addr, logic [63:0] word);
     logic [63:0] result = word;
     if (addr == one_addr && one_mask != 0 && $time >= one_from_ns)
       result |= one_mask;
-    if (all_from_ns >= 0 && $time >= all_from_ns) begin
-      if (addr == 6'(21))
-        result[3] = 1'b1;
+    if (zeros_from_ns >= 0 && $time >= zeros_from_ns) begin
       if (addr == 6'(100))
         result[59] = 1'b0;
+    end else if (ones_from_ns >= 0 && $time >= ones_from_ns) begin
+      if (addr == 6'(21))
+        result[3] = 1'b1;
     end
     return result;
   endfunction
