@@ -181,7 +181,8 @@ A CU returns its 22 modes in input order, and sets a sticky error bit, when
   y0 - cy + H > 128) or the picture edge (x0 + W > PW or y0 + H > PH), bit
   GEOM;
 * its CTU comes before the CTU that the writer is filling, in raster order,
-  bit ORDER;
+  or the writer finishes and leaves the CU's CTU while the CU waits or before
+  its reads are issued, bit ORDER;
 * it arrives after a core reset and before a CU at a picture start, bit LOST.
 
 A CU with several of these conditions sets each bit that applies, in the

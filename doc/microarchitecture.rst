@@ -98,8 +98,13 @@ the template RAM half to fill. It waits until
   CTU row above with lb_front > xb, or lb_row is the CU's CTU row with
   lb_front <= xa.
 
-If the writer's CTU is already past the CU's CTU, the loader answers with one
-cycle of ld_order_err instead and the CU is not loaded. A CU at (0, 0) first
+If the writer's CTU is already past the CU's CTU, or the writer leaves the
+CU's CTU before ld_ready, the loader answers with one cycle of ld_order_err
+instead and the CU is not scored. The compares against the writer's position
+are flopped, so the loader sees the writer one cycle late. ld_ready also
+waits until every line-buffer read of the CU has been issued. The loader takes
+its next CU only after ref_swap and the last template write of the current
+one, and ld_tpl_blocks restarts there. A CU at (0, 0) first
 runs the picture start handshake.
 
 The loader then reads the samples, substitutes unavailable ones, fills the

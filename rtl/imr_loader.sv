@@ -370,6 +370,10 @@ module imr_loader
   logic        go;
   logic        ctu_match;
   logic        ctu_past;
+  logic        ctu_match_q;
+  logic        ctu_past_q;
+  logic        lb_ok_q;
+  logic        settled_q;
   logic        flags_ok;
   logic        flags_ok_q;
   logic        lb_ok;
@@ -414,7 +418,24 @@ module imr_loader
                  || (lb_valid
                      && (((lb_row == {1'b0, y4_q[10:5]} - 7'd1) && (lb_front > lb_xb_q))
                          || ((lb_row == {1'b0, y4_q[10:5]}) && (lb_front <= lb_xa_q))));
-  assign go = (state == S_WAIT) && ctu_match && flags_ok_q && lb_ok;
+  // the writer's position is compared a cycle early, because these compares
+  // fan into ld_ready and the sequencer; the writer moves at most once in a
+  // copy of some 80 cycles, so the flopped view is never stale where it counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctu_match_q <= 1'b0;
+      ctu_past_q <= 1'b0;
+      lb_ok_q <= 1'b0;
+      settled_q <= 1'b0;
+    end else begin
+      ctu_match_q <= ctu_match;
+      ctu_past_q <= ctu_past;
+      lb_ok_q <= lb_ok;
+      settled_q <= (state == S_WAIT) || (state == S_LOAD);
+    end
+  end
+
+  assign go = (state == S_WAIT) && settled_q && ctu_match_q && flags_ok_q && lb_ok_q;
 
   // a cu whose ctu is completed and copied under it is given up with an order error,
   // unless ld_ready was already given
@@ -422,7 +443,7 @@ module imr_loader
   assign lb_needed = ({2'b00, lb_arr_i} < {2'b00, n_lb_arr_q})
                      || (ctu_top_q && ({1'b0, chunk_i} < {2'b00, n_above_chunks_q}));
   assign lb_done = !lb_needed;
-  assign blocked = !given_q && ((store_needed && !ctu_match) || (lb_needed && !lb_ok));
+  assign blocked = !given_q && settled_q && ((store_needed && !ctu_match_q) || (lb_needed && !lb_ok_q));
   assign active = (go || (state == S_LOAD)) && !blocked;
   assign pipe_busy = sr_valid || sd_valid || se_top || se_left || lr_valid || lbd_valid || lbe_valid;
   assign done = filled_q && (blocks_q == n_blocks_q);
@@ -459,7 +480,7 @@ module imr_loader
           end
         end
         S_WAIT: begin
-          if (ctu_past || (seen_q && !ctu_match)) begin
+          if (settled_q && (ctu_past_q || (seen_q && !ctu_match_q))) begin
             order_err_q <= 1'b1;
             state <= S_IDLE;
           end else if (go) begin
@@ -495,7 +516,7 @@ module imr_loader
       seen_q <= 1'b0;
       given_q <= 1'b0;
     end else begin
-      if (state == S_WAIT && ctu_match) begin
+      if (state == S_WAIT && settled_q && ctu_match_q) begin
         seen_q <= 1'b1;
       end
       if (ld_ready) begin
