@@ -97,6 +97,7 @@ placed-report: $(RESULTS)/3_place.odb
 picture: $(RESULTS)/3_place.odb.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(BUILD)/placed.png \
 	  PICTURE_RESOLUTION=0.27 openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/placed.png -resize 50% -colors 16 $(BUILD)/placed_small.png
 
 # continuous integration: the bench, mutants and lock, the flow through
 # placement with its checks, the early sign-off on the placed design and the
