@@ -11,6 +11,26 @@ proc snap {value origin step} {
   return [expr {$origin + (($value - $origin) / $step) * $step}]
 }
 
+# The router reaches a macro pin only along a track of its layer, and the
+# macros' pins lie on the M4 track pitch from their own origin. A macro is
+# therefore moved down until its pins sit on the M4 tracks.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set ::track_origin [lindex [$m4_tracks getGridY] 0]
+set ::track_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $::track_origin}]
+
+proc pins_on_tracks {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      set offset [expr {($center - $::track_origin) % $::track_pitch}]
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$y - $offset}]
+      return
+    }
+  }
+}
+
 # macros by master, ordered by the bank number in the instance name
 proc macros_of {master pattern count} {
   set found {}
@@ -54,6 +74,7 @@ proc place_column {insts x orient height top bottom row} {
   foreach inst $insts {
     $inst setOrient $orient
     $inst setLocation $x $y
+    pins_on_tracks $inst
     $inst setPlacementStatus FIRM
     set y [expr {$y + $pitch}]
   }
@@ -74,6 +95,7 @@ set x_template [snap [expr {$x_store0 - $template_gap - $template_width}] [$core
 set y_template [snap [expr {([$die yMin] + [$die yMax] - $template_height) / 2}] [$core yMin] $row_height]
 $template_ram setOrient R0
 $template_ram setLocation $x_template $y_template
+pins_on_tracks $template_ram
 $template_ram setPlacementStatus FIRM
 
 # rows and taps
