@@ -22,7 +22,7 @@ include tools/checks.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all floorplan place ci-flow ci-checks placed-report picture check-floorplan FORCE
+.PHONY: all floorplan place cts route gds ci-flow ci-checks placed-report picture check-floorplan FORCE
 
 # content stamps: each is rewritten only when the sums of its files change
 define stamp
@@ -37,6 +37,7 @@ $(eval $(call stamp,netlist,$(NETLIST) $(wildcard constraints/*.sdc) $(FLOW_COMM
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place,flow/pins.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,detail,flow/detail_place.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,cts,flow/cts_setup.tcl flow/cts_repair.tcl $(wildcard constraints/*.sdc) $(FLOW_COMMON)))
 
 # the flow reads the layout constraints through one absolute path, since it copies the file it is given
 $(BUILD)/flow.sdc: FORCE
@@ -60,11 +61,24 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
 
+# the tree, then global and detailed routing with fill, then the final report and the GDS
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
 $(RESULTS)/%.odb.def: $(RESULTS)/%.odb
 	$(ORFS) $*.odb.def
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(BUILD)/placed.v
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
 
 # placed netlist with the scan chains, for the equivalence proof
 $(BUILD)/placed.v: $(RESULTS)/3_place.odb

@@ -43,6 +43,15 @@ export IO_PLACER_V = M5 M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IMR_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(IMR_FLOW)/detail_place.tcl
 
+# clock tree
+# The tree step's own repair would time the ports against ideal clocks. The
+# repair runs in the hook after the macros have joined the tree, with the
+# constraints read again, and the flow's copy of them is gone by then.
+export PRE_CTS_TCL = $(IMR_FLOW)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(IMR_FLOW)/cts_repair.tcl
+export IMR_FLOW_SDC = $(IMR_ROOT)/constraints/imr_flow.sdc
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
