@@ -221,6 +221,8 @@ package imr_model_pkg;
   // one 4x4 template block with origin (bi, bj) in the extended block
   function automatic int block_cost(int mode, int bi, int bj, int rows);
     int diff [4][4];
+    // Unrolled, these loops copy the inlined prediction many times over and the bench's C++
+    // grows to tens of megabytes, so Verilator is told to keep them as loops.
     /* verilator unroll_disable */
     for (int r = 0; r < 4; r++)
       for (int c = 0; c < 4; c++)
@@ -231,7 +233,7 @@ package imr_model_pkg;
     return satd(diff);
   endfunction
 
-  // cost of one mode; set_cu and build_reference come first
+  // cost of one mode, after set_cu and build_reference
   function automatic int mode_cost(int mode);
     int cost = 0;
     if (mode > 66)
@@ -295,7 +297,7 @@ package imr_model_pkg;
       costs[k] = mode_cost(int'(modes[7 * k +: 7]));
   endfunction
 
-  // expected sorted list and error bits; the bench adds ORDER and LOST
+  // expected sorted list and error bits, with ORDER and LOST given by the bench
   function automatic void expected(logic [25:0] geom, logic [153:0] modes, logic [4:0] protocol_errors,
                                    output logic [153:0] sorted, output logic [4:0] errors);
     int costs [CANDS];

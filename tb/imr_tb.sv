@@ -665,7 +665,8 @@ module imr_tb;
       return draw < 55 ? 0 : (w > 8 && draw < 80) ? 3 : 2;
     endfunction
 
-    // CUs of the picture in decoding order, each with its own beats; blocks that no CU covers go with the CTU's last CU
+    // CUs of the picture in decoding order, each with its own beats, and with the blocks that no CU
+    // covers going with their CTU's last CU
     function void build_items(int width, int height);
       int stack_x [$];
       int stack_y [$];
@@ -966,6 +967,7 @@ module imr_tb;
 
   task automatic test_latency16();
     bit written [64][32];
+    CuItem item;
     longint latency;
     longint worst;
     stimulus.mode_style = 2;
@@ -1006,6 +1008,31 @@ module imr_tb;
     $display("FIGURE latency16_cycles %0d", worst);
     if (worst > 240)
       fail($sformatf("16x16 latency %0d cycles, over 240", worst));
+
+    // 8x8 CUs down the diagonal of a new CTU, each waiting for its above-left corner block
+    prepare_picture(128, 128);
+    score(new_item(0, 0, 8, 8, stimulus.random_modes()));
+    for (int by = 0; by < 32; by++)
+      for (int bx = 0; bx < 32; bx++)
+        written[by][bx] = 0;
+    for (int k = 1; k < 16; k++) begin
+      for (int by = 0; by < 2 * k + 2; by++)
+        for (int bx = 0; bx < 2 * k + 2; bx++)
+          if ((by < 2 * k || bx < 2 * k) && !written[by][bx] && !(bx == 2 * k - 1 && by == 2 * k - 1)) begin
+            void'(queue_beat(bx, by));
+            written[by][bx] = 1;
+          end
+      wait_beats_done();
+      item = new_item(8 * k, 8 * k, 8, 8, stimulus.random_modes());
+      offer_list(item);
+      repeat (60) @(core_cb);
+      if (item.done)
+        fail($sformatf("CU %s scored before its corner block", geom_text(item.geom)));
+      send_beat(2 * k - 1, 2 * k - 1);
+      written[2 * k - 1][2 * k - 1] = 1;
+      while (!item.done)
+        @(core_cb);
+    end
   endtask
 
   task automatic test_edges();
