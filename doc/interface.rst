@@ -68,17 +68,29 @@ core_rst_n is low. After a core reset, beats are accepted and dropped without
 REC until the first CU at a picture start. The writer accepts at most one
 beat every two cycles.
 
+rec_pos carries no CTU row, so the writer places every beat in the CTU row
+that it is filling. A beat in the columns of the current CTU belongs to it,
+also at the last CTU of a row and in a picture one CTU wide.
+
 Candidate lists and sorted lists
 --------------------------------
 
-A candidate list describes one CU. The unit accepts up to two lists ahead of
-the one being scored, and returns sorted lists in the order in which lists
-were accepted. A CU is scored only once every available sample that it reads
+A candidate list describes one CU, at any position on the 4-sample grid at
+which it lies inside one CTU and inside the picture. The unit accepts up to
+two lists ahead of the one being loaded, so it holds at most four lists that
+it has accepted and not yet returned (queued, loading, scored, and one in the
+output register). It returns sorted lists in the order in which lists were
+accepted. A CU is scored only once every available sample that it reads
 has been written (the CU waits otherwise), and, where it reads the three rows
 above its CTU row, once the line buffer holds them at every x that it reads.
 In pictures at least three CTUs wide this never waits, and in narrower
 pictures it waits only for the CTU row above to finish. The CU's own samples
 are normally sent after its sorted list has been returned.
+
+A waiting CU whose CTU is completed and copied by further beats before its
+reads are issued returns its input order with ORDER; if its reads were
+already issued, it returns its sorted list. Which of the two happens depends
+on timing, and a source that follows the order above never sees either.
 
 A CU at (0, 0) starts a picture: before it is scored, the writer finishes what
 it holds, clears every written flag, forgets the line buffer's contents and
@@ -122,7 +134,8 @@ index   name          access  fields
 0x05    MBIST_STATUS  R       21:0 FAIL per macro, 30 DONE, 31 FAIL (any)
 ======  ============  ======  ==========================================================
 
-Writing 1 to a sticky bit of STATUS clears it. A bit that is set by an event
+Reserved bits read as 0 and ignore writes. MBIST_STATUS reads as 0 until the
+first memory test run. Writing 1 to a sticky bit of STATUS clears it. A bit that is set by an event
 and cleared in the same access stays set. CONFIGURED is 1 when the core holds
 a copy of CONTROL and PIC_SIZE.
 
