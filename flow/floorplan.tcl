@@ -59,12 +59,15 @@ set template_height [[$template_ram getMaster] getHeight]
 # band columns, east to west
 # Pins sit on the west edge in R0, so the columns stand back to back in pairs
 # and MY turns a column's pins east, into the channel that it shares.
+# The macros' M4 obstructions cover their whole outline, so the two columns of
+# a pair stand at least the M4 spacing apart.
 set channel [expr {round(12.0 * $dbu)}]
+set back_gap [[[ord::get_db_tech] findLayer M4] getSpacing]
 set x_line2 [snap [expr {[$die xMax] - $line_width}] [$core xMin] $site_width]
 set x_line1 [snap [expr {$x_line2 - $channel - $line_width}] [$core xMin] $site_width]
-set x_line0 [snap [expr {$x_line1 - $line_width}] [$core xMin] $site_width]
+set x_line0 [snap [expr {$x_line1 - $back_gap - $line_width}] [$core xMin] $site_width]
 set x_store1 [snap [expr {$x_line0 - $channel - $store_width}] [$core xMin] $site_width]
-set x_store0 [snap [expr {$x_store1 - $store_width}] [$core xMin] $site_width]
+set x_store0 [snap [expr {$x_store1 - $back_gap - $store_width}] [$core xMin] $site_width]
 
 # columns stack from the north edge, each macro on a whole number of rows
 proc place_column {insts x orient height top bottom row} {
