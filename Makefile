@@ -68,8 +68,11 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+# the final layout goes where sign-off and the checks read it
+$(BUILD)/final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	cp $(RESULTS)/6_final.gds $@
 
 $(RESULTS)/%.odb.def: $(RESULTS)/%.odb
 	$(ORFS) $*.odb.def
@@ -78,7 +81,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(BUILD)/placed.v
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
-gds: $(RESULTS)/6_final.gds
+gds: $(BUILD)/final.gds
 
 # placed netlist with the scan chains, for the equivalence proof
 $(BUILD)/placed.v: $(RESULTS)/3_place.odb
