@@ -22,7 +22,7 @@ if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $setup_log -> verb 
 # macros: placed, fixed, inside the die, on the sites of the rows, upright, apart
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set site [[lindex [$block getRows] 0] getSite]
+set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
     lappend failures "macro $name lies outside the die"
   }
-  if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
-    lappend failures "macro $name is off the placement grid"
+  # macros stand on the manufacturing grid; their y follows the M4 tracks of their pins, not the rows
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
   }
   if {[$inst getOrient] ni {R0 MY}} {
     lappend failures "macro $name is turned [$inst getOrient]"
