@@ -126,5 +126,12 @@ sees these paths either.
 
 The flow's final report gives a worst static drop of 68 mV on VDD with its
 own sources, and finds 5 macro supply pins with metal that no wire reaches.
-The sign-off groups placement, grid and macros passed on this layout.
+``make check-floorplan`` passed on the new floorplan, and sign-off's layout
+groups passed on the routed layout (antenna does not apply to the kit)::
+
+  PASS  placement    4 of 4 items passed, 55 s
+  PASS  grid         7 of 7 items passed, 107 s
+  PASS  macros       15 of 15 items passed, 134 s
+  PASS  routing      5 of 5 items passed, 713 s
+
 Power, drop, DRC, LVS and the equivalence of the final netlist were not run.
