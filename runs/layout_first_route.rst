@@ -134,4 +134,6 @@ groups passed on the routed layout (antenna does not apply to the kit)::
   PASS  macros       15 of 15 items passed, 134 s
   PASS  routing      5 of 5 items passed, 713 s
 
-Power, drop, DRC, LVS and the equivalence of the final netlist were not run.
+The final netlist was proved equal to the RTL by the equivalence job
+(``tclsh tools/equiv.tcl``, scan_en and test_mode held at 0). Power, drop,
+DRC and LVS were not run.
