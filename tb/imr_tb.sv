@@ -968,6 +968,11 @@ module imr_tb;
   task automatic test_latency16();
     bit written [64][32];
     CuItem item;
+    CuItem previous;
+    int origin_x;
+    int origin_y;
+    int block_x;
+    int block_y;
     longint latency;
     longint worst;
     stimulus.mode_style = 2;
@@ -1018,21 +1023,59 @@ module imr_tb;
     for (int k = 1; k < 16; k++) begin
       for (int by = 0; by < 2 * k + 2; by++)
         for (int bx = 0; bx < 2 * k + 2; bx++)
-          if ((by < 2 * k || bx < 2 * k) && !written[by][bx] && !(bx == 2 * k - 1 && by == 2 * k - 1)) begin
+          if ((by < 2 * k || bx < 2 * k) && !written[by][bx] && !(bx == 2 * k - 2 && by == 2 * k - 2)) begin
             void'(queue_beat(bx, by));
             written[by][bx] = 1;
           end
       wait_beats_done();
       item = new_item(8 * k, 8 * k, 8, 8, stimulus.random_modes());
       offer_list(item);
-      repeat (60) @(core_cb);
+      repeat (200) @(core_cb);
       if (item.done)
         fail($sformatf("CU %s scored before its corner block", geom_text(item.geom)));
-      send_beat(2 * k - 1, 2 * k - 1);
-      written[2 * k - 1][2 * k - 1] = 1;
+      send_beat(2 * k - 2, 2 * k - 2);
+      written[2 * k - 2][2 * k - 2] = 1;
       while (!item.done)
         @(core_cb);
     end
+
+    // The bottom-right 32x32 of CTU row 1 comes as 8x8 CUs in z-order, each list offered before
+    // the beats of the CU ahead of it. Those beats arrive in raster order with a long pause before
+    // the last one, which a right neighbour reads. The store still holds CTU row 0 there, so a CU
+    // that starts early scores old samples.
+    prepare_picture(128, 256);
+    score(new_item(0, 0, 8, 8, stimulus.random_modes()));
+    for (int by = 0; by < 64; by++)
+      for (int bx = 0; bx < 32; bx++)
+        if (by < 56 || bx < 24)
+          void'(queue_beat(bx, by));
+    wait_beats_done();
+    previous = null;
+    for (int n = 0; n <= 16; n++) begin
+      item = null;
+      if (n < 16) begin
+        origin_x = 96 + 16 * ((n / 4) % 2) + 8 * (n % 2);
+        origin_y = 224 + 16 * (n / 8) + 8 * ((n / 2) % 2);
+        item = new_item(origin_x, origin_y, 8, 8, stimulus.random_modes());
+        offer_list(item);
+      end
+      if (previous != null) begin
+        while (!previous.done)
+          @(core_cb);
+        block_x = int'(previous.geom[25:15]);
+        block_y = int'(previous.geom[14:4]);
+        send_beat(block_x, block_y);
+        send_beat(block_x + 1, block_y);
+        send_beat(block_x, block_y + 1);
+        repeat (200) @(core_cb);
+        if (item != null && n % 2 == 1 && item.done)
+          fail($sformatf("CU %s scored before the last block of its left neighbour", geom_text(item.geom)));
+        send_beat(block_x + 1, block_y + 1);
+      end
+      previous = item;
+    end
+    wait_idle();
+    expect_status('0);
   endtask
 
   task automatic test_edges();

@@ -34,7 +34,7 @@ no whole sign-off run has been made.
 | SLVT share | at most 25% | 0% | tests/vt_mix.tcl |
 | scan | 16 chains within 5% | 16 chains of 968 to 969 flops, 1 lockup latch | make check-floorplan |
 | coverage | 90% lines and branches | 99.4% lines, 98.8% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 control | 76.7% and 90% (open) | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 control | 86.7% and 90% | sign-off mutants |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antenna | clean | not run | |
 
@@ -46,11 +46,10 @@ for func, mbist and shift, synthesis, the flow through a timing-repaired
 placement with scan swapped and stitched, the early sign-off of the placed
 design, and the equivalence proof of the placed netlist against the RTL.
 
-Open: the mutant score (76.7% of the 30 drawn over all modules, against 85%),
-the clock tree, routing and GDS (the line buffer's macros need their pins put
-on M4 tracks first), the whole sign-off run, IR drop, and the RTL freeze. The
-cell count is 88,826 against the estimate of 50,000, with LANES at its lowest
-value. signoff/pending lists every open sign-off item.
+Open: the clock tree, routing and GDS (the line buffer's macros need their
+pins put on M4 tracks first), the whole sign-off run, IR drop, and the RTL
+freeze. The cell count is 88,826 against the estimate of 50,000, with LANES at
+its lowest value. signoff/pending lists every open sign-off item.
 
 ## Using it
 
