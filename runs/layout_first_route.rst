@@ -103,6 +103,18 @@ constraints. The clock tree and global route rows use placement estimates on
 the saved databases, the final rows extracted parasitics. Area counts the
 standard cells without taps and fill, and the macros.
 
+Sign-off's slack and electrical groups on the same layout agree with the
+last rows, somewhat better on setup, and add 20 pins whose slew exceeds the
+Liberty limit by up to 14 ps at SS::
+
+  fail setup/func/SS: -0.025364 ns (at least 0), g_lane[1].u_lane.coef[15][0]$_DFF_P_/QN to g_lane[1].u_lane.s7_sum[14]$_DFF_P_/D; 83 of 32898 endpoints miss, by 0.8683 ns in all
+  fail setup/mbist/SS: -0.68024 ns (at least 0), u_memories.u_mbist.element[2]$_SDFFE_PP0P_/QN to u_memories.g_lb[9].u_sram.u_macro/wd_in[33]; 1271 of 33013 endpoints miss, by 226 ns in all
+  fail hold/shift/SS: -0.075748 ns (at least 0), u_regs.copy_enable$_SDFFE_PP0P_/QN to u_regs.core_enable$_SDFFE_PP0P_/D; 25 of 32896 endpoints miss, by 1.444 ns in all
+  fail hold/shift/FF: -0.057443 ns (at least 0), u_regs.copy_enable$_SDFFE_PP0P_/QN to u_regs.core_enable$_SDFFE_PP0P_/D; 25 of 32896 endpoints miss, by 1.235 ns in all
+  fail slew/func/SS: 20 pins over; worst _136028_/A1 0.334 ns (at most 0.32), _136028_/B1 0.334 ns (at most 0.32)
+  FAIL  electrical   16 of 19 items passed, 817 s
+  FAIL  slack        57 of 63 items passed, 818 s
+
 Failed or not checked
 ---------------------
 
