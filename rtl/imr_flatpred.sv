@@ -73,104 +73,83 @@ module imr_flatpred
     sample = side[k*SAMPLE_BITS +: SAMPLE_BITS];
   endfunction
 
-  // dc group sums of the loaded arrays
-  logic [13:0] top_head;
-  logic [12:0] top_middle;
-  logic [13:0] top_tail;
-  logic [13:0] left_head;
-  logic [10:0] left_pair10;
-  logic [12:0] left_middle;
-  logic [10:0] left_pair18;
-  logic [13:0] left_tail;
-  logic [10:0] left_pair34;
-  logic [13:0] top_head_sum;
-  logic [12:0] top_middle_sum;
-  logic [13:0] top_tail_sum;
-  logic [13:0] left_head_sum;
-  logic [12:0] left_middle_sum;
-  logic [13:0] left_tail_sum;
-  logic [5:0]  group_wt;
-  logic [5:0]  group_ht;
+  function automatic logic [12:0] span_sum(input logic [REF_SIDE*SAMPLE_BITS-1:0] side, input int first, input int last);
+    span_sum = '0;
+    for (int k = first; k <= last; k++) begin
+      span_sum = span_sum + 13'(sample(side, k));
+    end
+  endfunction
 
-  always_comb begin
-    top_head_sum = '0;
-    top_middle_sum = '0;
-    top_tail_sum = '0;
-    left_head_sum = '0;
-    left_middle_sum = '0;
-    left_tail_sum = '0;
-    for (int k = 1; k <= 12; k++) begin
-      top_head_sum = top_head_sum + 14'(sample(shadow_top, k));
-    end
-    for (int k = 13; k <= 20; k++) begin
-      top_middle_sum = top_middle_sum + 13'(sample(shadow_top, k));
-    end
-    for (int k = 21; k <= 36; k++) begin
-      top_tail_sum = top_tail_sum + 14'(sample(shadow_top, k));
-    end
-    for (int k = 1; k <= 10; k++) begin
-      left_head_sum = left_head_sum + 14'(sample(shadow_left, k));
-    end
-    for (int k = 13; k <= 18; k++) begin
-      left_middle_sum = left_middle_sum + 13'(sample(shadow_left, k));
-    end
-    for (int k = 21; k <= 34; k++) begin
-      left_tail_sum = left_tail_sum + 14'(sample(shadow_left, k));
-    end
-  end
+  // dc group sums of the loaded arrays
+  // no group is wider than five samples, and no group spans a Wt or Ht
+  // boundary, so every later stage only masks and adds a few operands
+  logic [11:0] top_group [9];
+  logic [12:0] left_five [4];
+  logic [11:0] left_four;
+  logic [11:0] left_three [2];
+  logic [10:0] left_pair [3];
+  logic [6:0]  group_count;
+  logic        group_wt20;
+  logic        group_wt36;
+  logic        group_ht12;
+  logic        group_ht18;
+  logic        group_ht20;
+  logic        group_ht34;
+  logic        group_ht36;
 
   always_ff @(posedge clk) begin
-    top_head <= top_head_sum;
-    top_middle <= top_middle_sum;
-    top_tail <= top_tail_sum;
-    left_head <= left_head_sum;
-    left_pair10 <= 11'(sample(shadow_left, 11)) + 11'(sample(shadow_left, 12));
-    left_middle <= left_middle_sum;
-    left_pair18 <= 11'(sample(shadow_left, 19)) + 11'(sample(shadow_left, 20));
-    left_tail <= left_tail_sum;
-    left_pair34 <= 11'(sample(shadow_left, 35)) + 11'(sample(shadow_left, 36));
-    group_wt <= shadow_wt;
-    group_ht <= shadow_ht;
+    for (int g = 0; g < 9; g++) begin
+      top_group[g] <= 12'(span_sum(shadow_top, 4 * g + 1, 4 * g + 4));
+    end
+    left_five[0] <= span_sum(shadow_left, 1, 5);
+    left_five[1] <= span_sum(shadow_left, 6, 10);
+    left_pair[0] <= 11'(span_sum(shadow_left, 11, 12));
+    left_three[0] <= 12'(span_sum(shadow_left, 13, 15));
+    left_three[1] <= 12'(span_sum(shadow_left, 16, 18));
+    left_pair[1] <= 11'(span_sum(shadow_left, 19, 20));
+    left_five[2] <= span_sum(shadow_left, 21, 25);
+    left_five[3] <= span_sum(shadow_left, 26, 30);
+    left_four <= 12'(span_sum(shadow_left, 31, 34));
+    left_pair[2] <= 11'(span_sum(shadow_left, 35, 36));
+    group_count <= 7'(shadow_wt) + 7'(shadow_ht);
+    group_wt20 <= shadow_wt >= 6'd20;
+    group_wt36 <= shadow_wt >= 6'd36;
+    group_ht12 <= shadow_ht >= 6'd12;
+    group_ht18 <= shadow_ht >= 6'd18;
+    group_ht20 <= shadow_ht >= 6'd20;
+    group_ht34 <= shadow_ht >= 6'd34;
+    group_ht36 <= shadow_ht >= 6'd36;
+  end
+
+  // four masked partial totals, the rounding term in the last
+  logic [14:0] dc_part [4];
+  logic [6:0]  part_count;
+
+  always_ff @(posedge clk) begin
+    dc_part[0] <= 15'(top_group[0]) + 15'(top_group[1]) + 15'(top_group[2])
+                + 15'(left_five[0]) + 15'(left_five[1]);
+    dc_part[1] <= (group_wt20 ? 15'(top_group[3]) + 15'(top_group[4]) : 15'd0)
+                + (group_wt36 ? 15'(top_group[5]) + 15'(top_group[6]) + 15'(top_group[7]) : 15'd0);
+    dc_part[2] <= (group_wt36 ? 15'(top_group[8]) : 15'd0)
+                + (group_ht12 ? 15'(left_pair[0]) : 15'd0)
+                + (group_ht18 ? 15'(left_three[0]) + 15'(left_three[1]) : 15'd0)
+                + (group_ht20 ? 15'(left_pair[1]) : 15'd0);
+    dc_part[3] <= (group_ht34 ? 15'(left_five[2]) + 15'(left_five[3]) + 15'(left_four) : 15'd0)
+                + (group_ht36 ? 15'(left_pair[2]) : 15'd0)
+                + 15'(group_count[6:1]);
+    part_count <= group_count;
   end
 
   // dc total over Wt and Ht, rounded, and its division
-  logic [6:0]             dc_count;
-  logic [DC_BITS-1:0]     dc_total;
   logic [DC_BITS-1:0]     dc_numerator;
   logic [17:0]            dc_factor;
   logic [DC_BITS+17:0]    dc_product;
   logic [SAMPLE_BITS-1:0] dc_next;
-  logic [1:0]             dc_age;
-
-  always_comb begin
-    dc_count = 7'(group_wt) + 7'(group_ht);
-    dc_total = DC_BITS'(top_head) + DC_BITS'(left_head) + DC_BITS'(dc_count[6:1]);
-    if (group_wt >= 6'd20) begin
-      dc_total = dc_total + DC_BITS'(top_middle);
-    end
-    if (group_wt >= 6'd36) begin
-      dc_total = dc_total + DC_BITS'(top_tail);
-    end
-    if (group_ht >= 6'd12) begin
-      dc_total = dc_total + DC_BITS'(left_pair10);
-    end
-    if (group_ht >= 6'd18) begin
-      dc_total = dc_total + DC_BITS'(left_middle);
-    end
-    if (group_ht >= 6'd20) begin
-      dc_total = dc_total + DC_BITS'(left_pair18);
-    end
-    if (group_ht >= 6'd34) begin
-      dc_total = dc_total + DC_BITS'(left_tail);
-    end
-    if (group_ht >= 6'd36) begin
-      dc_total = dc_total + DC_BITS'(left_pair34);
-    end
-  end
+  logic [2:0]             dc_age;
 
   always_ff @(posedge clk) begin
-    dc_numerator <= dc_total;
-    dc_factor <= dc_reciprocal(dc_count);
+    dc_numerator <= DC_BITS'(dc_part[0]) + DC_BITS'(dc_part[1]) + DC_BITS'(dc_part[2]) + DC_BITS'(dc_part[3]);
+    dc_factor <= dc_reciprocal(part_count);
   end
 
   assign dc_product = (DC_BITS+18)'(dc_numerator) * (DC_BITS+18)'(dc_factor);
@@ -179,28 +158,31 @@ module imr_flatpred
     dc_next <= dc_product[DC_SHIFT +: SAMPLE_BITS];
   end
 
-  // dc_next follows stable arrays three cycles later, and the count also
+  // dc_next follows stable arrays four cycles later, and the count also
   // restarts at ref_swap so that a loader holding ld_ready across a swap
   // still waits for the new value
   always_ff @(posedge clk) begin
     if (!rst_n || !ld_ready || ref_swap) begin
-      dc_age <= 2'd0;
-    end else if (dc_age != 2'd3) begin
-      dc_age <= dc_age + 2'd1;
+      dc_age <= 3'd0;
+    end else if (dc_age != 3'd4) begin
+      dc_age <= dc_age + 3'd1;
     end
   end
 
-  assign dc_ready = ld_ready && (dc_age == 2'd3);
+  assign dc_ready = ld_ready && (dc_age == 3'd4);
 
   // constants of the loaded CU
+  // a = Wt / 4 is 3, 5 or 9 and b = Ht / 2 is 5, 6, 9, 10, 17 or 18, so each
+  // is held as shifts and the step weights take one adder instead of a multiplier
   logic [4:0]             shadow_a;
   logic [4:0]             shadow_b;
   logic [SAMPLE_BITS-1:0] shadow_far_top;
   logic [SAMPLE_BITS-1:0] shadow_far_left;
   logic [5:0]             next_wt;
   logic [5:0]             next_ht;
-  logic [4:0]             next_b;
-  logic [4:0]             next_a2;
+  logic [1:0]             next_a_shift;
+  logic [2:0]             next_b_high;
+  logic                   next_b_low;
   logic [14:0]            next_far_top;
   logic [14:0]            next_far_left;
   logic [9:0]             next_rounding;
@@ -227,8 +209,9 @@ module imr_flatpred
   always_ff @(posedge clk) begin
     next_wt <= shadow_wt;
     next_ht <= shadow_ht;
-    next_b <= shadow_b;
-    next_a2 <= {shadow_a[3:0], 1'b0};
+    next_a_shift <= shadow_a[3] ? 2'd3 : (shadow_a[2] ? 2'd2 : 2'd1);
+    next_b_high <= shadow_b[4] ? 3'd4 : (shadow_b[3] ? 3'd3 : 3'd2);
+    next_b_low <= shadow_b[1];
     next_far_top <= 15'(shadow_b) * 15'(shadow_far_top);
     next_far_left <= 15'({shadow_a[3:0], 1'b0}) * 15'(shadow_far_left);
     next_rounding <= 10'({shadow_a[3:0], 2'b00}) * 10'(shadow_b);
@@ -238,8 +221,9 @@ module imr_flatpred
   // constants of the scored CU, taken over at ref_swap
   logic [5:0]             current_wt;
   logic [5:0]             current_ht;
-  logic [4:0]             current_b;
-  logic [4:0]             current_a2;
+  logic [1:0]             current_a_shift;
+  logic [2:0]             current_b_high;
+  logic                   current_b_low;
   logic [14:0]            current_far_top;
   logic [14:0]            current_far_left;
   logic [9:0]             current_rounding;
@@ -250,8 +234,9 @@ module imr_flatpred
     if (ref_swap) begin
       current_wt <= next_wt;
       current_ht <= next_ht;
-      current_b <= next_b;
-      current_a2 <= next_a2;
+      current_a_shift <= next_a_shift;
+      current_b_high <= next_b_high;
+      current_b_low <= next_b_low;
       current_far_top <= next_far_top;
       current_far_left <= next_far_left;
       current_rounding <= next_rounding;
@@ -274,8 +259,9 @@ module imr_flatpred
   // so it takes the loaded CU's constants
   logic [5:0]          p1_wt;
   logic [5:0]          p1_ht;
-  logic [4:0]          p1_b;
-  logic [4:0]          p1_a2;
+  logic [1:0]          p1_a_shift;
+  logic [2:0]          p1_b_high;
+  logic                p1_b_low;
   logic [14:0]         p1_far_top;
   logic [14:0]         p1_far_left;
   logic [9:0]          p1_rounding;
@@ -292,8 +278,9 @@ module imr_flatpred
     if (ref_swap) begin
       p1_wt = next_wt;
       p1_ht = next_ht;
-      p1_b = next_b;
-      p1_a2 = next_a2;
+      p1_a_shift = next_a_shift;
+      p1_b_high = next_b_high;
+      p1_b_low = next_b_low;
       p1_far_top = next_far_top;
       p1_far_left = next_far_left;
       p1_rounding = next_rounding;
@@ -301,8 +288,9 @@ module imr_flatpred
     end else begin
       p1_wt = current_wt;
       p1_ht = current_ht;
-      p1_b = current_b;
-      p1_a2 = current_a2;
+      p1_a_shift = current_a_shift;
+      p1_b_high = current_b_high;
+      p1_b_low = current_b_low;
       p1_far_top = current_far_top;
       p1_far_left = current_far_left;
       p1_rounding = current_rounding;
@@ -311,14 +299,14 @@ module imr_flatpred
     p1_left_span = p1_wt - 6'd1 - p1_column;
     p1_column_count = p1_column + 6'd1;
     p1_row_count = p1_row + 6'd1;
-    p1_left_weight = 10'(p1_b) * 10'(p1_left_span);
+    p1_left_weight = (10'(p1_left_span) << p1_b_high) + (10'(p1_left_span) << p1_b_low);
     p1_partial = NUM_BITS'(p1_column_count) * NUM_BITS'(p1_far_top)
                + NUM_BITS'(p1_row_count) * NUM_BITS'(p1_far_left)
                + NUM_BITS'(p1_rounding);
     p1_top_span = '0;
     for (int k = 0; k < 4; k++) begin
       p1_top_span = p1_ht - 6'd1 - p1_row - 6'(k);
-      p1_top_weight[k*10 +: 10] = 10'(p1_a2) * 10'(p1_top_span);
+      p1_top_weight[k*10 +: 10] = (10'(p1_top_span) + (10'(p1_top_span) << p1_a_shift)) << 1;
     end
   end
 

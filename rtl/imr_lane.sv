@@ -242,6 +242,7 @@ module imr_lane
   logic [4*SAMPLE_BITS-1:0] s1_template;
   logic                     s1_vertical;
   logic [13:0]              s1_inverse;
+  logic [15:0]              s1_triple;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -258,6 +259,7 @@ module imr_lane
     s1_template <= s0_template;
     s1_vertical <= round_vertical;
     s1_inverse <= inverse_of(round_distance);
+    s1_triple <= 16'(inverse_of(round_distance)) * 16'd3;
   end
 
   // tap sides and indices, negative taps projected
@@ -268,7 +270,8 @@ module imr_lane
   logic [TAPS*6-1:0] s1_index;
   logic [TAPS-1:0]   s1_left;
 
-  // -base is ~base + 1, so the first tap's projection needs no negation
+  // -base is ~base + 1, so the first tap's projection needs no negation,
+  // and the fourth tap takes a registered 3 * inverse to save an adder level
   always_comb begin
     s1_below = ~s1_base[5:0];
     s1_projection = 16'(s1_below) * 16'(s1_inverse) + 16'(s1_inverse) + 16'd128;
@@ -276,7 +279,7 @@ module imr_lane
     s1_far = '0;
     for (int m = 0; m < TAPS; m++) begin
       s1_tap = s1_base + 8'(m);
-      s1_far = s1_projection - 16'(m) * 16'(s1_inverse);
+      s1_far = s1_projection - ((m == 3) ? s1_triple : 16'(m) * 16'(s1_inverse));
       s1_index[m*6 +: 6] = s1_tap[7] ? s1_far[13:8] : s1_tap[5:0];
       s1_left[m] = s1_vertical ? s1_tap[7] : !s1_tap[7];
     end
@@ -451,17 +454,25 @@ module imr_lane
     s5_restart = s5_valid && (s5_tag.step == 2'd0);
   end
 
+  // a restart comes only with step 0, which adds, so it just clears the
+  // accumulator ahead of the adder
+  logic signed [COEF_BITS-1:0] coef_base [16];
+
+  always_comb begin
+    for (int n = 0; n < 16; n++) begin
+      coef_base[n] = s5_restart ? '0 : coef[n];
+    end
+  end
+
   // the four steps of a block arrive back to back, so the coefficients need
   // no enable and what they take between blocks is never read
   always_ff @(posedge gclk) begin
     for (int p = 0; p < 4; p++) begin
       for (int q = 0; q < 4; q++) begin
-        if (s5_restart) begin
-          coef[4*p+q] <= COEF_BITS'(s5_row[q]);
-        end else if (^(2'(p) & s5_tag.step)) begin
-          coef[4*p+q] <= coef[4*p+q] - COEF_BITS'(s5_row[q]);
+        if (^(2'(p) & s5_tag.step)) begin
+          coef[4*p+q] <= coef_base[4*p+q] - COEF_BITS'(s5_row[q]);
         end else begin
-          coef[4*p+q] <= coef[4*p+q] + COEF_BITS'(s5_row[q]);
+          coef[4*p+q] <= coef_base[4*p+q] + COEF_BITS'(s5_row[q]);
         end
       end
     end
