@@ -35,36 +35,45 @@ routed database.
 Clock tree
 ----------
 
-The SRAM clock pins are taken off core_clk before the tree is built and are
-joined afterwards to the leaf net of the nearest register on an ungated
-branch (flow/cts_setup.tcl, flow/cts_repair.tcl). Most macros landed within
-8 um of that register. Four (g_lb[4], g_lb[9], g_lb[14], g_store[5]) landed
-21 to 40 um from it. The hook then reads the layout constraints again,
-so that the port budgets count from the built tree, and repairs timing.
+The SRAM clock pins are taken off core_clk before the tree is built
+(flow/cts_setup.tcl). Afterwards each pin gets a leaf buffer of its own, a
+copy of the leaf driver of the nearest register on an ungated branch, on the
+same parent net (flow/cts_repair.tcl). The hook then reads the layout
+constraints again, so that the port budgets count from the built tree, and
+repairs timing.
 
-The tree has 633 buffers on core_clk (15,348 registers and 23 macro pins) and
-8 on cfg_clk (153 registers). ``make check-clock-tree`` on the final DEF with
-its SPEF, at SS::
+In the first version the macro pins were joined straight to that register's
+leaf net. Four corner macros (g_lb[4], g_lb[9], g_lb[14], g_store[5]) stand 21
+to 40 um from the nearest such register, so their leaves carried a long wire
+and a macro pin, and sign-off's clock check failed on the leaves' registers::
+
+  fail slew/func/TT: 136.33 ps (at most 60), u_memories.g_lb[14].u_collar.read_copy[47]$_DFF_P_/CLK; 231 of 15501 pins over
+
+With the leaf buffers, ``make check-clock-tree`` on the final DEF with its
+SPEF gives at SS::
 
   clock    sinks      count   min ps   max ps  mean ps  skew ps
-  core_clk registers  15348    349.1    443.4    363.8     94.3
-  core_clk macros        23    382.9    454.6    409.0     71.7
-  core_clk all        15371    349.1    454.6    363.9    105.5
-  core_clk macros clocked 45.2 ps after the registers on average
-  cfg_clk  registers    153    192.3    194.4    193.5      2.0
+  core_clk registers  15348    350.7    380.2    364.9     29.5
+  core_clk macros        23    369.4    394.0    385.4     24.5
+  core_clk all        15371    350.7    394.0    365.0     43.3
+  core_clk macros clocked 20.5 ps after the registers on average
+  cfg_clk  registers    153    190.8    192.7    191.9      1.9
   PASS clock tree at SS: both clocks reach every register and macro through a built tree
 
-and at FF::
+====================================  ==============  ==============
+figure, final layout                  leaf net        leaf buffer
+====================================  ==============  ==============
+register clock pins, SS min-max (ps)  349.1-443.4     350.7-380.2
+macros after registers, SS (ps)       45.2            20.5
+clock pins over 60 ps, SS             395             2 (macros)
+worst clock slew, SS (ps)             207             66
+hold buffers (tree, global route)     6,912 + 1,175   6,096 + 898
+====================================  ==============  ==============
 
-  core_clk registers  15348    188.6    236.7    200.7     48.2
-  core_clk macros        23    212.0    246.6    223.5     34.7
-  core_clk macros clocked 22.8 ps after the registers on average
-  cfg_clk  registers    153    103.8    106.3    105.3      2.5
-  PASS clock tree at FF: both clocks reach every register and macro through a built tree
-
-The hold repair after the tree added 6,912 buffers, and 1,175 more after
-global routing. The stock tree step of the earlier attempt, with the macros
-on a tree of their own and the ports timed against ideal clocks, added 12,729.
+The tree has 633 buffers on core_clk (15,348 registers) and 8 on cfg_clk
+(153 registers). The stock tree step of the earlier attempt, with the macros
+on a tree of their own and the ports timed against ideal clocks, added 12,729
+hold buffers.
 
 Global route
 ------------
@@ -72,17 +81,17 @@ Global route
 ::
 
   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-  M2              887638        194010           21.86%             1 /  0 /  5
-  M3             1304973        536846           41.14%             0 /  1 / 13
-  M4              970471        338252           34.85%             2 /  0 / 41
-  M5             1403156        400720           28.56%             0 /  1 /  4
-  M6              964239        393931           40.85%             2 /  0 / 126
-  M7              908455        286383           31.52%             0 /  1 / 19
-  Total          6438932       2150142           33.39%             5 /  3 / 208
+  M2              887595        198212           22.33%             1 /  0 /  9
+  M3             1304973        536249           41.09%             0 /  2 / 33
+  M4              970471        330146           34.02%             2 /  0 / 71
+  M5             1403156        395355           28.18%             0 /  1 /  6
+  M6              964239        396243           41.09%             1 /  0 / 127
+  M7              908455        292909           32.24%             0 /  2 / 24
+  Total          6438889       2149114           33.38%             4 /  5 / 270
 
-The tightest gcell is at (12.5, 49.0) um, 108% of what detailed routing can
+The tightest gcell is at (67.3, 144.8) um, 108% of what detailed routing can
 fill, and 1.5% of the die is above 100%. The detailed router cleared all of
-it: 1,241,136 um of wire and 1,315,063 vias on M2 to M7.
+it in 20 s: 1,241,242 um of wire and 1,310,613 vias on M2 to M7.
 
 Results
 -------
@@ -91,11 +100,11 @@ Results
 stage                  WNS (ps)   TNS (ns)   ends    hold (ps)  overflow     DRC    area (um2)  cells
 =====================  =========  =========  ======  =========  ===========  =====  ==========  =======
 placement              -62.7      n/a        n/a     n/a        n/a          n/a    33,967      103,212
-clock tree             -94.0      -11.78     352     +2.8       n/a          n/a    34,383      107,613
-global route           -62.0      -5.35      254     +8.7       208 tracks   n/a    34,581      108,909
-final                  -38.4      -2.08      133     +8.2       n/a          0      34,581      108,909
-final, mbist mode      -720.9     -258.7     1,505   +8.2       n/a          0      34,581      108,909
-final, shift mode      +91.5      0          0       -90.7      n/a          0      34,581      108,909
+clock tree             -118.3     -17.88     371     -2.4       n/a          n/a    34,312      106,705
+global route           -69.6      -8.71      304     +9.6       270 tracks   n/a    34,468      107,935
+final                  -49.0      -3.77      187     +9.6       n/a          0      34,468      107,935
+final, mbist mode      -693.0     -264.1     1,594   +9.6       n/a          0      34,468      107,935
+final, shift mode      +142.7     0          0       -94.6      n/a          0      34,468      107,935
 =====================  =========  =========  ======  =========  ===========  =====  ==========  =======
 
 Placement slack is the flow's own, with ideal clocks and the layout
@@ -103,9 +112,14 @@ constraints. The clock tree and global route rows use placement estimates on
 the saved databases, the final rows extracted parasitics. Area counts the
 standard cells without taps and fill, and the macros.
 
-Sign-off's slack and electrical groups on the same layout agree with the
-last rows, somewhat better on setup, and add 20 pins whose slew exceeds the
-Liberty limit by up to 14 ps at SS::
+The same flow with the macros on the leaf nets ended at -38.4 ps (-2.08 ns,
+133 ends), and one run with SLEW_MARGIN = 10, not kept, at -11.8 ps (-0.14 ns,
+28 ends). Small changes upstream move the final slack by tens of ps, so a
+single run says little about a setting.
+
+Sign-off's slack and electrical groups on the first version agreed with the
+flow's figures, somewhat better on setup, and added 20 pins whose slew exceeds
+the Liberty limit by up to 14 ps at SS::
 
   fail setup/func/SS: -0.025364 ns (at least 0), g_lane[1].u_lane.coef[15][0]$_DFF_P_/QN to g_lane[1].u_lane.s7_sum[14]$_DFF_P_/D; 83 of 32898 endpoints miss, by 0.8683 ns in all
   fail setup/mbist/SS: -0.68024 ns (at least 0), u_memories.u_mbist.element[2]$_SDFFE_PP0P_/QN to u_memories.g_lb[9].u_sram.u_macro/wd_in[33]; 1271 of 33013 endpoints miss, by 226 ns in all
@@ -118,34 +132,36 @@ Liberty limit by up to 14 ps at SS::
 Failed or not checked
 ---------------------
 
-Functional setup misses by 38 ps on 133 ends, mostly the lanes' s7_sum and
+Functional setup misses by 49 ps on 187 ends, mostly the lanes' s7_sum and
 the flat predictor's p3_scaled and flat_planar. The flow's repairs make little
 headway, because the layout constraints leave scan_en free and so time
-scan_en to every SE pin at 1 ns. Those paths (-223 ps after the tree) are the
-worst ends of each repair, and the repair after global routing left its worst
-end where it was. They exist in no sign-off mode.
+scan_en to every SE pin at 1 ns. Those paths (-220 ps after the tree, -231 ps
+at global route) are the worst ends of each repair, and the repair after
+global routing left its worst end where it was. They exist in no sign-off
+mode.
 
-Memory test mode misses by 721 ps, from the March controller's write data
+Memory test mode misses by 693 ps, from the March controller's write data
 (u_memories.u_mbist.element) to the macros' wd_in pins. The layout
 constraints hold mbist_en at 0, so no repair step sees these paths.
 
-Scan shift misses hold by up to 91 ps at 26 ends, core_clk registers of
-u_regs (and scan_out[15]) whose data come from cfg_clk registers. In shift
-both ports carry the same tester clock, but the cfg_clk tree is about 200 ps
-shorter than the core_clk tree (167 against 363 ps at SS on the worst path).
-The layout constraints treat the two clocks as asynchronous, so no repair step
-sees these paths either.
+Scan shift misses hold by up to 95 ps at 26 ends, core_clk registers of
+u_regs whose data come from cfg_clk registers. In shift
+both ports carry the same tester clock, but the cfg_clk tree is about 170 ps
+shorter than the core_clk tree (192 against 365 ps mean at SS). The layout
+constraints treat the two clocks as asynchronous, so no repair step sees these
+paths either.
 
 The flow's final report gives a worst static drop of 68 mV on VDD with its
 own sources, and finds 5 macro supply pins with metal that no wire reaches.
 ``make check-floorplan`` passed on the new floorplan, and sign-off's layout
-groups passed on the routed layout (antenna does not apply to the kit)::
+groups passed on the first version of the routed layout, with the macros on
+the leaf nets (antenna does not apply to the kit)::
 
   PASS  placement    4 of 4 items passed, 55 s
   PASS  grid         7 of 7 items passed, 107 s
   PASS  macros       15 of 15 items passed, 134 s
   PASS  routing      5 of 5 items passed, 713 s
 
-The final netlist was proved equal to the RTL by the equivalence job
-(``tclsh tools/equiv.tcl``, scan_en and test_mode held at 0). Power, drop,
+That version's final netlist was proved equal to the RTL by the equivalence
+job (``tclsh tools/equiv.tcl``, scan_en and test_mode held at 0). Power, drop,
 DRC and LVS were not run.
