@@ -12,6 +12,8 @@ place_194x292              placement     +2.4      0           +4.1      310 trk
 first_route                clock tree    -118.3    -17.88      -2.4      n/a       n/a    34,312      106,705
 first_route                global route  -69.6     -8.71       +9.6      270 trk   n/a    34,468      107,935
 first_route                routed        -49.0     -3.77       +9.6      n/a       0      34,468      107,935
+synth (be6369f)            synthesis    -249      n/a         not run   n/a       n/a    31,494      87,193
+place_be6369f              placement    -30.1     -0.19       +1.9      734 trk   n/a    31,494      98,332
 =========================  ============  ========  ==========  ========  ========  =====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
