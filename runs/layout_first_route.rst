@@ -3,11 +3,12 @@ First route of the full netlist
 
 The netlist of the first full synthesis (LANES = 4) was taken from the
 floorplan to a GDS in the outline of 194.4 x 291.6 um with
-``make BUILD=build/route2 NUM_CORES=8 gds``, after the two floorplan faults
+``make BUILD=build/route6 NUM_CORES=8 gds``, after the two floorplan faults
 below were fixed. The clock tree step, global and detailed routing, fill, the
 final report and the GDS merge are new targets of the Makefile (``cts``,
 ``route``, ``gds``). The whole run took about five minutes. Detailed routing
-took 21 s and ended with no violation. Timing below is the functional mode at
+took 21 s and ended with no violation. The GDS holds empty stubs for the
+macros (GDS_ALLOW_EMPTY). Timing below is the functional mode at
 SS (constraints/imr_func.sdc) unless stated, with hold the worse of SS and FF.
 
 Pins without access
