@@ -147,9 +147,9 @@ finding. Results are recorded in runs/.
        0.10 um2 give 5,000 um2 and a die of 170 x 255 um, which leaves 2.6 um
        above the column for the halos, the straps and the row margins.
      - medium
-     - None yet. The estimate of 6,800 um2 gives a 264 um die. The outline is
-       derived again from the synthesized area at RTL freeze, and a shortfall
-       changes the floorplan and is reviewed as an architecture change.
+     - None needed. The first full synthesis gave about 12,300 um2 of cells,
+       so the outline is 194.4 x 291.6 um and the column has 39 um to spare.
+       The outline is derived again from the synthesized area at RTL freeze.
      - cell area of the first full synthesis (runs/) and make check-floorplan
    * - R14
      - After the fix of R6 the traffic over the store columns is 1,790 wires
@@ -160,8 +160,8 @@ finding. Results are recorded in runs/.
        and leave the channels add 10 crossings, which exceeds the cap.
      - low
      - None. The 190 wires count one address a bank, and the decode in the
-       channels removes most of them. The routed M6 figure includes the scan
-       segments and the clock.
+       channels removes most of them. The first global routes, scan and clock
+       included, used 46% to 51% of the free M6 tracks over the store columns.
      - first global route (runs/), M6 use over the band
    * - R15
      - core_rst_n falls a few picoseconds before a core_clk edge while
