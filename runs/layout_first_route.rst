@@ -118,17 +118,19 @@ The same flow with the macros on the leaf nets ended at -38.4 ps (-2.08 ns,
 28 ends). Small changes upstream move the final slack by tens of ps, so a
 single run says little about a setting.
 
-Sign-off's slack and electrical groups on the first version agreed with the
-flow's figures, somewhat better on setup, and added 20 pins whose slew exceeds
-the Liberty limit by up to 14 ps at SS::
+Sign-off's slack and electrical groups on this layout agree with the flow's
+figures, somewhat better on functional setup, and add 20 pins whose slew
+exceeds the Liberty limit at SS, all on the same few nets in every run so far
+(up to 0.334 ns with the macros on the leaf nets)::
 
-  fail setup/func/SS: -0.025364 ns (at least 0), g_lane[1].u_lane.coef[15][0]$_DFF_P_/QN to g_lane[1].u_lane.s7_sum[14]$_DFF_P_/D; 83 of 32898 endpoints miss, by 0.8683 ns in all
-  fail setup/mbist/SS: -0.68024 ns (at least 0), u_memories.u_mbist.element[2]$_SDFFE_PP0P_/QN to u_memories.g_lb[9].u_sram.u_macro/wd_in[33]; 1271 of 33013 endpoints miss, by 226 ns in all
-  fail hold/shift/SS: -0.075748 ns (at least 0), u_regs.copy_enable$_SDFFE_PP0P_/QN to u_regs.core_enable$_SDFFE_PP0P_/D; 25 of 32896 endpoints miss, by 1.444 ns in all
-  fail hold/shift/FF: -0.057443 ns (at least 0), u_regs.copy_enable$_SDFFE_PP0P_/QN to u_regs.core_enable$_SDFFE_PP0P_/D; 25 of 32896 endpoints miss, by 1.235 ns in all
-  fail slew/func/SS: 20 pins over; worst _136028_/A1 0.334 ns (at most 0.32), _136028_/B1 0.334 ns (at most 0.32)
-  FAIL  electrical   16 of 19 items passed, 817 s
-  FAIL  slack        57 of 63 items passed, 818 s
+  fail slew/func/SS: 20 pins over; worst _136028_/A1 0.4012 ns (at most 0.32), _136028_/B1 0.4012 ns (at most 0.32)
+  fail setup/func/SS: -0.037739 ns (at least 0), g_lane[3].u_lane.s1_base[1]$_DFF_P_/QN to g_lane[3].u_lane.s2_index[23]$_DFF_P_/D; 136 of 32898 endpoints miss, by 1.991 ns in all
+  fail setup/mbist/SS: -0.64753 ns (at least 0), u_memories.u_mbist.element[2]$_SDFFE_PP0P_/QN to u_memories.g_lb[9].u_sram.u_macro/wd_in[22]; 1374 of 33013 endpoints miss, by 226 ns in all
+  fail hold/shift/SS: -0.089869 ns (at least 0), u_regs.status_ack$_SDFFE_PP0P_/QN to u_regs.u_status_ack_sync.meta$_SDFF_PP0_/D; 25 of 32896 endpoints miss, by 1.57 ns in all
+  fail hold/shift/FF: -0.065526 ns (at least 0), u_regs.status_ack$_SDFFE_PP0P_/QN to u_regs.u_status_ack_sync.meta$_SDFF_PP0_/D; 25 of 32896 endpoints miss, by 1.319 ns in all
+  FAIL  electrical   16 of 19 items passed, 865 s
+  FAIL  slack        57 of 63 items passed, 868 s
+  PASS  routing      5 of 5 items passed, 998 s
 
 Failed or not checked
 ---------------------
@@ -154,9 +156,10 @@ paths either.
 
 The flow's final report gives a worst static drop of 68 mV on VDD with its
 own sources, and finds 5 macro supply pins with metal that no wire reaches.
-``make check-floorplan`` passed on the new floorplan, and sign-off's layout
-groups passed on the first version of the routed layout, with the macros on
-the leaf nets (antenna does not apply to the kit)::
+``make check-floorplan`` passed on the new floorplan. Sign-off's placement,
+grid, macros and routing groups passed on the first version of the routed
+layout, with the macros on the leaf nets, and routing passed again on this
+one (antenna does not apply to the kit)::
 
   PASS  placement    4 of 4 items passed, 55 s
   PASS  grid         7 of 7 items passed, 107 s
