@@ -131,6 +131,7 @@ exceeds the Liberty limit at SS, all on the same few nets in every run so far
   FAIL  electrical   16 of 19 items passed, 865 s
   FAIL  slack        57 of 63 items passed, 868 s
   PASS  routing      5 of 5 items passed, 998 s
+  PASS  clocks       24 of 24 items passed, 2086 s
 
 Failed or not checked
 ---------------------
@@ -167,5 +168,7 @@ one (antenna does not apply to the kit)::
   PASS  routing      5 of 5 items passed, 713 s
 
 That version's final netlist was proved equal to the RTL by the equivalence
-job (``tclsh tools/equiv.tcl``, scan_en and test_mode held at 0). Power, drop,
-DRC and LVS were not run.
+job (``tclsh tools/equiv.tcl``, scan_en and test_mode held at 0) in about a
+minute. On this layout's netlist the same job was still searching after 25
+minutes and was stopped, so its equivalence is unproven. Power, drop, DRC and
+LVS were not run.
