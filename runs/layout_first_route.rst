@@ -137,7 +137,8 @@ Failed or not checked
 ---------------------
 
 Functional setup misses by 49 ps on 187 ends, mostly the lanes' s7_sum and
-the flat predictor's p3_scaled and flat_planar. The flow's repairs make little
+s2_index and the flat predictor's p3_scaled and flat_planar. The netlist
+predates the RTL's later shortening of these paths. The flow's repairs make little
 headway, because the layout constraints leave scan_en free and so time
 scan_en to every SE pin at 1 ns. Those paths (-220 ps after the tree, -231 ps
 at global route) are the worst ends of each repair, and the repair after
