@@ -117,6 +117,14 @@ clock. Inside the block a chain passes between the two clock domains only
 through a lockup latch. Where the chip joins a chain of this block to a chain
 on another clock, it adds a lockup latch there.
 
+A capture (test_mode 1, scan_en 0) pulses only one of the two clock pins,
+core_clk or cfg_clk, and the other stays low during that capture. The paths
+between the two domains are bounded only in func and mbist, and no mode of
+the block's sign-off times a capture in which both pins pulse together. The
+layout flow still repairs hold between the two trees with both clocks
+aligned, and the project's own capture check reports that hold, but patterns
+must not rely on it.
+
 The memory test is started from the chip's test controller on the south pins.
 Since the run overwrites the stored samples, mbist_en is raised between
 pictures. A rising edge of mbist_start while mbist_en is 1 starts the run.
@@ -125,7 +133,7 @@ gives the OR of the per-macro results. MBIST_STATUS on the register port
 reports one fail bit a macro (interface chapter, Registers). A read can return
 a value up to about 50 ns old, so it follows mbist_done by at least that time.
 While mbist_en is 1 the block accepts no beats and no candidate lists, and the
-next picture starts with a CU at (0, 0). Both instances in the chip can run
+next picture starts with a CU at (0, 0) or a write of 1 to CONTROL.PIC_START. Both instances in the chip can run
 their tests at the same time.
 
 Power

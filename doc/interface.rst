@@ -65,7 +65,7 @@ last block until the writer has copied that CTU and moved on, so a source
 that waits for rec_ready never sends a beat of the next CTU early. rec_ready
 is also low while CONTROL.ENABLE is 0, while mbist_en is 1, and while
 core_rst_n is low. After a core reset, beats are accepted and dropped without
-REC until the first CU at a picture start. The writer accepts at most one
+REC until the next picture start (a CU at (0, 0) or CONTROL.PIC_START). The writer accepts at most one
 beat every two cycles.
 
 rec_pos carries no CTU row, so the writer places every beat in the CTU row
@@ -97,6 +97,17 @@ it holds, clears every written flag, forgets the line buffer's contents and
 starts filling CTU (0, 0). Every beat of the previous picture must have been
 accepted before this CU is offered.
 
+A picture whose first CU sends no candidate list (an inter CU, or an intra CU
+of 64x64) has no CU at (0, 0). Software starts such a picture, and may start
+any picture, by writing 1 to CONTROL.PIC_START between pictures: after every
+beat of the previous picture has been accepted and every accepted list has
+been returned, and before the first beat or list of the next picture. The
+write's cfg_ack comes only once the core has taken the start, and from then
+until the writer has started the picture, rec_ready and cand_ready are low,
+so a beat or a list sent after cfg_ack belongs to the new picture. A CU at
+(0, 0) that follows a PIC_START before any beat of its picture starts the
+picture again, which changes nothing.
+
 sort_valid stays 1, with sort_modes unchanged, until sort_ready is 1. While a
 sorted list waits, the unit goes on accepting beats, goes on accepting up to
 two candidate lists, and finishes the CU it is scoring. It starts the next CU
@@ -127,7 +138,7 @@ address reads as 0 and ignores writes.
 index   name          access  fields
 ======  ============  ======  ==========================================================
 0x00    ID            R       31:16 0x494D, 15:8 version 0x01, 7:0 LANES
-0x01    CONTROL       RW      0 ENABLE (reset 0)
+0x01    CONTROL       RW      0 ENABLE (reset 0); 1 PIC_START (write 1 to start a picture, reads 0)
 0x02    PIC_SIZE      RW      10:0 WIDTH4 and 26:16 HEIGHT4, the picture's size in 4-sample units (reset 0)
 0x03    STATUS        R/W1C   0 GEOM, 1 MODE, 2 ORDER, 3 LOST, 4 REC (sticky errors); 8 CONFIGURED (R)
 0x04    CU_COUNT      R       sorted lists delivered since the core reset, modulo 2^32
@@ -173,8 +184,10 @@ core_rst_n low
   the configuration returns to its reset value. Once the reset ends, the core
   asks the register port for a full copy of the configuration, and accepts
   beats and candidate lists again only once the copy has arrived
-  (CONFIGURED). Until the next CU at a picture start, every CU returns its
-  input order and sets LOST, and beats are accepted and dropped. CU_COUNT
+  (CONFIGURED). Until the next picture start (a CU at (0, 0) or a write of 1 to
+  CONTROL.PIC_START), every CU returns its input order and sets LOST, and
+  beats are accepted and dropped. A write of 1 to PIC_START while the core is
+  in reset is acknowledged once the core has taken it after the reset. CU_COUNT
   restarts from 0. The register port is not disturbed.
 
 cfg_rst_n low

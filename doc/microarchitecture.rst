@@ -82,7 +82,11 @@ cycle, for both units.
 pic_start_req asks the writer to finish the beats that it holds and any copy,
 clear every flag, set lb_valid to 0 and start at CTU (0, 0). The writer
 answers with one cycle of pic_start_done. After its reset the writer drops
-every beat until the first picture start.
+every beat until the first picture start. A picture start comes from the
+loader, for a CU at (0, 0), or from a write of 1 to CONTROL.PIC_START, which
+imr_regs passes to the core with the configuration copy; its acknowledge
+returns once the core has taken the start, and rec_ready and cand_ready stay
+low until pic_start_done.
 
 Loader
 ------
