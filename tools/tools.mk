@@ -1,6 +1,7 @@
 # synthesis and equivalence targets; the Makefile includes this file
 
-IMR_BUILD := build/imr
+# synthesis writes into the build folder of the run
+IMR_BUILD := $(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := $(RTL_FILES) design.json constraints/imr_common.sdc constraints/imr_func.sdc tools/synth.tcl tools/kit.tcl
 
