@@ -25,26 +25,32 @@ switch $imr_mode {
     set_case_analysis 0 [get_ports test_mode]
     # functional mode: the memories belong to the data path
     set_case_analysis 0 [get_ports mbist_en]
+    # functional mode: every scan flop takes its data input
+    set_case_analysis 0 [get_ports scan_en]
   }
   mbist {
     # memory test runs at speed with scan off
     set_case_analysis 0 [get_ports test_mode]
     # memory test mode: the collars connect the macros to the March C- controller
     set_case_analysis 1 [get_ports mbist_en]
+    # memory test mode: every scan flop takes its data input
+    set_case_analysis 0 [get_ports scan_en]
   }
   shift {
     # scan shift: reset synchronizers are bypassed and every clock gate is open
     set_case_analysis 1 [get_ports test_mode]
     # scan shift keeps the memories in functional mode
     set_case_analysis 0 [get_ports mbist_en]
+    # scan shift mode: every scan flop takes its scan input
+    set_case_analysis 1 [get_ports scan_en]
   }
-}
-if {$imr_mode eq "shift"} {
-  # scan shift mode: every scan flop takes its scan input
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {![info exists imr_scan_free] || !$imr_scan_free} {
-  # scan_en is low outside shift; the layout flow leaves it free so that shift paths get hold repair
-  set_case_analysis 0 [get_ports scan_en]
+  flow {
+    # The layout flow times one constraint set, so it leaves the three mode
+    # pins free: every path that func, mbist or shift selects is then timed
+    # and repaired at the functional clock. Each pin is static within a mode
+    # and changes only between modes, so no path starts at it.
+    set_false_path -from [get_ports {test_mode mbist_en scan_en}]
+  }
 }
 
 # variation
@@ -117,8 +123,13 @@ if {$imr_mode ne "shift"} {
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
   # the same holds for synchronized acknowledges and status words towards cfg_clk
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+}
+if {$imr_mode in {func mbist}} {
   # a bounded crossing has no hold relation between the two clocks
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
   # nor in the other direction
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 }
+# The layout flow keeps hold between the two clocks: in scan shift and scan
+# capture one tester clock drives both ports, so their trees must hold every
+# path between them, and the flow's edges line up at zero as the tester's do.
