@@ -134,3 +134,13 @@ ci-function:
 
 ci-early: $(RESULTS)/3_place.odb.def
 	signoff run signoff/imr.toml --early $< --out $(BUILD)/signoff-early
+
+# routed timing in each mode, on the flow's own extraction
+ROUTED_MODES := func mbist shift
+.PHONY: routed-report
+routed-report: $(RESULTS)/6_final.odb
+	for mode in $(ROUTED_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_report.tcl RUN_LOG_NAME_STEM=routed_report_$$mode \
+	    REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/imr_$$mode.sdc REPORT_DIR=$(LAYOUT_BUILD)/routed_report/$$mode || exit 1; \
+	done
+	head -n 2 $(LAYOUT_BUILD)/routed_report/*/setup.rpt $(LAYOUT_BUILD)/routed_report/*/hold.rpt $(LAYOUT_BUILD)/routed_report/*/ends.rpt
