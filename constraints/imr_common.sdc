@@ -1,7 +1,7 @@
 # times in ps and loads in fF, the units of the kit's Liberty
 
 # clocks
-if {$imr_mode eq "shift"} {
+if {$imr_mode in {shift capture}} {
   set core_period 10000
   set cfg_period 10000
 } else {
@@ -43,6 +43,14 @@ switch $imr_mode {
     set_case_analysis 0 [get_ports mbist_en]
     # scan shift mode: every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
+  }
+  capture {
+    # scan capture: test mode on, every scan flop takes its data input
+    set_case_analysis 1 [get_ports test_mode]
+    # scan capture keeps the memories in functional mode
+    set_case_analysis 0 [get_ports mbist_en]
+    # scan capture mode: the data inputs are captured
+    set_case_analysis 0 [get_ports scan_en]
   }
   flow {
     # The layout flow times one constraint set, so it leaves the three mode
@@ -118,7 +126,7 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # crossings between core_clk and cfg_clk
-if {$imr_mode ne "shift"} {
+if {$imr_mode ni {shift capture}} {
   # the clocks are asynchronous, and every path from cfg_clk ends in a synchronizer or in a word held under a synchronized request, so it is bounded to one core period
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
   # the same holds for synchronized acknowledges and status words towards cfg_clk
