@@ -25,6 +25,7 @@ MARGIN_DEF ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def $(CHECKS_RESULTS)
 CLOCK_DEF ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_RESULTS)/4_cts.odb.def)
 SCAN_INPUT ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_BUILD)/placed.v)
 SIM_NETLIST ?= $(CHECKS_BUILD)/synth.v
+CAPTURE_SDC ?= constraints/imr_capture.sdc
 
 # parasitics: a routed layout is read with its SPEF, an earlier one is estimated from placement
 MARGIN_SPEF ?=
@@ -35,9 +36,9 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 CHECKS_TIMING_ENV := PLATFORM_DIR=$(CHECKS_KIT) CHECK_LEFS="$(CHECKS_LEFS)" \
   CHECK_SDC=constraints/imr_func.sdc CHECK_RC=flow/rc.tcl
 
-.PHONY: checks check-vt check-macro-margin check-clock-tree check-scan-chains
+.PHONY: checks check-vt check-macro-margin check-clock-tree check-capture-hold check-scan-chains
 
-checks: check-vt check-macro-margin check-clock-tree check-scan check-xprop check-mbist-netlist
+checks: check-vt check-macro-margin check-clock-tree check-capture-hold check-scan check-xprop check-mbist-netlist
 
 # SLVT share of the standard cells
 check-vt: $(VT_INPUT)
@@ -60,6 +61,19 @@ check-clock-tree: $(CLOCK_DEF)
 	$(CHECKS_TIMING_ENV) CHECK_DEF=$< CHECK_SPEF=$(CLOCK_SPEF_FF) CHECK_CORNER=FF CHECK_LIBS="$(call checks_libs,FF)" \
 	  $(CHECKS_OPENROAD) tests/clock_tree.tcl > $(CHECKS_OUT)/clock_tree_ff.log 2>&1; \
 	  fast=$$?; sed -n '/^read /,$$p' $(CHECKS_OUT)/clock_tree_ff.log; \
+	  test $$slow -eq 0 -a $$fast -eq 0
+
+# hold between the two clock trees in a capture that pulses both clock pins, at SS and FF
+check-capture-hold: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECKS_TIMING_ENV) CHECK_SDC=$(CAPTURE_SDC) CHECK_DEF=$< CHECK_SPEF=$(CLOCK_SPEF_SS) \
+	  CHECK_CORNER=SS CHECK_LIBS="$(call checks_libs,SS)" \
+	  $(CHECKS_OPENROAD) tests/capture_hold.tcl > $(CHECKS_OUT)/capture_hold_ss.log 2>&1; \
+	  slow=$$?; sed -n '/^read /,$$p' $(CHECKS_OUT)/capture_hold_ss.log; \
+	$(CHECKS_TIMING_ENV) CHECK_SDC=$(CAPTURE_SDC) CHECK_DEF=$< CHECK_SPEF=$(CLOCK_SPEF_FF) \
+	  CHECK_CORNER=FF CHECK_LIBS="$(call checks_libs,FF)" \
+	  $(CHECKS_OPENROAD) tests/capture_hold.tcl > $(CHECKS_OUT)/capture_hold_ff.log 2>&1; \
+	  fast=$$?; sed -n '/^read /,$$p' $(CHECKS_OUT)/capture_hold_ff.log; \
 	  test $$slow -eq 0 -a $$fast -eq 0
 
 # structure of the 16 scan chains, and their lengths and polarity for the shift simulation
