@@ -144,3 +144,20 @@ routed-report: $(RESULTS)/6_final.odb
 	    REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/imr_$$mode.sdc REPORT_DIR=$(LAYOUT_BUILD)/routed_report/$$mode || exit 1; \
 	done
 	head -n 2 $(LAYOUT_BUILD)/routed_report/*/setup.rpt $(LAYOUT_BUILD)/routed_report/*/hold.rpt $(LAYOUT_BUILD)/routed_report/*/ends.rpt
+
+# hand-off views of the routed database
+HANDOFF := $(LAYOUT_BUILD)/handoff
+HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) \
+  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef
+.PHONY: handoff
+handoff: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ss CORNERS=slow HANDOFF_VIEW=imr_ss.lib HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ff CORNERS=fast HANDOFF_VIEW=imr_ff.lib HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
+	for mode in func mbist shift; do \
+	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=$(CURDIR)/constraints/imr_$$mode.sdc || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/imr.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/imr.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/imr.spef
+	ls -l $(HANDOFF)
