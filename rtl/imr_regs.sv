@@ -18,6 +18,8 @@ module imr_regs
   output logic               core_configured,
   output logic [X4_BITS-1:0] pic_width4,
   output logic [Y4_BITS-1:0] pic_height4,
+  output logic               control_start_req,
+  input  logic               pic_start_done,
   input  logic               ev_geom,
   input  logic               ev_mode,
   input  logic               ev_order,
@@ -42,6 +44,9 @@ module imr_regs
   logic                 access;
   logic                 write;
   logic                 config_write;
+  logic                 start_write;
+  logic                 start_held;
+  logic                 start_taken;
   logic [31:0]          read_value;
   logic                 control_enable;
   logic [X4_BITS-1:0]   size_width4;
@@ -69,6 +74,7 @@ module imr_regs
   logic                 copy_enable;
   logic [X4_BITS-1:0]   copy_width4;
   logic [Y4_BITS-1:0]   copy_height4;
+  logic                 copy_pic_start;
 
   // status crossing
   logic                 status_req;
@@ -89,17 +95,31 @@ module imr_regs
   logic [1:0]           core_settle;
 
   // four-phase access
-  assign access = cfg_req && !cfg_ack;
+  assign access = cfg_req && !cfg_ack && !start_held;
   assign write = access && cfg_we;
   assign config_write = write && ((cfg_addr == ADDR_CONTROL) || (cfg_addr == ADDR_PIC_SIZE));
+  assign start_write = write && (cfg_addr == ADDR_CONTROL) && cfg_wdata[1];
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_ack <= 1'b0;
-    end else if (access) begin
+    end else if ((access && !start_write) || start_taken) begin
       cfg_ack <= 1'b1;
     end else if (!cfg_req) begin
       cfg_ack <= 1'b0;
+    end
+  end
+
+  // a picture start is acknowledged once the copy that carries it is taken by the core
+  assign start_taken = copy_req && copy_ack_cfg && copy_pic_start;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      start_held <= 1'b0;
+    end else if (start_write) begin
+      start_held <= 1'b1;
+    end else if (start_taken) begin
+      start_held <= 1'b0;
     end
   end
 
@@ -195,12 +215,14 @@ module imr_regs
       copy_enable <= 1'b0;
       copy_width4 <= '0;
       copy_height4 <= '0;
+      copy_pic_start <= 1'b0;
     end else if (copy_start) begin
       copy_req <= 1'b1;
       copy_pending <= 1'b0;
       copy_enable <= next_enable;
       copy_width4 <= next_width4;
       copy_height4 <= next_height4;
+      copy_pic_start <= start_held || start_write;
     end else begin
       if (copy_req && copy_ack_cfg) begin
         copy_req <= 1'b0;
@@ -234,6 +256,17 @@ module imr_regs
       pic_height4 <= copy_height4;
     end else if (!copy_req_core) begin
       copy_ack <= 1'b0;
+    end
+  end
+
+  // a done in the cycle of the take answers an earlier start, so the take wins
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      control_start_req <= 1'b0;
+    end else if (copy_req_core && !copy_ack && copy_pic_start) begin
+      control_start_req <= 1'b1;
+    end else if (pic_start_done) begin
+      control_start_req <= 1'b0;
     end
   end
 

@@ -4,6 +4,7 @@ module imr_seq
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           enable,
+  input  logic                           control_start_req,
   input  logic [X4_BITS-1:0]             pic_width4,
   input  logic [Y4_BITS-1:0]             pic_height4,
 
@@ -261,8 +262,15 @@ module imr_seq
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_state <= HEAD_NEW;
       lost <= 1'b1;
+    end else if (control_start_req || (head_valid && (head_state == HEAD_CHECK) && head_start_picture)) begin
+      lost <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_state <= HEAD_NEW;
     end else if (pop) begin
       head_state <= HEAD_NEW;
     end else if (head_valid) begin
@@ -271,9 +279,6 @@ module imr_seq
           head_state <= HEAD_CHECK;
         end
         HEAD_CHECK: begin
-          if (head_start_picture) begin
-            lost <= 1'b0;
-          end
           if (head_error) begin
             head_state <= HEAD_BYPASS;
           end else begin

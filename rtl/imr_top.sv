@@ -71,6 +71,8 @@ module imr_top
   logic                 cu_done;
   logic [MACROS-1:0]    bist_fail;
   logic                 bist_done;
+  logic                 control_start_req;
+  logic                 pic_start_done;
   logic                 traffic_en;
   logic                 regs_cfg_ack;
 
@@ -89,6 +91,8 @@ module imr_top
     .core_configured (core_configured),
     .pic_width4      (pic_width4),
     .pic_height4     (pic_height4),
+    .control_start_req (control_start_req),
+    .pic_start_done  (pic_start_done),
     .ev_geom         (ev_geom),
     .ev_mode         (ev_mode),
     .ev_order        (ev_order),
@@ -99,11 +103,10 @@ module imr_top
     .bist_done       (bist_done)
   );
 
-  assign traffic_en = core_enable & core_configured & ~mbist_en;
+  assign traffic_en = core_enable & core_configured & ~mbist_en & ~control_start_req;
 
   // writer and loader interface
   logic                         pic_start_req;
-  logic                         pic_start_done;
   logic [32*36-1:0]             written;
   logic [5:0]                   wr_ctu_col;
   logic [6:0]                   wr_ctu_row;
@@ -146,6 +149,7 @@ module imr_top
     .rec_pos        (rec_pos),
     .ev_rec         (ev_rec),
     .pic_start_req  (pic_start_req),
+    .control_start_req (control_start_req),
     .pic_start_done (pic_start_done),
     .written        (written),
     .wr_ctu_col     (wr_ctu_col),
@@ -265,6 +269,7 @@ module imr_top
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .enable          (traffic_en),
+    .control_start_req (control_start_req),
     .pic_width4      (pic_width4),
     .pic_height4     (pic_height4),
     .cand_valid      (cand_valid),

@@ -16,6 +16,7 @@ module imr_writer
 
   // loader side
   input  logic                          pic_start_req,
+  input  logic                          control_start_req,
   output logic                          pic_start_done,
   output logic [32*36-1:0]              written,
   output logic [5:0]                    wr_ctu_col,
@@ -733,7 +734,7 @@ module imr_writer
   // picture start
   assign start_idle = !copy_active & !ctu_full & !read_valid & !hold_beat & !beat_valid;
   assign start_fire = start_pending & start_idle;
-  assign start_pending_next = !start_fire & (start_pending | (pic_start_req & !start_done));
+  assign start_pending_next = !start_fire & (start_pending | ((pic_start_req | control_start_req) & !start_done));
   assign ready_next = !beat_valid_next & !ctu_full_next & !reload_next & !start_pending_next;
 
   always_ff @(posedge clk) begin

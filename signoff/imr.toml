@@ -65,7 +65,7 @@ reason = "request and acknowledge of the configuration copy and of the status lo
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.copy_enable", "u_regs.copy_width4", "u_regs.copy_height4"]
+from = ["u_regs.copy_enable", "u_regs.copy_width4", "u_regs.copy_height4", "u_regs.copy_pic_start"]
 reason = "configuration words, held still while copy_req is high and taken on core_clk once the synchronized request arrives"
 
 [[crossing]]
