@@ -1144,6 +1144,50 @@ module imr_tb;
     expect_status('0);
   endtask
 
+  // The list of a CU at the top of CTU 2 comes while the writer is still in CTU 0. The CU reads
+  // x = 251 to 255 of CTU 1, whose store columns and flags still belong to the upper half of CTU 0,
+  // so it must wait for the slow beats of CTU 1 that it reads. The rest of CTU 0 and all of CTU 1
+  // are inter CUs without lists.
+  task automatic list_ahead_of_writer(int size);
+    CuItem item;
+    Beat beat;
+    Beat last_read;
+    int last_row = (2 * size + 3) / 4;
+    prepare_picture(384, 128);
+    score(new_item(0, 0, 16, 16, stimulus.random_modes()));
+    for (int by = 0; by < 16; by++)
+      for (int bx = 0; bx < 32; bx++)
+        void'(queue_beat(bx, by));
+    wait_beats_done();
+
+    item = new_item(256, 0, size, size, stimulus.random_modes());
+    offer_list(item);
+    rec_gap_percent = 60;
+    rec_gap_max = 10;
+    for (int by = 16; by < 32; by++)
+      for (int bx = 0; bx < 32; bx++)
+        void'(queue_beat(bx, by));
+    for (int by = 0; by < 32; by++)
+      for (int bx = 32; bx < 64; bx++) begin
+        beat = queue_beat(bx, by);
+        if (bx >= 62 && by <= last_row)
+          last_read = beat;
+      end
+
+    while (!last_read.taken) begin
+      @(core_cb);
+      if (core_cb.sort_valid) begin
+        fail($sformatf("sort_valid for CU %s before its block (%0d, %0d) was written", geom_text(item.geom),
+                       last_read.bx, last_read.by));
+        break;
+      end
+    end
+    while (!item.done)
+      @(core_cb);
+    wait_beats_done();
+    rec_gap_percent = 0;
+  endtask
+
   task automatic test_ctu_row();
     list_depth = 3;
     stimulus.split_style = 3;
@@ -1153,6 +1197,11 @@ module imr_tb;
     run_picture(512, 160);
     rec_gap_percent = 0;
     sort_random = 0;
+    expect_status('0);
+
+    list_ahead_of_writer(16);
+    list_ahead_of_writer(32);
+    list_ahead_of_writer(8);
     expect_status('0);
   endtask
 
