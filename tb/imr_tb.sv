@@ -1471,6 +1471,7 @@ module imr_tb;
   endtask
 
   task automatic test_cfg_reset();
+    bit refusing;
     list_depth = 3;
     stimulus.split_style = 4;
     fork
@@ -1488,15 +1489,36 @@ module imr_tb;
     reg_expect(REG_STATUS, 32'h100, 32'h0000_011f);
     check_cu_count();
 
-    // a core reset now copies the cleared CONTROL, so both inputs stay off
+    // A core reset now copies the cleared registers, so the beat and the list that are offered from
+    // the end of the reset must wait until software has written CONTROL again.
     core_reset_pulse();
-    repeat (300) begin
-      @(core_cb);
-      if (core_cb.cand_ready || core_cb.rec_ready)
-        fail("cand_ready or rec_ready high after a core reset copied ENABLE 0");
-    end
+    refusing = 1;
+    fork
+      after_core_reset();
+      while (refusing) begin
+        @(core_cb);
+        if (refusing && (core_cb.cand_ready || core_cb.rec_ready))
+          fail("cand_ready or rec_ready high before CONTROL was written again");
+      end
+      begin
+        // the copy of the reset values has arrived
+        repeat (300) @(core_cb);
+        reg_expect(REG_STATUS, 32'h100, 32'h100);
+        reg_expect(REG_CONTROL, 32'h0);
+        reg_expect(REG_PIC_SIZE, 32'h0);
+        size_w4 = pic_w / 4;
+        size_h4 = pic_h / 4;
+        reg_write(REG_PIC_SIZE, size_word());
 
-    // configured again between pictures
+        // PIC_SIZE alone leaves ENABLE at 0
+        repeat (300) @(core_cb);
+        refusing = 0;
+        enabled = 1;
+        reg_write(REG_CONTROL, 32'h1);
+      end
+    join
+
+    // the next picture starts at (0, 0)
     run_picture(128, 192);
     expect_status('0);
     check_cu_count();
