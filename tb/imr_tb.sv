@@ -161,6 +161,7 @@ module imr_tb;
     logic [31:0]  data = '0;
     logic [31:0]  rdata = '0;
     bit           reset_inside = 0;
+    bit           answered = 0;
     bit           settled = 0;
   endclass
 
@@ -260,7 +261,8 @@ module imr_tb;
   function automatic void report_mismatch(CuItem item, logic [153:0] got);
     int costs [CANDS];
     string line;
-    fail($sformatf("list %s errors %b: expected %h got %h", geom_text(item.geom), item.errors, item.sorted, got));
+    fail($sformatf("list %s errors %b: expected %h got %h%s", geom_text(item.geom), item.errors, item.sorted, got,
+                   got === item.modes ? " (input order)" : ""));
     if (item.errors[ERR_GEOM] || item.errors[ERR_ORDER] || item.errors[ERR_LOST])
       return;
     cu_costs(item.geom, item.modes, costs);
@@ -423,6 +425,7 @@ module imr_tb;
       if (!cfg_cb.cfg_ack && !cfg_abort)
         fail($sformatf("no cfg_ack for register %h", access.addr));
       access.rdata = cfg_cb.cfg_rdata;
+      access.answered = 1;
       if (access.reset_inside && !cfg_abort) begin
         // reset while the acknowledge is high
         #1.1ns;
@@ -787,6 +790,7 @@ module imr_tb;
     int  width = 0;
     int  height = 0;
     bit  run = 0;
+    bit  inter_corner = 0;
     bit  settled = 0;
   endclass
 
@@ -797,6 +801,8 @@ module imr_tb;
   task automatic picture_server();
     PictureJob job;
     int first_sorted;
+    int offered;
+    CuItem item;
     forever begin
       while (picture_requests.size() == 0)
         @(core_cb);
@@ -816,15 +822,27 @@ module imr_tb;
       if (job.run) begin
         stimulus.build_items(job.width, job.height);
         pass_blocks = 0;
-        pass_cus = stimulus.items.size();
+        pass_cus = 0;
         first_sorted = sorted_count;
+        offered = 0;
         foreach (stimulus.items[n]) begin
-          pass_blocks += template_blocks(stimulus.items[n].geom);
-          while (n - (sorted_count - first_sorted) >= list_depth && !core_abort)
+          item = stimulus.items[n];
+
+          // the top-left 64x64 of an inter-corner picture is one CU without a list
+          if (job.inter_corner && item.geom[25:15] < 16 && item.geom[14:4] < 16) begin
+            foreach (item.beats[k])
+              void'(queue_beat(item.beats[k] >> 16, item.beats[k] & 16'hffff));
+            continue;
+          end
+
+          pass_blocks += template_blocks(item.geom);
+          pass_cus++;
+          while (offered - (sorted_count - first_sorted) >= list_depth && !core_abort)
             @(core_cb);
           if (core_abort)
             break;
-          offer_list(stimulus.items[n]);
+          offer_list(item);
+          offered++;
         end
         wait_idle();
       end
@@ -833,18 +851,19 @@ module imr_tb;
     end
   endtask
 
-  task automatic picture_job(int width, int height, bit run);
+  task automatic picture_job(int width, int height, bit run, bit inter_corner = 0);
     PictureJob job = new;
     job.width = width;
     job.height = height;
     job.run = run;
+    job.inter_corner = inter_corner;
     picture_requests.push_back(job);
     while (!job.settled)
       @(core_cb);
   endtask
 
-  task automatic run_picture(int width, int height);
-    picture_job(width, height, 1);
+  task automatic run_picture(int width, int height, bit inter_corner = 0);
+    picture_job(width, height, 1, inter_corner);
   endtask
 
   task automatic prepare_picture(int width, int height);
@@ -1389,9 +1408,56 @@ module imr_tb;
     clear_status(5'b01001);
   endtask
 
+  // CONTROL.PIC_START with ENABLE between pictures. The picture's traffic follows at cfg_ack,
+  // which comes only once the core has taken the start.
+  task automatic start_picture();
+    Access access = new;
+    access.write = 1;
+    access.addr = REG_CONTROL;
+    access.data = 32'h3;
+    access_requests.push_back(access);
+    while (!access.answered)
+      @(core_cb);
+    enabled = 1;
+  endtask
+
+  // The first picture after the first reset opens with a 64x64 CU, which sends no list. Its
+  // beats go first, and the lists that read them come from the start of the picture.
+  task automatic first_picture_by_register();
+    CuItem item;
+    size_w4 = 32;
+    size_h4 = 32;
+    reg_write(REG_PIC_SIZE, size_word());
+    pic_w = 128;
+    pic_h = 128;
+    stimulus.fill_picture(128, 128);
+    start_picture();
+    for (int by = 0; by < 16; by++)
+      for (int bx = 0; bx < 16; bx++)
+        void'(queue_beat(bx, by));
+    reg_expect(REG_CONTROL, 32'h1);
+
+    item = new_item(64, 0, 16, 16, stimulus.random_modes());
+    item.add_area(64, 0, 16, 16);
+    score(item);
+    item = new_item(64, 16, 8, 8, stimulus.random_modes());
+    item.add_area(64, 16, 8, 8);
+    score(item);
+    item = new_item(0, 64, 32, 32, stimulus.random_modes());
+    item.add_area(0, 64, 32, 32);
+    score(item);
+    wait_beats_done();
+    check_cu_count();
+
+    // a failure here would leave LOST set for every later check
+    expect_status('0);
+    clear_status(5'b11111);
+  endtask
+
   task automatic test_core_reset();
     list_depth = 3;
     stimulus.split_style = 4;
+    first_picture_by_register();
     prepare_picture(256, 192);
     reg_watch = 1;
     fork
@@ -1411,6 +1477,9 @@ module imr_tb;
           end
         join
         after_core_reset();
+
+        // a CU at (0, 0) right after PIC_START starts the same picture again
+        start_picture();
         run_picture(256, 192);
         expect_status('0);
         check_cu_count();
@@ -1435,7 +1504,11 @@ module imr_tb;
         reg_watch = 0;
       end
     join
-    run_picture(128, 128);
+
+    // the picture after the reset opens without a CU at (0, 0)
+    prepare_picture(128, 128);
+    start_picture();
+    run_picture(128, 128, 1);
     expect_status('0);
     check_cu_count();
   endtask
