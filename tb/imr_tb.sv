@@ -161,6 +161,7 @@ module imr_tb;
     logic [31:0]  data = '0;
     logic [31:0]  rdata = '0;
     bit           reset_inside = 0;
+    bit           answered = 0;
     bit           settled = 0;
   endclass
 
@@ -260,7 +261,8 @@ module imr_tb;
   function automatic void report_mismatch(CuItem item, logic [153:0] got);
     int costs [CANDS];
     string line;
-    fail($sformatf("list %s errors %b: expected %h got %h", geom_text(item.geom), item.errors, item.sorted, got));
+    fail($sformatf("list %s errors %b: expected %h got %h%s", geom_text(item.geom), item.errors, item.sorted, got,
+                   got === item.modes ? " (input order)" : ""));
     if (item.errors[ERR_GEOM] || item.errors[ERR_ORDER] || item.errors[ERR_LOST])
       return;
     cu_costs(item.geom, item.modes, costs);
@@ -423,6 +425,7 @@ module imr_tb;
       if (!cfg_cb.cfg_ack && !cfg_abort)
         fail($sformatf("no cfg_ack for register %h", access.addr));
       access.rdata = cfg_cb.cfg_rdata;
+      access.answered = 1;
       if (access.reset_inside && !cfg_abort) begin
         // reset while the acknowledge is high
         #1.1ns;
@@ -787,6 +790,7 @@ module imr_tb;
     int  width = 0;
     int  height = 0;
     bit  run = 0;
+    bit  inter_corner = 0;
     bit  settled = 0;
   endclass
 
@@ -797,6 +801,8 @@ module imr_tb;
   task automatic picture_server();
     PictureJob job;
     int first_sorted;
+    int offered;
+    CuItem item;
     forever begin
       while (picture_requests.size() == 0)
         @(core_cb);
@@ -816,15 +822,27 @@ module imr_tb;
       if (job.run) begin
         stimulus.build_items(job.width, job.height);
         pass_blocks = 0;
-        pass_cus = stimulus.items.size();
+        pass_cus = 0;
         first_sorted = sorted_count;
+        offered = 0;
         foreach (stimulus.items[n]) begin
-          pass_blocks += template_blocks(stimulus.items[n].geom);
-          while (n - (sorted_count - first_sorted) >= list_depth && !core_abort)
+          item = stimulus.items[n];
+
+          // the top-left 64x64 of an inter-corner picture is one CU without a list
+          if (job.inter_corner && item.geom[25:15] < 16 && item.geom[14:4] < 16) begin
+            foreach (item.beats[k])
+              void'(queue_beat(item.beats[k] >> 16, item.beats[k] & 16'hffff));
+            continue;
+          end
+
+          pass_blocks += template_blocks(item.geom);
+          pass_cus++;
+          while (offered - (sorted_count - first_sorted) >= list_depth && !core_abort)
             @(core_cb);
           if (core_abort)
             break;
-          offer_list(stimulus.items[n]);
+          offer_list(item);
+          offered++;
         end
         wait_idle();
       end
@@ -833,18 +851,19 @@ module imr_tb;
     end
   endtask
 
-  task automatic picture_job(int width, int height, bit run);
+  task automatic picture_job(int width, int height, bit run, bit inter_corner = 0);
     PictureJob job = new;
     job.width = width;
     job.height = height;
     job.run = run;
+    job.inter_corner = inter_corner;
     picture_requests.push_back(job);
     while (!job.settled)
       @(core_cb);
   endtask
 
-  task automatic run_picture(int width, int height);
-    picture_job(width, height, 1);
+  task automatic run_picture(int width, int height, bit inter_corner = 0);
+    picture_job(width, height, 1, inter_corner);
   endtask
 
   task automatic prepare_picture(int width, int height);
@@ -1144,6 +1163,50 @@ module imr_tb;
     expect_status('0);
   endtask
 
+  // The list of a CU at the top of CTU 2 comes while the writer is still in CTU 0. The CU reads
+  // x = 251 to 255 of CTU 1, whose store columns and flags still belong to the upper half of CTU 0,
+  // so it must wait for the slow beats of CTU 1 that it reads. The rest of CTU 0 and all of CTU 1
+  // are inter CUs without lists.
+  task automatic list_ahead_of_writer(int size);
+    CuItem item;
+    Beat beat;
+    Beat last_read;
+    int last_row = (2 * size + 3) / 4;
+    prepare_picture(384, 128);
+    score(new_item(0, 0, 16, 16, stimulus.random_modes()));
+    for (int by = 0; by < 16; by++)
+      for (int bx = 0; bx < 32; bx++)
+        void'(queue_beat(bx, by));
+    wait_beats_done();
+
+    item = new_item(256, 0, size, size, stimulus.random_modes());
+    offer_list(item);
+    rec_gap_percent = 60;
+    rec_gap_max = 10;
+    for (int by = 16; by < 32; by++)
+      for (int bx = 0; bx < 32; bx++)
+        void'(queue_beat(bx, by));
+    for (int by = 0; by < 32; by++)
+      for (int bx = 32; bx < 64; bx++) begin
+        beat = queue_beat(bx, by);
+        if (bx >= 62 && by <= last_row)
+          last_read = beat;
+      end
+
+    while (!last_read.taken) begin
+      @(core_cb);
+      if (core_cb.sort_valid) begin
+        fail($sformatf("sort_valid for CU %s before its block (%0d, %0d) was written", geom_text(item.geom),
+                       last_read.bx, last_read.by));
+        break;
+      end
+    end
+    while (!item.done)
+      @(core_cb);
+    wait_beats_done();
+    rec_gap_percent = 0;
+  endtask
+
   task automatic test_ctu_row();
     list_depth = 3;
     stimulus.split_style = 3;
@@ -1153,6 +1216,11 @@ module imr_tb;
     run_picture(512, 160);
     rec_gap_percent = 0;
     sort_random = 0;
+    expect_status('0);
+
+    list_ahead_of_writer(16);
+    list_ahead_of_writer(32);
+    list_ahead_of_writer(8);
     expect_status('0);
   endtask
 
@@ -1340,9 +1408,56 @@ module imr_tb;
     clear_status(5'b01001);
   endtask
 
+  // CONTROL.PIC_START with ENABLE between pictures. The picture's traffic follows at cfg_ack,
+  // which comes only once the core has taken the start.
+  task automatic start_picture();
+    Access access = new;
+    access.write = 1;
+    access.addr = REG_CONTROL;
+    access.data = 32'h3;
+    access_requests.push_back(access);
+    while (!access.answered)
+      @(core_cb);
+    enabled = 1;
+  endtask
+
+  // The first picture after the first reset opens with a 64x64 CU, which sends no list. Its
+  // beats go first, and the lists that read them come from the start of the picture.
+  task automatic first_picture_by_register();
+    CuItem item;
+    size_w4 = 32;
+    size_h4 = 32;
+    reg_write(REG_PIC_SIZE, size_word());
+    pic_w = 128;
+    pic_h = 128;
+    stimulus.fill_picture(128, 128);
+    start_picture();
+    for (int by = 0; by < 16; by++)
+      for (int bx = 0; bx < 16; bx++)
+        void'(queue_beat(bx, by));
+    reg_expect(REG_CONTROL, 32'h1);
+
+    item = new_item(64, 0, 16, 16, stimulus.random_modes());
+    item.add_area(64, 0, 16, 16);
+    score(item);
+    item = new_item(64, 16, 8, 8, stimulus.random_modes());
+    item.add_area(64, 16, 8, 8);
+    score(item);
+    item = new_item(0, 64, 32, 32, stimulus.random_modes());
+    item.add_area(0, 64, 32, 32);
+    score(item);
+    wait_beats_done();
+    check_cu_count();
+
+    // a failure here would leave LOST set for every later check
+    expect_status('0);
+    clear_status(5'b11111);
+  endtask
+
   task automatic test_core_reset();
     list_depth = 3;
     stimulus.split_style = 4;
+    first_picture_by_register();
     prepare_picture(256, 192);
     reg_watch = 1;
     fork
@@ -1362,6 +1477,9 @@ module imr_tb;
           end
         join
         after_core_reset();
+
+        // a CU at (0, 0) right after PIC_START starts the same picture again
+        start_picture();
         run_picture(256, 192);
         expect_status('0);
         check_cu_count();
@@ -1386,7 +1504,11 @@ module imr_tb;
         reg_watch = 0;
       end
     join
-    run_picture(128, 128);
+
+    // the picture after the reset opens without a CU at (0, 0)
+    prepare_picture(128, 128);
+    start_picture();
+    run_picture(128, 128, 1);
     expect_status('0);
     check_cu_count();
   endtask
@@ -1422,6 +1544,7 @@ module imr_tb;
   endtask
 
   task automatic test_cfg_reset();
+    bit refusing;
     list_depth = 3;
     stimulus.split_style = 4;
     fork
@@ -1439,15 +1562,36 @@ module imr_tb;
     reg_expect(REG_STATUS, 32'h100, 32'h0000_011f);
     check_cu_count();
 
-    // a core reset now copies the cleared CONTROL, so both inputs stay off
+    // A core reset now copies the cleared registers, so the beat and the list that are offered from
+    // the end of the reset must wait until software has written CONTROL again.
     core_reset_pulse();
-    repeat (300) begin
-      @(core_cb);
-      if (core_cb.cand_ready || core_cb.rec_ready)
-        fail("cand_ready or rec_ready high after a core reset copied ENABLE 0");
-    end
+    refusing = 1;
+    fork
+      after_core_reset();
+      while (refusing) begin
+        @(core_cb);
+        if (refusing && (core_cb.cand_ready || core_cb.rec_ready))
+          fail("cand_ready or rec_ready high before CONTROL was written again");
+      end
+      begin
+        // the copy of the reset values has arrived
+        repeat (300) @(core_cb);
+        reg_expect(REG_STATUS, 32'h100, 32'h100);
+        reg_expect(REG_CONTROL, 32'h0);
+        reg_expect(REG_PIC_SIZE, 32'h0);
+        size_w4 = pic_w / 4;
+        size_h4 = pic_h / 4;
+        reg_write(REG_PIC_SIZE, size_word());
 
-    // configured again between pictures
+        // PIC_SIZE alone leaves ENABLE at 0
+        repeat (300) @(core_cb);
+        refusing = 0;
+        enabled = 1;
+        reg_write(REG_CONTROL, 32'h1);
+      end
+    join
+
+    // the next picture starts at (0, 0)
     run_picture(128, 192);
     expect_status('0);
     check_cu_count();
