@@ -7,6 +7,8 @@ and each finding below carries the case that fails without its fix. R1 to R12
 are the findings of that review, and the fix of each is part of the
 specification. R13 to R15 were found later, while the budgets of the
 specification were derived, and change nothing in the architecture so far.
+R16 to R19 come from a second review of the plan, made by reading the plan
+and the requirements, and each was then run on the design as it stood.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -119,7 +121,7 @@ finding. Results are recorded in runs/.
      - medium
      - Each domain's reset forces its handshake outputs inactive directly.
        After a core reset the core requests a full copy of the configuration,
-       and until a CU at a picture start each CU returns its input order with
+       and until a picture start each CU returns its input order with
        the sticky bit LOST. A cfg reset alone leaves the core running.
      - core_reset, cfg_reset, each with an access in the first cycle after
        the reset ends
@@ -147,9 +149,8 @@ finding. Results are recorded in runs/.
        0.10 um2 give 5,000 um2 and a die of 170 x 255 um, which leaves 2.6 um
        above the column for the halos, the straps and the row margins.
      - medium
-     - None needed. The first full synthesis gave about 12,300 um2 of cells,
-       so the outline is 194.4 x 291.6 um and the column has 39 um to spare.
-       The outline is derived again from the synthesized area at RTL freeze.
+     - None needed. The frozen RTL synthesizes to 12,230 um2 of cells, so
+       the outline is 193.32 x 289.98 um and the column has 38 um to spare.
      - cell area of the first full synthesis (runs/) and make check-floorplan
    * - R14
      - After the fix of R6 the traffic over the store columns is 1,790 wires
@@ -175,3 +176,44 @@ finding. Results are recorded in runs/.
        unit, or the reset is asserted on a clock edge (doc/integration.rst).
      - core_reset and cfg_reset at cycle level, without simulating
        metastability
+   * - R16
+     - In the first CTU row only the upper half of CTU 0 is written, the rest
+       of CTU 0 and CTU 1 are inter CUs, and the list of the 16x16 CU at
+       (256, 0) arrives early. It reads x = 251 to 255 from CTU 1, whose store
+       columns still carry CTU 0's samples and flags. A CU that tested only
+       the flags of its own CTU would start at once on the old samples.
+     - high
+     - Already handled. A CU waits until the writer fills its own CTU, so a CU
+       that reads the CTU to its left waits for the whole of that CTU. The
+       interface chapter now says so.
+     - ctu_row, with 8x8, 16x16 and 32x32 CUs at (256, 0) and slow beats
+   * - R17
+     - A core reset in mid-picture leaves the unit dropping beats and
+       returning input order until a CU at (0, 0). A picture whose first CU is
+       inter or 64x64 sends no list at (0, 0), so the unit never leaves that
+       state, after the first reset as well.
+     - high
+     - CONTROL.PIC_START starts a picture from software between pictures. Its
+       cfg_ack waits until the core has taken the start, and rec_ready and
+       cand_ready stay low until the writer has started the picture.
+     - core_reset, with pictures that open without a list at (0, 0)
+   * - R18
+     - Scan capture (test_mode 1, scan_en 0) is in no mode of the sign-off,
+       and func and mbist time the two clocks as asynchronous. With both
+       clock pins on the tester clock and a core_clk tree 100 ps longer than
+       the cfg_clk tree, a configuration bit can reach its core flop inside
+       the hold window and capture the new value.
+     - medium
+     - A capture pulses only one of the two clock pins (integration notes).
+       The layout flow keeps hold between the two clocks, and the project's
+       own check times a capture with both pins pulsing at SS and FF.
+     - make check-capture-hold on the routed layout
+   * - R19
+     - cfg_rst_n pulses alone during decoding, and later core_rst_n pulses
+       alone. The core's full copy then brings the registers' reset values,
+       and pictures would be scored for the wrong size.
+     - medium
+     - None needed. CONTROL.ENABLE resets to 0, so the core copies ENABLE 0
+       and accepts no beat and no list until software writes the
+       configuration again.
+     - cfg_reset, with a core reset after a cfg reset

@@ -65,8 +65,8 @@ last block until the writer has copied that CTU and moved on, so a source
 that waits for rec_ready never sends a beat of the next CTU early. rec_ready
 is also low while CONTROL.ENABLE is 0, while mbist_en is 1, and while
 core_rst_n is low. After a core reset, beats are accepted and dropped without
-REC until the next picture start (a CU at (0, 0) or CONTROL.PIC_START). The writer accepts at most one
-beat every two cycles.
+REC until the next picture start (a CU at (0, 0) or CONTROL.PIC_START). The
+writer accepts at most one beat every two cycles.
 
 rec_pos carries no CTU row, so the writer places every beat in the CTU row
 that it is filling. A beat in the columns of the current CTU belongs to it,
@@ -80,8 +80,11 @@ which it lies inside one CTU and inside the picture. The unit accepts up to
 two lists ahead of the one being loaded, so it holds at most four lists that
 it has accepted and not yet returned (queued, loading, scored, and one in the
 output register). It returns sorted lists in the order in which lists were
-accepted. A CU is scored only once every available sample that it reads
-has been written (the CU waits otherwise), and, where it reads the three rows
+accepted. A CU is scored only once the writer fills the CU's own CTU, so that
+every CTU before it has been completed and copied, and every available sample
+that it reads has been written (the CU waits otherwise). A CU that reads the
+CTU to its left therefore waits for the whole of that CTU, not only for the
+beats that it reads. Where it reads the three rows
 above its CTU row, once the line buffer holds them at every x that it reads.
 In pictures at least three CTUs wide this never waits, and in narrower
 pictures it waits only for the CTU row above to finish. The CU's own samples
@@ -106,7 +109,13 @@ write's cfg_ack comes only once the core has taken the start, and from then
 until the writer has started the picture, rec_ready and cand_ready are low,
 so a beat or a list sent after cfg_ack belongs to the new picture. A CU at
 (0, 0) that follows a PIC_START before any beat of its picture starts the
-picture again, which changes nothing.
+picture again, which changes nothing. The start takes the picture size that
+the core holds at that moment, so PIC_SIZE is written before PIC_START. The
+same write sets ENABLE, so software writes 3 to CONTROL to start a picture
+and keep the unit enabled. A core reset after the core has taken the start
+loses it with the rest of the picture, and software writes PIC_START again.
+A cfg reset while a PIC_START write waits for its cfg_ack may or may not
+start the picture.
 
 sort_valid stays 1, with sort_modes unchanged, until sort_ready is 1. While a
 sorted list waits, the unit goes on accepting beats, goes on accepting up to
@@ -148,7 +157,7 @@ index   name          access  fields
 Reserved bits read as 0 and ignore writes. MBIST_STATUS reads as 0 until the
 first memory test run. Writing 1 to a sticky bit of STATUS clears it. A bit that is set by an event
 and cleared in the same access stays set. CONFIGURED is 1 when the core holds
-a copy of CONTROL and PIC_SIZE.
+a copy of CONTROL and PIC_SIZE, also when that copy holds the reset values.
 
 The FAIL bits of MBIST_STATUS are numbered by macro: bit 5q + b is line
 buffer row q (0 to 2), bank b (0 to 4); bits 15 to 20 are store banks 0 to 5;

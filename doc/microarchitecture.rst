@@ -84,9 +84,11 @@ clear every flag, set lb_valid to 0 and start at CTU (0, 0). The writer
 answers with one cycle of pic_start_done. After its reset the writer drops
 every beat until the first picture start. A picture start comes from the
 loader, for a CU at (0, 0), or from a write of 1 to CONTROL.PIC_START, which
-imr_regs passes to the core with the configuration copy; its acknowledge
-returns once the core has taken the start, and rec_ready and cand_ready stay
-low until pic_start_done.
+imr_regs passes to the core with the configuration copy (copy_pic_start).
+The core holds the taken start as control_start_req until pic_start_done,
+and the writer serves it and pic_start_req with one start. The register
+write's acknowledge returns once the core has taken the start, and rec_ready
+and cand_ready stay low while control_start_req is 1.
 
 Loader
 ------

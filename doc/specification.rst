@@ -370,15 +370,17 @@ budget above.
 Status
 ------
 
-The RTL is not frozen yet. The outline and LANES are fixed at RTL freeze.
-The first full synthesis gave about 89,000 cells with LANES = 4, the lowest
-count that LANES allows and nearly twice the estimate of 50,000, so LANES is
-4. Its 12,335 um2 of cells and the macros give A = 56,600 um2, and the layout
-uses the outline of 194.4 x 291.6 um that this gives on the row and site
-grid, 55.6% of it taken by cells and macros before scan and repair. The
-logic region is then about 87 um wide. Figures that depend on the
-implementation (cell count, area, timing, routing
-congestion, IR drop and the testbench's figures) come from the runs recorded
+The RTL is frozen with the files of commit 4bdc5c1. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit. The frozen RTL synthesizes to 86,821 cells with LANES = 4, the lowest
+count that LANES allows and about 1.7 times the estimate of 50,000, so LANES
+is 4. Its 12,230 um2 of cells and the macros' 19,195 um2 give
+A = 56,115 um2, a width of 193.4 um and, on the row and site grid, the
+outline of 193.32 x 289.98 um (56,059 um2) that the layout uses, 56.1% of it
+taken by cells and macros before scan and repair. The logic region is then
+about 86 um wide. Figures that depend on the implementation (cell count,
+area, timing, routing congestion, IR drop and the testbench's figures) come
+from the runs recorded
 in runs/, and the figures in this chapter are estimates until those runs
 confirm them. Figures that rest on the SRAMs' abstract, typical-only model
 remain estimates after sign-off.

@@ -28,8 +28,8 @@ export HOLD_SLACK_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(IMR_FLOW)/rc.tcl
 
 # floorplan
-export DIE_AREA = 0 0 194.4 291.6
-export CORE_AREA = 1.08 1.08 194.4 290.52
+export DIE_AREA = 0 0 193.32 289.98
+export CORE_AREA = 1.08 1.08 193.32 288.9
 export MACRO_PLACEMENT_TCL = $(IMR_FLOW)/floorplan.tcl
 export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL = $(IMR_FLOW)/pdn.tcl
