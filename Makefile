@@ -161,3 +161,15 @@ handoff: $(BUILD)/final.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/imr.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/imr.spef
 	ls -l $(HANDOFF)
+
+# the whole sign-off of build/imr, whose files signoff/imr.toml names, then the
+# project's own checks on the same layout; every step runs, and any failure fails
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	@test "$(abspath $(BUILD))" = "$(abspath build/imr)" || { echo "signoff/imr.toml reads build/imr, not $(BUILD)"; exit 1; }
+	@status=0; \
+	signoff run signoff/imr.toml --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status

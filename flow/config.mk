@@ -8,7 +8,7 @@ export DESIGN_NAME = imr_top
 export DESIGN_NICKNAME = imr
 export SYNTH_NETLIST_FILES = $(LAYOUT_BUILD)/synth.v
 export SDC_FILE = $(LAYOUT_BUILD)/flow.sdc
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # cells and macros
 export ASAP7_USE_VT = RVT LVT

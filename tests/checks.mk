@@ -24,13 +24,14 @@ VT_INPUT ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_BUILD)/sy
 MARGIN_DEF ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def $(CHECKS_RESULTS)/4_cts.odb.def) $(CHECKS_RESULTS)/3_place.odb.def)
 CLOCK_DEF ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_RESULTS)/4_cts.odb.def)
 SCAN_INPUT ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_BUILD)/placed.v)
-SIM_NETLIST ?= $(CHECKS_BUILD)/synth.v
+SIM_NETLIST ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.v) $(CHECKS_BUILD)/synth.v)
 CAPTURE_SDC ?= constraints/imr_capture.sdc
 
-# parasitics: a routed layout is read with its SPEF, an earlier one is estimated from placement
-MARGIN_SPEF ?=
-CLOCK_SPEF_SS ?=
-CLOCK_SPEF_FF ?=
+# parasitics: a routed layout is read with the sign-off run's SPEF, an earlier one is estimated from placement
+CHECKS_SPEF := $(CHECKS_BUILD)/signoff/parasitics
+MARGIN_SPEF ?= $(if $(wildcard $(CHECKS_BUILD)/final.def),$(wildcard $(CHECKS_SPEF)/SS.spef))
+CLOCK_SPEF_SS ?= $(MARGIN_SPEF)
+CLOCK_SPEF_FF ?= $(if $(wildcard $(CHECKS_BUILD)/final.def),$(wildcard $(CHECKS_SPEF)/FF.spef))
 
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 CHECKS_TIMING_ENV := PLATFORM_DIR=$(CHECKS_KIT) CHECK_LEFS="$(CHECKS_LEFS)" \
