@@ -59,6 +59,13 @@ modes = ["shift"]
 reason = "in shift the tester holds both resets inactive and test_mode bypasses the reset synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func", "mbist"]
+reason = "a chain may end on a cfg_clk flop of the register port; its scan output carries data only in shift, where both clocks are the tester's clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.copy_req", "u_regs.copy_ack", "u_regs.core_configured", "u_regs.status_req", "u_regs.status_ack"]
 reason = "request and acknowledge of the configuration copy and of the status loop, and the core's call for a full copy, each through imr_sync"
@@ -72,13 +79,6 @@ reason = "configuration words, held still while copy_req is high and taken on co
 scheme = "qualified"
 from = ["u_regs.status_events", "u_regs.status_count", "u_regs.status_fail", "u_regs.status_done", "u_regs.status_configured"]
 reason = "status words, held still while status_req is high and taken on cfg_clk once the synchronized request arrives"
-
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "a chain may end on a cfg_clk flop of the register port; its scan output carries data only in shift, where both clocks are the tester's clock"
 
 # supply bumps 50 um apart on each rail, VDD and VSS staggered by 25 um, each on its own
 # M9 strap (VDD at x = 25 + 50k, VSS at x = 50 + 50k); three feed points span a bump's pad
