@@ -80,14 +80,16 @@ which it lies inside one CTU and inside the picture. The unit accepts up to
 two lists ahead of the one being loaded, so it holds at most four lists that
 it has accepted and not yet returned (queued, loading, scored, and one in the
 output register). It returns sorted lists in the order in which lists were
-accepted. A CU is scored only once the writer fills the CU's own CTU, so that
-every CTU before it has been completed and copied, and every available sample
-that it reads has been written (the CU waits otherwise). A CU that reads the
-CTU to its left therefore waits for the whole of that CTU, not only for the
-beats that it reads. Where it reads the three rows
+accepted. A CU is scored only once every available sample that it reads
+has been written (the CU waits otherwise), and, where it reads the three rows
 above its CTU row, once the line buffer holds them at every x that it reads.
 In pictures at least three CTUs wide this never waits, and in narrower
-pictures it waits only for the CTU row above to finish. The CU's own samples
+pictures it waits only for the CTU row above to finish.
+A CU that reads any sample of its own CTU also waits until the writer fills
+that CTU, so that every CTU before it has been completed and copied. A CU at
+the top-left corner of its CTU reads no sample of its own CTU, and may start
+as soon as the writer fills the CTU to its left in the same CTU row, while
+that CTU is still being written or copied. The CU's own samples
 are normally sent after its sorted list has been returned.
 
 A waiting CU whose CTU is completed and copied by further beats before its

@@ -97,7 +97,8 @@ The loader takes a CU from imr_seq by cu_valid and cu_ready, together with
 the template RAM half to fill. It waits until
 
 * wr_ctu_col and wr_ctu_row name the CU's CTU (so the previous CTU's copy is
-  done),
+  done), or, for a CU at the top-left corner of its CTU, the CTU just before
+  it in the same CTU row, whose flags are then all from that CTU's own beats,
 * every written flag of the store blocks that hold available samples it
   reads is set, and
 * where it reads the line buffer at x from xa to xb, either lb_row is the
