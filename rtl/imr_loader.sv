@@ -371,6 +371,9 @@ module imr_loader
   logic        ctu_match;
   logic        ctu_past;
   logic        ctu_match_q;
+  logic        ctu_left;
+  logic        ctu_left_q;
+  logic        ctu_reached;
   logic        ctu_past_q;
   logic        lb_ok_q;
   logic        settled_q;
@@ -412,6 +415,12 @@ module imr_loader
   end
 
   assign ctu_match = (wr_ctu_row == {1'b0, y4_q[10:5]}) && (wr_ctu_col == x4_q[10:5]);
+  // A cu at the top-left corner of its ctu reads no sample of that ctu, so it
+  // may start while the writer still fills the ctu to its left. That ctu's
+  // flags come from its own beats only, because the copy before it cleared
+  // every column that it reuses.
+  assign ctu_left = (x4_q[4:0] == 5'd0) && (y4_q[4:0] == 5'd0)
+                    && (wr_ctu_row == {1'b0, y4_q[10:5]}) && ({1'b0, wr_ctu_col} + 7'd1 == {1'b0, x4_q[10:5]});
   assign ctu_past = (wr_ctu_row > {1'b0, y4_q[10:5]})
                     || ((wr_ctu_row == {1'b0, y4_q[10:5]}) && (wr_ctu_col > x4_q[10:5]));
   assign lb_ok = !top_from_lb_q
@@ -424,18 +433,21 @@ module imr_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctu_match_q <= 1'b0;
+      ctu_left_q <= 1'b0;
       ctu_past_q <= 1'b0;
       lb_ok_q <= 1'b0;
       settled_q <= 1'b0;
     end else begin
       ctu_match_q <= ctu_match;
+      ctu_left_q <= ctu_left;
       ctu_past_q <= ctu_past;
       lb_ok_q <= lb_ok;
       settled_q <= (state == S_WAIT) || (state == S_LOAD);
     end
   end
 
-  assign go = (state == S_WAIT) && settled_q && ctu_match_q && flags_ok_q && lb_ok_q;
+  assign ctu_reached = ctu_match_q || ctu_left_q;
+  assign go = (state == S_WAIT) && settled_q && ctu_reached && flags_ok_q && lb_ok_q;
 
   // a cu whose ctu is completed and copied under it is given up with an order error,
   // unless ld_ready was already given
@@ -443,7 +455,7 @@ module imr_loader
   assign lb_needed = ({2'b00, lb_arr_i} < {2'b00, n_lb_arr_q})
                      || (ctu_top_q && ({1'b0, chunk_i} < {2'b00, n_above_chunks_q}));
   assign lb_done = !lb_needed;
-  assign blocked = !given_q && settled_q && ((store_needed && !ctu_match_q) || (lb_needed && !lb_ok_q));
+  assign blocked = !given_q && settled_q && ((store_needed && !ctu_reached) || (lb_needed && !lb_ok_q));
   assign active = (go || (state == S_LOAD)) && !blocked;
   assign pipe_busy = sr_valid || sd_valid || se_top || se_left || lr_valid || lbd_valid || lbe_valid;
   assign done = filled_q && (blocks_q == n_blocks_q);
@@ -480,7 +492,7 @@ module imr_loader
           end
         end
         S_WAIT: begin
-          if (settled_q && (ctu_past_q || (seen_q && !ctu_match_q))) begin
+          if (settled_q && (ctu_past_q || (seen_q && !ctu_reached))) begin
             order_err_q <= 1'b1;
             state <= S_IDLE;
           end else if (go) begin
@@ -516,7 +528,7 @@ module imr_loader
       seen_q <= 1'b0;
       given_q <= 1'b0;
     end else begin
-      if (state == S_WAIT && settled_q && ctu_match_q) begin
+      if (state == S_WAIT && settled_q && ctu_reached) begin
         seen_q <= 1'b1;
       end
       if (ld_ready) begin
