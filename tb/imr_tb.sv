@@ -984,7 +984,19 @@ module imr_tb;
       @(core_cb);
   endtask
 
+  // every block of one CTU except the one held back
+  task automatic queue_ctu(int column, int row, int held_x = -1, int held_y = -1);
+    for (int by = 32 * row; by < 32 * row + 32; by++)
+      for (int bx = 32 * column; bx < 32 * column + 32; bx++)
+        if (bx != held_x || by != held_y)
+          void'(queue_beat(bx, by));
+  endtask
+
   task automatic test_latency16();
+    int corner_x [3] = '{128, 256, 128};
+    int corner_y [3] = '{0, 0, 128};
+    int next_ctu;
+    int left_ctu;
     bit written [64][32];
     CuItem item;
     CuItem previous;
@@ -1032,6 +1044,26 @@ module imr_tb;
     $display("FIGURE latency16_cycles %0d", worst);
     if (worst > 240)
       fail($sformatf("16x16 latency %0d cycles, over 240", worst));
+
+    // A 16x16 CU at the top-left corner of a CTU waits for one block of its left template, which
+    // is also the last block of the CTU on its left. The writer copies that CTU right after the
+    // block, and the CU must not wait for the copy.
+    prepare_picture(384, 256);
+    score(new_item(0, 0, 8, 8, stimulus.random_modes()));
+    next_ctu = 0;
+    foreach (corner_x[n]) begin
+      left_ctu = 3 * (corner_y[n] / 128) + corner_x[n] / 128 - 1;
+      for (; next_ctu < left_ctu; next_ctu++)
+        queue_ctu(next_ctu % 3, next_ctu / 3);
+      queue_ctu(left_ctu % 3, left_ctu / 3, corner_x[n] / 4 - 1, corner_y[n] / 4 + 3);
+      wait_beats_done();
+      latency_case(corner_x[n], corner_y[n], corner_x[n] - 4, corner_y[n] + 12, latency);
+      next_ctu = left_ctu + 1;
+      $display("latency16: CTU corner (%0d, %0d) after the left CTU's last block %0d cycles", corner_x[n], corner_y[n],
+               latency);
+      if (latency > 240)
+        fail($sformatf("16x16 latency %0d cycles at (%0d, %0d), over 240", latency, corner_x[n], corner_y[n]));
+    end
 
     // 8x8 CUs down the diagonal of a new CTU, each waiting for its above-left corner block
     prepare_picture(128, 128);
