@@ -8,7 +8,8 @@ are the findings of that review, and the fix of each is part of the
 specification. R13 to R15 were found later, while the budgets of the
 specification were derived, and change nothing in the architecture so far.
 R16 to R19 come from a second review of the plan, made by reading the plan
-and the requirements, and each was then run on the design as it stood.
+and the requirements, and each was then run on the design as it stood. R20
+was found by a bench probe after the RTL freeze.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -183,9 +184,10 @@ finding. Results are recorded in runs/.
        columns still carry CTU 0's samples and flags. A CU that tested only
        the flags of its own CTU would start at once on the old samples.
      - high
-     - Already handled. A CU waits until the writer fills its own CTU, so a CU
-       that reads the CTU to its left waits for the whole of that CTU. The
-       interface chapter now says so.
+     - Already handled. A CU tests flags only in a CTU that the writer has
+       reached, whose columns the previous copy cleared. The CU at (256, 0)
+       waits until the writer fills CTU 1 and the samples it reads there are
+       written. The interface chapter now says so.
      - ctu_row, with 8x8, 16x16 and 32x32 CUs at (256, 0) and slow beats
    * - R17
      - A core reset in mid-picture leaves the unit dropping beats and
@@ -217,3 +219,13 @@ finding. Results are recorded in runs/.
        and accepts no beat and no list until software writes the
        configuration again.
      - cfg_reset, with a core reset after a cfg reset
+   * - R20
+     - A 16x16 CU at (128, 128) whose last neighbour beat completes the CTU to
+       its left waited until the writer had copied that CTU and entered the
+       CU's own CTU, and its sorted list came 302 cycles after that beat,
+       against the bound of 240.
+     - high
+     - A CU at the top-left corner of its CTU reads no sample of that CTU, so
+       it starts while the writer still fills or copies the CTU to its left,
+       as the plan intended. It now takes 229 cycles.
+     - latency16, with CUs at the corners (128, 0), (256, 0) and (128, 128)

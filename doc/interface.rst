@@ -87,9 +87,9 @@ In pictures at least three CTUs wide this never waits, and in narrower
 pictures it waits only for the CTU row above to finish.
 A CU that reads any sample of its own CTU also waits until the writer fills
 that CTU, so that every CTU before it has been completed and copied. A CU at
-the top-left corner of its CTU reads no sample of its own CTU, and may start
-as soon as the writer fills the CTU to its left in the same CTU row, while
-that CTU is still being written or copied. The CU's own samples
+the top-left corner of its CTU reads no sample of its own CTU. Where a CTU
+lies to its left in the same CTU row, such a CU may start as soon as the
+writer fills that CTU, while it is still being written or copied. The CU's own samples
 are normally sent after its sorted list has been returned.
 
 A waiting CU whose CTU is completed and copied by further beats before its
@@ -133,7 +133,9 @@ Throughput and latency
 With four lanes a 16x16 CU is scored in 6 rounds of 32 cycles, so CUs whose
 samples are all written follow each other every 192 cycles. From the transfer
 of the last beat that a waiting 16x16 CU reads to sort_valid, with nothing
-else in progress, at most 240 cycles pass.
+else in progress, at most 240 cycles pass. This also holds when that beat
+completes the CTU to the CU's left, whose copy then runs beside the CU's
+load.
 
 Registers
 ---------
