@@ -372,7 +372,10 @@ Status
 
 The RTL is frozen with the files of commit 4bdc5c1. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit. The frozen RTL synthesizes to 86,821 cells with LANES = 4, the lowest
+commit. One such change followed: d8d11ee lets a CU at the top-left corner of
+its CTU start while the writer still fills the CTU to its left, for the
+failing latency case R20 (design review chapter). It adds two flops, and the
+outline stays as derived below. The frozen RTL synthesizes to 86,821 cells with LANES = 4, the lowest
 count that LANES allows and about 1.7 times the estimate of 50,000, so LANES
 is 4. Its 12,230 um2 of cells and the macros' 19,195 um2 give
 A = 56,115 um2, a width of 193.4 um and, on the row and site grid, the
