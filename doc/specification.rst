@@ -222,13 +222,29 @@ Power grid
 ----------
 
 The grid is a mesh from the M1 and M2 follow-pin rails through straps on M5,
-M6 and the layers above up to M9, where the chip's grid lands. Over the band
-the straps reach the macros' M4 supply stripes. For sign-off each rail is fed
-from 15 supply bumps on M9 over the block, on a 50 um grid (VDD at x = 25, 75
-and 125 um and y = 25 to 225 um, VSS at x = 50, 100 and 150 um and y = 50 to
-250 um), so the two grids are offset by 25 um in both directions. The static
-drop on each rail must stay within 3% of the supply. The drop is judged at the
-typical corner, where 3% is 21 mV of the 0.70 V supply.
+M6 and the layers above up to M9, where the chip's grid lands. For sign-off
+each rail is fed from supply bumps on M9 over the block, 50 um apart in both
+directions: 24 VDD bumps at x = 25, 75, 125 and 175 um and y = 25 to 275 um,
+and 15 VSS bumps at x = 50, 100 and 150 um and y = 50 to 250 um, so the two
+grids are offset by 25 um in both directions. Each bump feeds its M9 strap at
+three points 6 um apart. The static drop on each rail must stay within 3% of
+the supply. The drop is judged at the typical corner, where 3% is 21 mV of
+the 0.70 V supply.
+
+=====  ========================  ==========  ======================================
+layer  width (um)                pitch (um)  reason
+=====  ========================  ==========  ======================================
+M5     0.12                      5.4         stock; 2.16 over the SRAMs, 1.08 over the template RAM
+M6     0.288                     10.8        twice the stock pitch, for the signals over the band
+M7     0.544                     10.8        stock
+M8     1.6                       5.4         half the stock pitch, carries no signal
+M9     8.0                       50          one strap under each bump column
+=====  ========================  ==========  ======================================
+
+The macros' supply pins are M4 stripes across their whole width. The M5
+straps over them are denser than the core's, because with three taps a pin
+the template RAM's supply sagged 3.8% and the east SRAM column's 3.3% in
+sign-off (runs/ir_grid.rst).
 
 =================  =====  =============  ==========
 master             count  power (mW)     total (mW)
