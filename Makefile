@@ -22,7 +22,7 @@ include tools/checks.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all floorplan place cts route gds ci-flow ci-checks placed-report picture check-floorplan FORCE
+.PHONY: all floorplan place cts route gds ci-flow ci-checks placed-report picture routed-picture check-floorplan FORCE
 
 # content stamps: each is rewritten only when the sums of its files change
 define stamp
@@ -116,6 +116,12 @@ picture: $(RESULTS)/3_place.odb.def
 	  PICTURE_RESOLUTION=0.27 openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(BUILD)/placed.png -resize 50% -colors 16 $(BUILD)/placed_small.png
 
+# picture of the routed design
+routed-picture: $(BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(BUILD)/routed.png \
+	  PICTURE_RESOLUTION=0.27 openroad -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/routed.png -resize 50% -colors 16 $(BUILD)/routed_small.png
+
 # continuous integration: the bench, mutants and lock, the flow through
 # placement with its checks, the early sign-off on the placed design and the
 # equivalence of the placed netlist; the last line counts the steps
@@ -168,7 +174,7 @@ handoff: $(BUILD)/final.gds
 signoff: $(BUILD)/final.gds
 	@test "$(abspath $(BUILD))" = "$(abspath build/imr)" || { echo "signoff/imr.toml reads build/imr, not $(BUILD)"; exit 1; }
 	@status=0; \
-	signoff run signoff/imr.toml --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/imr.toml --record --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
