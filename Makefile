@@ -174,7 +174,7 @@ handoff: $(BUILD)/final.gds
 signoff: $(BUILD)/final.gds
 	@test "$(abspath $(BUILD))" = "$(abspath build/imr)" || { echo "signoff/imr.toml reads build/imr, not $(BUILD)"; exit 1; }
 	@status=0; \
-	signoff run signoff/imr.toml --record --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/imr.toml -j 8 --record --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

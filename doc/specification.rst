@@ -238,7 +238,7 @@ M5     0.12                      5.4         stock; 2.16 over the SRAMs, 1.08 ov
 M6     0.288                     10.8        twice the stock pitch, for the signals over the band
 M7     0.544                     10.8        stock
 M8     1.6                       5.4         half the stock pitch, carries no signal
-M9     8.0                       50          one strap under each bump column
+M9     4.0                       50          one strap under each bump column, the widest the deck takes
 =====  ========================  ==========  ======================================
 
 The macros' supply pins are M4 stripes across their whole width. The M5

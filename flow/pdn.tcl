@@ -6,11 +6,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core mesh up to M9, where the chip's grid lands
 # M6 straps run at twice the stock pitch, because M6 carries every signal that
 # crosses the macro band. M8 carries no signal, so its straps run at half the
-# stock pitch to spread each bump's current sideways. The M9 straps lie under
-# the supply bumps, VDD at x = 25 + 50k um and VSS at x = 50 + 50k um, and are
-# 8 um wide because M9 is thin. The east macro column is 35 um from the last
-# VSS bump column, and with 4 um straps and M8 at the stock pitch its supply
-# sagged 3.3% in sign-off.
+# stock pitch to spread each bump's current sideways: the east macro column is
+# 35 um from the last VSS bump column, and with M8 at the stock pitch its
+# supply sagged 3% in sign-off. The M9 straps lie under the supply bumps, VDD
+# at x = 25 + 50k um and VSS at x = 50 + 50k um. They are 4 um wide, the most
+# that the deck's M9 width rule takes.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -22,7 +22,7 @@ set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_east [expr {[$core xMax] / double($dbu)}]
-set bump_strap 8.0
+set bump_strap 4.0
 set vdd_straps [expr {int(($core_east - 25 - $bump_strap) / 50) + 1}]
 set vss_straps [expr {int(($core_east - 50 - $bump_strap) / 50) + 1}]
 add_pdn_stripe -grid core -layer M9 -nets VDD -width $bump_strap -pitch 50 -offset [expr {25 - $core_x}] -number_of_straps $vdd_straps

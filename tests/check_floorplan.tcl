@@ -223,8 +223,9 @@ dict for {span rise} $channels {
   set used 0.0
   foreach cell [$block getInsts] {
     set box [$cell getBBox]
-    if {![[$cell getMaster] isBlock] && ![string match TAPCELL* [[$cell getMaster] getName]]
-        && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $low && [$box yMax] <= $high} {
+    set master [$cell getMaster]
+    if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]
+        && ![string match DECAP* [$master getName]] && [$box xMin] >= $west && [$box xMax] <= $east && [$box yMin] >= $low && [$box yMax] <= $high} {
       set used [expr {$used + ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
     }
   }

@@ -1,0 +1,49 @@
+Static drop and the supply grid
+===============================
+
+The first whole sign-off run (r8, runs/signoff_r8.rst) failed the static drop
+on both rails, with sign-off's supply bumps as the sources
+(doc/specification.rst, Power grid) and the power of its workload run
+(151.6 mW, of which 52.2 mW are the macros' estimates)::
+
+  FAIL  ir           0 of 2 items passed, 1887 s
+        fail drop/VDD: 3.834 % (at most 3), 26.8 mV at u_memories.u_tpl_sram.u_macro (77.026, 144.864)
+        fail drop/VSS: 3.4816 % (at most 3), 24.4 mV at u_memories.u_tpl_sram.u_macro (77.026, 144.864)
+
+Only the template RAM's node was above 14 mV. The macro is 8.36 um wide and
+its supply pins are M4 stripes across that width, so a single M5 strap of the
+core grid (5.4 um pitch, one VDD and one VSS strap a pitch) crossed it: 18 V4
+cuts on VDD, and the macro's whole current ran along 0.12 um of M5 to the
+three M6 crossings over it. Every SRAM column showed the same effect, smaller,
+with three straps a macro.
+
+Each run below is the same netlist through the whole flow with only the grid
+changed, then ``signoff run --only ir``.
+
+======  =====================================================  =====================  =====================
+run     grid                                                   VDD (worst node)       VSS (worst node)
+======  =====================================================  =====================  =====================
+r8      core grid only (M5 5.4, M8 1.6 at 10.8, M9 4 um)       3.83% template RAM     3.48% template RAM
+r9      r8, with M5 at 1.08 um over the template RAM           2.11% template RAM     3.34% east SRAM g_lb[14]
+r10     r9, with M5 at 2.16 um over every SRAM                 2.09% template RAM     2.96% east SRAM g_lb[14]
+r11     r10, with M8 at 5.4 um pitch and 8 um M9 straps        1.54% template RAM     1.64% east SRAM g_lb[14]
+r12     r11, with the M9 straps back at 4 um                   1.70%                  2.12%
+======  =====================================================  =====================  =====================
+
+In r9 the worst VSS nodes were the five macros of the east column, 19 to 23 mV,
+with the cells around them at 15 to 17 mV: that column stands 35 um east of the
+last VSS bump column (x = 150 um), and the current reaches it along M8. M8 and
+M9 carry no signal, so r11 doubles the M8 straps and widens the M9 straps to
+8 um.
+
+The first release run with the grid of r11 then failed DRC::
+
+  FAIL  drc          3 of 4 items passed, 860 s
+        fail rule/M9.W.5: 7 of 'Max. width of M9 : 2000nm' at (50.00, 144.99) in imr_top, (25.00, 144.99) in imr_top, (75.00, 144.99) in imr_top and 4 more; stock blocks have none
+
+The deck codes that rule as two shrinks of 1 um, so it marks M9 wider than
+4 um. r12 keeps the M9 straps at 4 um and the rest of r11, passes DRC and IR
+(``signoff run --only ir,drc``), and flow/pdn.tcl holds its grid. The runs r9
+to r11 were made at seven threads beside each other, on the netlist of r8; r12
+took the release's netlist at eight threads. The worst nodes of r12 were not
+read out.
