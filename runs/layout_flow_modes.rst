@@ -23,22 +23,24 @@ extraction at SS for setup and the worse of SS and FF for hold
 (``make routed-report``), and sign-off's slack and electrical checks on the
 same layout (``signoff run --only slack,electrical``).
 
-=====================  ===============  =========================
-figure                 first route      r7
-=====================  ===============  =========================
-func setup             -49.0 ps         +21.4 ps
-mbist setup            -693 ps          +21.4 ps
-shift setup            not reported     +230.5 ps
-hold, every mode       -94.6 ps (shift) +15.5 ps
-electrical violators   20 slew pins     0
-sign-off slack         -37.7 ps         PASS, setup +27.2 ps, hold +16.1 ps
-sign-off electrical    not run          PASS
-=====================  ===============  =========================
+=====================  ==================  ===================================
+figure                 first route         r7
+=====================  ==================  ===================================
+func setup             -49.0 ps            +21.4 ps
+mbist setup            -693 ps             +21.4 ps
+shift setup            not reported        +230.5 ps
+hold, every mode       -94.6 ps (shift)    +15.5 ps
+electrical violators   20 slew pins        0
+sign-off slack         -37.7 ps            PASS, setup +27.2 ps, hold +16.1 ps
+sign-off electrical    not run             PASS
+=====================  ==================  ===================================
 
 The same flow on the frozen RTL in the frozen outline of 193.32 x 289.98 um
 (run r8, 3 min 31 s) gave setup +28.2 ps in func and mbist, +222.2 ps in
 shift, and hold +14.7 ps, again with no electrical violator. Two runs of the
 flow on the same inputs at eight threads gave identical reports.
 
-What was not checked here: the own capture check was first run on r7
-(runs/checks_routed.rst has the figures of the final layout).
+The project's capture check (tests/capture_hold.tcl) was first run on r7:
+at FF the worst hold between the two trees was +59.5 ps from cfg_clk to
+core_clk, and with 300 ps of extra latency on core_clk, a bad input made for
+the purpose, it failed with -240.5 ps on all 26 ends.
