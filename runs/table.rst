@@ -1,30 +1,32 @@
 Runs
 ====
 
-=========================  ============  ========  ========  =======  ========  ====  ==========  =======
-run                        stage         WNS (ps)  TNS (ns)  hold     overflow  DRC   area (um2)  cells
-=========================  ============  ========  ========  =======  ========  ====  ==========  =======
-synth_lanes4               synthesis     -384      -113.8    not run  n/a       n/a   32,179      95,375
-synth_lanes4 (second)      synthesis     -125      -15.3     not run  n/a       n/a   31,744      91,411
-first_placement            placement     -282      -94.7     +1.2     7.6%      n/a   31,675      90,926
-synth (placement run)      synthesis     -208      n/a       not run  n/a       n/a   31,530      88,826
-place_194x292              placement     +2.4      0         +4.1     310 trk   n/a   31,530      101,960
-first_route                clock tree    -118.3    -17.88    -2.4     n/a       n/a   34,312      106,705
-first_route                global route  -69.6     -8.71     +9.6     270 trk   n/a   34,468      107,935
-first_route                routed        -49.0     -3.77     +9.6     n/a       0     34,468      107,935
-synth (be6369f)            synthesis     -249      n/a       not run  n/a       n/a   31,494      87,193
-place_be6369f              placement     -30.1     -0.19     +1.9     734 trk   n/a   31,494      98,332
-r7 (flow modes)            routed        +21.4     0         +15.5    380 trk   0     34,716      106,696
-r7, sign-off slack         routed        +27.2     0         +16.1    n/a       n/a   34,716      106,696
-synth (4bdc5c1, frozen)    synthesis     -365      -62.7     not run  n/a       n/a   31,425      86,821
-r8                         routed        +28.2     0         +14.7    252 trk   0     34,561      105,564
-r8, whole sign-off         routed        +36.2     0         +15.4    n/a       pass  34,561      105,564
-r9 (IR only)               routed        n/a       n/a       n/a      244 trk   pass  34,514      n/a
-r10 (IR only)              routed        n/a       n/a       n/a      215 trk   n/a   34,594      n/a
-r11 (IR only)              routed        n/a       n/a       n/a      230 trk   n/a   34,575      n/a
-r12 (IR and DRC only)      routed        n/a       n/a       n/a      391 trk   pass  34,580      105,673
-release 1, whole sign-off  routed        +28.4     0         +16.0    n/a       fail  n/a         n/a
-=========================  ============  ========  ========  =======  ========  ====  ==========  =======
+============================  ============  ========  ========  =======  ========  ====  ==========  =======
+run                           stage         WNS (ps)  TNS (ns)  hold     overflow  DRC   area (um2)  cells
+============================  ============  ========  ========  =======  ========  ====  ==========  =======
+synth_lanes4                  synthesis     -384      -113.8    not run  n/a       n/a   32,179      95,375
+synth_lanes4 (second)         synthesis     -125      -15.3     not run  n/a       n/a   31,744      91,411
+first_placement               placement     -282      -94.7     +1.2     7.6%      n/a   31,675      90,926
+synth (placement run)         synthesis     -208      n/a       not run  n/a       n/a   31,530      88,826
+place_194x292                 placement     +2.4      0         +4.1     310 trk   n/a   31,530      101,960
+first_route                   clock tree    -118.3    -17.88    -2.4     n/a       n/a   34,312      106,705
+first_route                   global route  -69.6     -8.71     +9.6     270 trk   n/a   34,468      107,935
+first_route                   routed        -49.0     -3.77     +9.6     n/a       0     34,468      107,935
+synth (be6369f)               synthesis     -249      n/a       not run  n/a       n/a   31,494      87,193
+place_be6369f                 placement     -30.1     -0.19     +1.9     734 trk   n/a   31,494      98,332
+r7 (flow modes)               routed        +21.4     0         +15.5    380 trk   0     34,716      106,696
+r7, sign-off slack            routed        +27.2     0         +16.1    n/a       n/a   34,716      106,696
+synth (4bdc5c1, frozen)       synthesis     -365      -62.7     not run  n/a       n/a   31,425      86,821
+r8                            routed        +28.2     0         +14.7    252 trk   0     34,561      105,564
+r8, whole sign-off            routed        +36.2     0         +15.4    n/a       pass  34,561      105,564
+r9 (IR only)                  routed        n/a       n/a       n/a      244 trk   pass  34,514      n/a
+r10 (IR only)                 routed        n/a       n/a       n/a      215 trk   n/a   34,594      n/a
+r11 (IR only)                 routed        n/a       n/a       n/a      230 trk   n/a   34,575      n/a
+r12 (IR and DRC only)         routed        n/a       n/a       n/a      391 trk   pass  34,580      105,673
+release 1, whole sign-off     routed        +28.4     0         +16.0    n/a       fail  n/a         n/a
+synth (release, d8d11ee RTL)  synthesis     -257      -95.2     not run  n/a       n/a   31,476      87,501
+release, whole sign-off       routed        +28.0     0         +13.1    391 trk   pass  34,580      105,651
+============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
 fan-out, before any repair. Routed rows give the flow's own extraction (setup
