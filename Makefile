@@ -93,7 +93,7 @@ ci-flow: ci-checks check-floorplan
 
 ci-checks: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
-	  CHECK_ODB=$< FLOW_SDC=$(CURDIR)/constraints/imr_flow.sdc
+	  CHECK_ODB=$< FLOW_SDC=$(CURDIR)/constraints/imr_func.sdc LAYOUT_SDC=$(CURDIR)/constraints/imr_flow.sdc
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.odb.def

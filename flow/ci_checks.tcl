@@ -19,6 +19,15 @@ if {[regexp {There (is|are) ([0-9]+) unconstrained endpoint} $setup_log -> verb 
   puts $setup_log
 }
 
+# The layout flow's own constraints leave the scan enables untimed on
+# purpose, so they are read afterwards for their names alone.
+tee -quiet -variable flow_sdc_log [list read_sdc $::env(LAYOUT_SDC)]
+foreach line [split $flow_sdc_log "\n"] {
+  if {[regexp {not found|does nothing|matches nothing} $line]} {
+    lappend failures "layout constraints: $line"
+  }
+}
+
 # macros: placed, fixed, inside the die, on the sites of the rows, upright, apart
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -82,7 +91,7 @@ foreach net {VDD VSS} {
   }
 }
 
-puts "checked [llength $macros] macros, [llength [$block getInsts]] instances, constraints $::env(FLOW_SDC)"
+puts "checked [llength $macros] macros, [llength [$block getInsts]] instances, constraints $::env(FLOW_SDC) and $::env(LAYOUT_SDC)"
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
