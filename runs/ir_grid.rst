@@ -47,3 +47,17 @@ The deck codes that rule as two shrinks of 1 um, so it marks M9 wider than
 to r11 were made at seven threads beside each other, on the netlist of r8; r12
 took the release's netlist at eight threads. The worst nodes of r12 were not
 read out.
+
+The rule as written in the design rule manual allows 2 um of M9, and the
+release's 4 um straps pass the deck only because of how it is coded. Run r13
+tried pairs of 2 um straps 1.2 um apart under each bump column (the release's
+netlist, everything else as r12). DRC and slack passed (setup +38.8 ps, hold
++15.1 ps), but the IR check could not run, because the bump pattern's feed
+points at x = 25 + 50k um fall in the gap between the two straps::
+
+  ERROR ir           0 of 2 items passed, 1165 s
+        error drop/VDD: power.sources: ['M9', 25.0, 19.0] lies on no wire of VDD
+
+Feed points on both straps under each pad would serve, with a new IR run and
+a new release run. That was not done, so the release keeps 4 um straps, which
+the manual's 2 um limit does not allow. It stays a listed weakness.

@@ -26,6 +26,7 @@ r12 (IR and DRC only)         routed        n/a       n/a       n/a      391 trk
 release 1, whole sign-off     routed        +28.4     0         +16.0    n/a       fail  n/a         n/a
 synth (release, d8d11ee RTL)  synthesis     -257      -95.2     not run  n/a       n/a   31,476      87,501
 release, whole sign-off       routed        +28.0     0         +13.1    391 trk   pass  34,580      105,651
+r13 (2 um M9 pairs)           routed        +38.8     n/a       +15.1    n/a       pass  n/a         n/a
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by

@@ -72,6 +72,10 @@ Open and known weak:
   has not been simulated.
 - Sign-off's DRC samples 116 of the die's 580 windows, and the macros are
   black boxes in DRC and LVS.
+- The M9 straps are 4 um wide. The deck passes them, but the design rule
+  manual allows 2 um of M9. Pairs of 2 um straps routed and passed DRC (run
+  r13), and need feed points on both straps before IR can be judged
+  (runs/ir_grid.rst).
 - signoff/pending is empty.
 
 ## Using it
