@@ -3,7 +3,7 @@ Surviving mutants
 
 Sign-off's mutant check passes its bars (a clean run of the frozen RTL gave
 26 of 30 killed in all logic and 18 of 20 in control), with the same six
-survivors in every run since be6369f. Each was applied by hand to a copy of
+survivors in every run since be6369f. Each was applied to a copy of
 the RTL and run through all twelve bench runs, with seed 1 and with seeds 2 to
 7, and each passed them all. A copy of the writer and loader with extra
 prints counted the events that the mutants depend on. None of the six can be
