@@ -117,3 +117,10 @@ max = 240
 [[goal]]
 figure = "bench_mbist_cycles"           # March C- on all 22 macros, under 6,000 cycles
 max = 5999
+
+# outline fixed at RTL freeze: 1.5:1 portrait at 56% starting utilization of the frozen
+# synthesis (12,230 um2 of cells and 19,195 um2 of macros), 193.32 x 289.98 um on the site grid
+[[goal]]
+figure = "die_area_um2"
+min = 56000
+max = 56120
