@@ -152,21 +152,42 @@ routed-report: $(RESULTS)/6_final.odb
 	head -n 2 $(LAYOUT_BUILD)/routed_report/*/setup.rpt $(LAYOUT_BUILD)/routed_report/*/hold.rpt $(LAYOUT_BUILD)/routed_report/*/ends.rpt
 
 # hand-off views of the routed database
+# The SPEF of each corner is the sign-off run's extraction where that run is
+# newer than the layout, and the flow's own extraction otherwise; spef.txt
+# in the hand-off folder says which.
 HANDOFF := $(LAYOUT_BUILD)/handoff
-HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) \
-  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef
-.PHONY: handoff
+SIGNOFF_SPEF := $(LAYOUT_BUILD)/signoff/parasitics
+HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb
+.PHONY: handoff check-handoff
 handoff: $(BUILD)/final.gds
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ss CORNERS=slow HANDOFF_VIEW=imr_ss.lib HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
-	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ff CORNERS=fast HANDOFF_VIEW=imr_ff.lib HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
+	cp $(BUILD)/final.gds $(HANDOFF)/imr.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/imr.v
+	for corner in ss:SS ff:FF; do \
+	  view=$(HANDOFF)/imr_$${corner%:*}.spef; \
+	  signoff_spef=$(SIGNOFF_SPEF)/$${corner#*:}.spef; \
+	  if test $$signoff_spef -nt $(BUILD)/final.gds; then \
+	    cp $$signoff_spef $$view && echo "$$(basename $$view): sign-off extraction $$signoff_spef" >> $(HANDOFF)/spef.txt || exit 1; \
+	  else \
+	    cp $(RESULTS)/6_final.spef $$view && echo "$$(basename $$view): the layout flow's extraction $(RESULTS)/6_final.spef, since no sign-off run is newer than the layout" >> $(HANDOFF)/spef.txt || exit 1; \
+	  fi; \
+	done
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ss CORNERS=slow HANDOFF_VIEW=imr_ss.lib \
+	  HANDOFF_SPEF=$(HANDOFF)/imr_ss.spef HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ff CORNERS=fast HANDOFF_VIEW=imr_ff.lib \
+	  HANDOFF_SPEF=$(HANDOFF)/imr_ff.spef HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
 	for mode in func mbist shift; do \
 	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=$(CURDIR)/constraints/imr_$$mode.sdc || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(HANDOFF)/imr.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/imr.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/imr.spef
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_lef HANDOFF_VIEW=imr.lef
+	$(MAKE) --no-print-directory check-handoff
 	ls -l $(HANDOFF)
+
+# each view read back against the routed DEF
+check-handoff:
+	python3 tests/check_handoff.py $(BUILD)/final.def $(HANDOFF) > $(LAYOUT_BUILD)/check_handoff.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_BUILD)/check_handoff.log; exit $$status
 
 # the whole sign-off of build/imr, whose files signoff/imr.toml names, then the
 # project's own checks on the same layout; every step runs, and any failure fails
