@@ -189,6 +189,12 @@ check-handoff:
 	python3 tests/check_handoff.py $(BUILD)/final.def $(HANDOFF) > $(LAYOUT_BUILD)/check_handoff.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_BUILD)/check_handoff.log; exit $$status
 
+# tables of the integration notes, from the routed DEF and the clock tree check
+DOC_RUN ?= $(error give DOC_RUN, the run that the tables come from)
+.PHONY: doc-tables
+doc-tables:
+	python3 doc/tables.py --def $(BUILD)/final.def --checks $(BUILD)/checks --run "$(DOC_RUN)" --out doc
+
 # the whole sign-off of build/imr, whose files signoff/imr.toml names, then the
 # project's own checks on the same layout; every step runs, and any failure fails
 .PHONY: signoff
