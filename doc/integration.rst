@@ -1,25 +1,236 @@
 Integration
 ===========
 
-The unit is delivered as one hard block, imr, signed off as a block. Each
-decode core places one instance in R0, with its west edge towards the
-reconstruction block and its north edge towards the syntax parser. The east
-edge has no pins, and other macros may abut it. The outline is about
-176 x 264 um until it is fixed at RTL freeze (specification, Floorplan).
+The unit is delivered as one hard block, imr (cell imr_top), signed off on
+its own in ASAP7. Each decode core places one instance in R0, with its west
+edge towards the reconstruction block and its north edge towards the syntax
+parser. This chapter describes release 1.0 of the block. Its figures come
+from the release run of commit 4c68815 (runs/signoff_release.rst) unless they
+name another run, and the tables that say so are generated from that run's
+routed DEF and reports by ``make doc-tables``.
+
+Outline
+-------
+
+The die is 193.32 um wide and 289.98 um tall (56,059 um2), with its origin
+at the south-west corner. The outline was fixed at RTL freeze from the
+frozen synthesis (specification, Outline) and is not changed by later runs.
+The placement rows start 1.08 um inside the west, south and north edges and
+run up to the east edge. The 22 macros stand in five columns along the east
+edge, and the line-buffer column at the east edge ends 0.02 um short of it.
+
+The block routes its signals on M1 to M7 (the router used M2 to M7). M8 and
+M9 hold only the VDD and VSS straps, so the chip may route over the block on
+M8 and M9 wherever it keeps clear of those straps.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below from the routed database into
+build/imr/handoff/ and then runs ``make check-handoff``, which reads each view
+back against the routed DEF. It compares the abstract's outline, its 633
+signal pins (name, direction, layer and shape), its VDD and VSS pins against
+the M8 and M9 straps, and its obstructions. It also reads the ports and
+nominal conditions of both Liberty models and checks that the SS clock tree
+is slower than the FF one, and it compares the ports of the netlist and of
+both SPEF files with the DEF. Each SDC must hold its mode's clocks and pins,
+and the GDS must have imr_top as its only top cell. The check fails on any
+difference. How it was seen to fail on a bad input is recorded in
+runs/handoff_views.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - file
+     - corner or mode
+     - contents
+     - left out
+   * - imr.gds
+     -
+     - The layout of imr_top, merged with the kit's standard cells.
+     - The 22 macros are empty cells (fakeram_256x64, fakeram_256x128,
+       fakeregfile_64x64), because the kit has no layout for them. The chip
+       must put the real memories' layout in their place.
+   * - imr.lef
+     -
+     - Outline, the 633 signal pins on their edges and layers, VDD and VSS
+       pins made of the whole M8 and M9 straps, and obstructions over the
+       whole die on M1 to M7 and the threshold-voltage layers.
+     - Antenna figures of the pins. M8 and M9 carry no obstruction, since
+       all their shapes are pins.
+   * - imr_ss.lib
+     - SS, 0.63 V, 100 C, func
+     - Port checks and arcs of the func mode, with the clock tree delay of
+       each clock pin, written from the SS SPEF.
+     - Arcs of the mbist and shift modes (test_mode, scan_en and mbist_en
+       have no arc, nor do the unread cfg_wdata[15:11] and cfg_wdata[31:27]).
+       The port drivers of the constraints, and path exceptions given with
+       -through or -to, which can only make the model tighter.
+   * - imr_ff.lib
+     - FF, 0.77 V, 0 C, func
+     - As imr_ss.lib, written in a session of its own from the FF SPEF.
+     - As imr_ss.lib.
+   * - imr.v
+     -
+     - Routed netlist after scan stitching, clock tree and repair, with the
+       22 macros as instances.
+     - Tap, decap and filler cells, and supply connections.
+   * - imr_ss.spef, imr_ff.spef
+     - SS, FF
+     - Parasitics of the sign-off run's extraction of the same layout.
+     - Sign-off extracts with one set of RC rules for every corner, so both
+       files hold the same extraction. The macros' insides are not
+       extracted.
+   * - imr_func.sdc, imr_mbist.sdc, imr_shift.sdc
+     - func, mbist, shift
+     - The block's constraints of each mode, written out from the routed
+       database with every variable resolved.
+     - Scan capture, which has no mode of its own. Port delays are given
+       against a register clock pin inside the block (-reference_pin), so
+       the files serve timing of the block alone.
+
+spef.txt in the same folder names the source of each SPEF file. When no
+sign-off run is newer than the layout, both files are the layout flow's own
+extraction, and spef.txt says so.
+
+The SRAM macros come with a Liberty model of the typical corner only (0.70 V,
+25 C). Every macro path in the SS and FF models uses that view with a 10%
+derate, so those paths, the macro powers and the IR drop computed from them
+are estimates. The 30 ps of setup slack that every macro path keeps in func
+at SS covers the model, and the release run kept at least 139.7 ps
+(``make check-macro-margin``).
+
+Pins
+----
+
+Every pin is a rectangle on the die edge, on M4 or M6 at the west edge and on
+M5 or M7 at the north and south edges. The east edge has no pin. The
+abstract gives each pin's exact shape, and the table gives the span of each
+port along its edge.
+
+.. include:: integration_pins.inc
+
+The 338 pins of the parser interface are packed at the west end of the north
+edge, so the parser's wires converge there.
+
+Port budgets
+------------
+
+An input or output delay below is the part of the cycle that the partner and
+the wiring outside the block use, counted from the mean clock arrival at the
+block's port registers. Minimum delays are 0. Every input is driven by a
+BUFx4_ASAP7_75t_R in the constraints, and the loads are those of the last
+column.
+
+=====  ========================================  =========  ==========  ===========  ====
+edge   ports                                     clock      input       output       load
+=====  ========================================  =========  ==========  ===========  ====
+west   rec_valid, rec_data, rec_pos, rec_ready   core_clk   400 ps      400 ps       4 fF
+north  cand_valid, cand_modes, cand_geom,        core_clk   500 ps      500 ps       10 fF
+       cand_ready, sort_valid, sort_ready,
+       sort_modes
+south  cfg_req, cfg_we, cfg_addr, cfg_wdata,     cfg_clk    2.75 ns     2.75 ns      6 fF
+       cfg_ack, cfg_rdata
+south  test_mode, scan_en, scan_in, scan_out,    core_clk   550 ps      550 ps       6 fF
+       mbist_en, mbist_start, mbist_done,
+       mbist_fail
+south  core_clk, cfg_clk, core_rst_n, cfg_rst_n                                      6 fF
+=====  ========================================  =========  ==========  ===========  ====
+
+The budgets are the same in every mode, and only the periods change with
+the mode. The chip's constraints must hold the pins of the last three columns
+at the values given, on the nets that drive them.
+
+=====  ===========================  ========  ========  =========  =======  ========
+mode   SDC                          core_clk  cfg_clk   test_mode  scan_en  mbist_en
+=====  ===========================  ========  ========  =========  =======  ========
+func   constraints/imr_func.sdc     1.0 ns    5.0 ns    0          0        0
+mbist  constraints/imr_mbist.sdc    1.0 ns    5.0 ns    0          0        1
+shift  constraints/imr_shift.sdc    10.0 ns   10.0 ns   1          1        0
+=====  ===========================  ========  ========  =========  =======  ========
+
+Each mode's SDC sets the mode and sources constraints/imr_common.sdc, and
+constraints/imr_flow.sdc serves the layout flow only. In func and mbist the
+paths between core_clk and cfg_clk are bounded to one core_clk period
+without clock latency and have no hold check. In shift the two clocks are
+timed as one. core_rst_n is bounded to 1 ns and cfg_rst_n to 5 ns in every
+mode, without a hold check. The specification (Clocks and modes) gives the
+uncertainty and the derates.
 
 Clocks
 ------
 
 core_clk (1.0 GHz) and cfg_clk (200 MHz) are asynchronous to each other in
 func and mbist, and the chip needs no phase relation between them. The
-block's clock trees start at the two clock pins, and its Liberty models
-include their insertion delay in the port timing.
+block's clock trees start at the two clock pins. The register-port master
+must run on the cfg_clk that reaches the block's pin, or on a phase of it,
+because the 2.75 ns budgets assume one clock on both sides. The same holds
+for the reconstruction block and the parser on core_clk. In shift both clock
+pins must carry the same tester clock, with edges aligned at the pins.
 
-The register-port master must run on the cfg_clk that reaches the block's
-pin, or on a phase of it, because the 2.75 ns budgets of the register port
-assume one clock on both sides. The same holds for the reconstruction block
-and the parser on core_clk. In shift both clock pins must carry the same
-tester clock, with edges aligned at the pins.
+The table gives the clock arrival at the clock pins of the registers and the
+macros, counted from the clock port. The figures are late rising-edge
+arrivals with the derates, behind the BUFx4_ASAP7_75t_R that drives the port
+in the constraints, and with the sign-off run's parasitics
+(``make check-clock-tree``). The Liberty models carry the tree as the clock
+tree delay of each clock pin, without the port driver.
+
+.. include:: integration_clocks.inc
+
+Power
+-----
+
+The block has two supply nets, VDD and VSS. Its mesh runs from the M1 and
+M2 rails up to M9, and the chip's grid lands on the M9 straps. Sign-off
+feeds each rail from supply bumps over the block, and the static drop of 3%
+per rail is measured from those points (specification, Power grid).
+
+=====  ===============  ==========================  ======================================
+rail   bump columns     bump rows                   feed points under each bump
+=====  ===============  ==========================  ======================================
+VDD    x = 25 + 50k um  y = 25, 75, ... 275 um (6)  three on each strap of the pair,
+       (k = 0 to 3)                                 at the bump's y and 6 um above and below
+VSS    x = 50 + 50k um  y = 50, 100, ... 250 um     as VDD
+       (k = 0 to 2)     (5)
+=====  ===============  ==========================  ======================================
+
+Each bump column c has a pair of M9 straps, 2 um wide and 1.2 um apart,
+with their centres at x = c - 1.6 um and c + 1.6 um, so the pair spans
+x = c - 2.6 to c + 2.6 um. The chip's bump or grid must meet both straps of
+every pair. The M8 straps are 1.6 um wide at a pitch of 5.4 um for each net,
+run west to east and end at the east edge. The abstract gives both layers as
+pins. The table lists the straps of the release run.
+
+.. include:: integration_straps.inc
+
+The release run still has one 4 um M9 strap under each bump column, which
+the design rule manual's 2 um limit does not allow, and its IR figures were
+taken with three feed points a bump on that strap. With them the drop was
+1.70% on VDD (11.9 mV, at the template RAM) and 2.12% on VSS (14.8 mV, at the
+east line-buffer column). The pairs passed DRC in run r13, whose IR check
+could not run because its feed points fell between the straps
+(runs/ir_grid.rst). The final run takes the pairs and the feed points of the
+table above.
+
+The drop from the chip's bumps to the block's M9 adds to the block's own, so
+the chip must feed the block at least as densely as the pattern above and
+keep its own share of the drop within the chip's limit less 3%. The drop
+figures rest on the macro power estimates of the specification (52.2 mW for
+the 22 macros).
+
+East edge
+---------
+
+The east edge has no pins, and other macros may abut it. The block's layout
+reaches that edge. Standard cells, taps and decaps stand in rows up to it,
+the east line-buffer column ends 0.02 um from it, the M1 and M2 rails and
+the M6 and M8 straps of both nets run up to it, and signal wires of 9 nets
+come within 0.3 um of it. A neighbour that abuts the edge must therefore keep
+its own shapes on M1 to M8 and on the device layers at the kit's spacing from
+its west edge, and its M8 at the height of the block's M8 straps must carry
+the same net or keep that spacing too. The block was checked for DRC on its
+own only, so the chip must run DRC across the joined edge.
 
 Resets
 ------
@@ -49,138 +260,81 @@ pulse width of the synchronizer's flops.
      - The registers and their sticky bits return to their reset values. The
        core keeps its configuration and goes on.
 
-The full rules are in the interface chapter (Resets). Because the core fetches
-its configuration only when it leaves reset and the register port can answer
-only when it is out of reset, the release order does not matter. Software
-then writes PIC_SIZE and CONTROL (ENABLE = 1), waits for CONFIGURED in STATUS,
-and starts with a CU at (0, 0).
+The full rules are in the interface chapter (Resets). Because the core
+fetches its configuration only when it leaves reset, and the register port
+can answer only when it is out of reset, the release order does not matter.
+Software then writes PIC_SIZE and CONTROL (ENABLE = 1), waits for CONFIGURED
+in STATUS, and starts with a CU at (0, 0) or a write of 1 to
+CONTROL.PIC_START.
 
 The handshake outputs fall combinationally with their reset pin. To avoid a
 partner sampling one of them inside its setup window, the reconstruction
 block and the parser are reset together with core_rst_n, or core_rst_n is
 asserted on a core_clk edge. The same applies to cfg_rst_n and the
-register-port master (design review R15). The constraints bound each reset
-pin to one period of its domain's clock, without a hold check.
+register-port master (design review R15).
 
-Port budgets
-------------
+Scan
+----
 
-An input or output delay below is the part of the cycle that the partner and
-the wiring outside the block use, counted from the mean clock arrival at the
-block's port registers. Minimum delays are 0. Every input is driven by a
-BUFx4_ASAP7_75t_R in the constraints.
+The block has 16 scan chains from scan_in[i] to scan_out[i]. In the release
+run they hold 983 to 984 flops each, 15,732 in all, and chains 1, 5, 9 and 13
+pass their data unchanged while the other twelve invert it, because the scan
+flops have an inverting output (``make check-scan-chains``). The four flops
+of the reset synchronizers and the macros are not on the chains. During scan
+test the tester holds test_mode at 1, which holds the synchronized resets
+inactive and opens every clock gate, keeps mbist_en at 0, and holds scan_en
+at 1 while shifting. The chains shift at up to 100 MHz with both clock pins
+on the tester clock.
 
-=====  ========================================  =========  ==========  ===========  ====
-edge   ports                                     clock      input       output       load
-=====  ========================================  =========  ==========  ===========  ====
-west   rec_valid, rec_data, rec_pos, rec_ready   core_clk   400 ps      400 ps       4 fF
-north  cand_valid, cand_modes, cand_geom,        core_clk   500 ps      500 ps       10 fF
-       cand_ready, sort_valid, sort_ready,
-       sort_modes
-south  cfg_req, cfg_we, cfg_addr, cfg_wdata,     cfg_clk    2.75 ns     2.75 ns      6 fF
-       cfg_ack, cfg_rdata
-south  test_mode, scan_en, scan_in, scan_out,    core_clk   550 ps      550 ps       6 fF
-       mbist_en, mbist_start, mbist_done,
-       mbist_fail
-south  core_clk, cfg_clk, core_rst_n, cfg_rst_n                                      6 fF
-=====  ========================================  =========  ==========  ===========  ====
+Chain 15 is the only chain that passes from one clock domain to the other,
+through the block's one lockup latch (DLLx1_ASAP7_75t_R). Where the chip joins
+a chain of this block to a chain on another clock, it adds a lockup latch
+there.
 
-Timing modes
-------------
-
-Each mode has an SDC file, which sets the mode and sources
-constraints/imr_common.sdc. constraints/imr_flow.sdc serves the layout flow
-only.
-
-=====  ==========================  =====================================
-mode   SDC                         chip holds
-=====  ==========================  =====================================
-func   constraints/imr_func.sdc    test_mode 0, scan_en 0, mbist_en 0
-mbist  constraints/imr_mbist.sdc   test_mode 0, scan_en 0, mbist_en 1
-shift  constraints/imr_shift.sdc   test_mode 1, scan_en 1, mbist_en 0
-=====  ==========================  =====================================
-
-The chip's constraints must hold the same values on the nets that drive
-these pins. In func and mbist the paths between core_clk and cfg_clk are
-bounded to one core_clk period without clock latency, and have no hold check.
-In shift the two clocks are timed as one. The specification (Clocks and modes)
-gives the periods, the uncertainty and the derates.
-
-Scan and memory test
---------------------
-
-The block has 16 scan chains from scan_in[i] to scan_out[i], balanced within
-5%, whose lengths are recorded in runs/ after stitching. During scan test the
-tester holds test_mode at 1 and both resets inactive, and scan_en at 1 while
-shifting. The chains shift at up to 100 MHz with both clock pins on the tester
-clock. Inside the block a chain passes between the two clock domains only
-through a lockup latch. Where the chip joins a chain of this block to a chain
-on another clock, it adds a lockup latch there.
-
-A capture (test_mode 1, scan_en 0) pulses only one of the two clock pins,
+A capture (test_mode 1, scan_en 0) pulses exactly one of the two clock pins,
 core_clk or cfg_clk, and the other stays low during that capture. The paths
 between the two domains are bounded only in func and mbist, and no mode of
 the block's sign-off times a capture in which both pins pulse together. The
 layout flow still repairs hold between the two trees with both clocks
-aligned, and the project's own capture check reports that hold, but patterns
+aligned, and the project's own capture check gives +47.8 ps at FF and
++151.0 ps at SS for that hold (``make check-capture-hold``), but patterns
 must not rely on it.
 
-The memory test is started from the chip's test controller on the south pins.
-Since the run overwrites the stored samples, mbist_en is raised between
-pictures. A rising edge of mbist_start while mbist_en is 1 starts the run.
-mbist_done rises after fewer than 6,000 core_clk cycles, and mbist_fail then
-gives the OR of the per-macro results. MBIST_STATUS on the register port
-reports one fail bit a macro (interface chapter, Registers). A read can return
-a value up to about 50 ns old, so it follows mbist_done by at least that time.
-While mbist_en is 1 the block accepts no beats and no candidate lists, and the
-next picture starts with a CU at (0, 0) or a write of 1 to CONTROL.PIC_START. Both instances in the chip can run
+Memory test
+-----------
+
+The memory test is started from the chip's test controller on the south
+pins. Since the run overwrites the stored samples, mbist_en is raised between
+pictures. While mbist_en is 1 the block accepts no beats and no candidate
+lists. A rising edge of mbist_start while mbist_en is 1 starts March C- on
+all 22 macros at once. mbist_done rises when the run ends, after 2,565
+core_clk cycles in the release run on the RTL and on the routed netlist
+(bound 6,000), and mbist_fail then gives the OR of the per-macro results.
+
+MBIST_STATUS on the register port reports one FAIL bit a macro, together
+with DONE and the overall FAIL. The interface chapter (Registers) maps each
+bit to its line-buffer row and bank, store bank or the template RAM. A read
+can return a value up to about 50 ns old, so it follows mbist_done by at
+least that time. After the test the next picture starts with a CU at (0, 0)
+or a write of 1 to CONTROL.PIC_START. Both instances in the chip can run
 their tests at the same time.
 
-Power
------
+Open items
+----------
 
-The block has two supply nets, VDD and VSS. Its mesh reaches M9, and the
-chip's grid on M8 and M9 lands on the block's M9 straps. The block uses M1 to
-M7 for signals, so the chip routes over it only on M8 and M9.
-
-Sign-off feeds each rail from the bump pattern of the specification (Power
-grid), and the 3% static drop is measured from those points. The chip's drop
-from its bumps to the block's M9 adds to that of the block, so the chip must
-feed the block at least as densely and keep its share of the drop within the
-chip's limit less 3%. The macros account for an estimated 52.2 mW, and the
-power of the whole block is recorded in runs/ from the workload run.
-
-Hand-off views
---------------
-
-``make handoff`` builds the views from the routed database into
-build/imr/handoff/.
-
-=================  ==============================  =====================================
-view               file                            content
-=================  ==============================  =====================================
-layout             imr.gds                         merged with the kit's cells by KLayout
-abstract           imr.lef                         outline, pins, obstructions on M1 to M7
-timing, slow       imr_ss.lib                      SS, 0.63 V, 100 C
-timing, fast       imr_ff.lib                      FF, 0.77 V, 0 C
-netlist            imr.v                           after scan stitching, clock tree and routing
-parasitics         imr.spef                        extracted from the routed database
-constraints        imr_func.sdc, imr_mbist.sdc,    the three modes, written out from the
-                   imr_shift.sdc                   routed database, self-contained
-=================  ==============================  =====================================
-
-The BIST register map is part of the interface chapter (Registers, Memory
-test), and the results of the memory test in RTL and netlist simulation are
-recorded in runs/.
-
-Estimates
----------
-
-The SRAM macros come with an abstract and a Liberty model of the typical
-corner only (0.70 V, 25 C). Every figure that rests on a macro is therefore an
-estimate: the macro paths in the block's SS and FF models, which use the
-typical view with a 10% derate, the macro powers, and the IR drop computed
-from them. The 30 ps of setup slack kept on every macro path covers the model.
-The macros have no layout in the kit, so the GDS holds them as empty cells,
-and the chip must place the real memories' layout in them. The outline and the
-cell count remain estimates until RTL freeze.
+* The M9 straps of the release run are 4 um wide, against the 2 um that the
+  design rule manual allows. The pairs of 2 um straps need the final run,
+  with sign-off's feed points on both straps, before their IR figures are
+  known, and the tables above are generated again from that run.
+* The macros are typical-only models without layout. Their paths, power and
+  IR drop are estimates, and DRC and LVS treat them as black boxes.
+* Sign-off's DRC sampled 116 of the die's 580 windows.
+* The east edge has not been checked against any neighbour.
+* The Liberty models time the func mode only. Scan shift and the memory test
+  are timed only in the block's own sign-off.
+* The abstract has no antenna figures, so the chip's antenna check cannot
+  see the gate area behind the block's inputs.
+* A cfg reset that falls within about one cfg_clk cycle of a configuration
+  copy can hand the core the registers' reset values. The core then refuses
+  traffic until software writes CONTROL again. This was found by reading
+  and has not been simulated.
