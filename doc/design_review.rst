@@ -227,5 +227,5 @@ finding. Results are recorded in runs/.
      - high
      - A CU at the top-left corner of its CTU reads no sample of that CTU, so
        it starts while the writer still fills or copies the CTU to its left,
-       as the plan intended. It now takes 229 cycles.
+       as the plan intended. It took 229 cycles in the release run.
      - latency16, with CUs at the corners (128, 0), (256, 0) and (128, 128)

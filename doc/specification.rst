@@ -17,6 +17,8 @@ The ports, registers, handshakes and resets are specified in the interface
 chapter (doc/interface.rst), and the split into units and the memory maps in
 the microarchitecture chapter (doc/microarchitecture.rst). This chapter gives
 the targets and the physical design, and derives the main sizes and margins.
+Measured figures in it come from the release run of commit 4c68815
+(runs/signoff_release.rst) unless they name another run.
 
 Level and names
 ---------------
@@ -27,7 +29,7 @@ item                value
 level               imr, one flat level, signed off as a block
 top module          imr_top
 kit                 ASAP7, with OpenROAD-flow-scripts
-standard cells      about 50,000 (estimate), at most 100,000
+standard cells      87,164 in the release run (estimate 50,000, limit 100,000)
 macros              15 fakeram_256x64, 6 fakeram_256x128, 1 fakeregfile_64x64
 threshold voltages  LVT unrestricted, SLVT at most 25% of cells
 sizing parameter    LANES in imr_pkg (see Lane count)
@@ -122,16 +124,18 @@ total                            22     19,195
 =================  ============  =====  ==========
 
 The die area is A = (cell area + 19,195 um2) / 0.56, its width sqrt(A / 1.5)
-and its height 1.5 times the width. The estimate of 50,000 cells at about
-0.136 um2 a cell gives 6,800 um2 of cells, A = 46,420 um2 and a die of about
-176 x 264 um. The flops are swapped for scan flops after the floorplan
-(SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1), so the utilization
-after the swap is somewhat above 56%.
+and its height 1.5 times the width. The frozen synthesis gave 12,230 um2 of
+cells, so A = 56,115 um2, and on the row and site grid the die is
+193.32 x 289.98 um (56,059 um2). The flops are swapped for scan flops after
+the floorplan (SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1), and the
+clock tree and the repair add cells, so the routed layout of the release run
+fills 62.5% of the core with cells and macros.
 
 The store column is 3 x 84 = 252 um tall and must fit the die height together
 with its halos and the supply straps at the die edge, about 256 um in all. At
 56% this holds while the cell area is at least 5,300 um2 (design review R13).
-A wide outline, 176 um tall, cannot hold the column at all.
+In the release run the column stands from y = 37.25 to 289.73 um. A wide
+outline of the same area, 193.32 um tall, cannot hold the column at all.
 
 Macro band
 ~~~~~~~~~~
@@ -140,7 +144,8 @@ The 21 single-port macros stand in a band of five columns along the east edge.
 Their pins lie on one long edge on M4 (the west edge in R0), so a macro is
 placed in R0 or mirrored (MY) and never rotated by 90 degrees. Columns are
 placed back to back in pairs with their pins facing outward, and a channel of
-about 12 um serves the two columns whose pins face it.
+about 12 um (12.0 um in the release run) serves the two columns whose pins
+face it.
 
 ======  ==============================  ===========  ============
 column  contents                        orientation  pins face
@@ -155,9 +160,11 @@ column  contents                        orientation  pins face
 Column 1 is the westmost and faces the logic. Column 5 stands at the die's east
 edge. Each channel holds the test collars of its two columns, the per-bank
 address decode and, in channel A, the store's read-modify-write merge for
-column 2. The band is 5 x 16.72 + 2 x 12 = 107.6 um wide, which leaves about
-68 um for the logic region at a 176 um width. The template RAM stands at the
-band's west edge, at the height of the lanes.
+column 2. The band is 5 x 16.72 + 2 x 12 = 107.6 um wide. In the release run
+it runs from x = 85.54 um to the east edge, which leaves 84.5 um of the core's
+width to the logic region. The template RAM stands at the band's west edge,
+at the height of the lanes (x = 72.85 to 81.21 um and y = 130.94 to
+158.94 um in the release run).
 
 Logic region
 ~~~~~~~~~~~~
@@ -183,9 +190,11 @@ south  cfg_*, test_mode, scan_*, mbist_*, clocks and resets  117   M5, M7
 east   none                                                  0
 =====  ====================================================  ====  ===========
 
-The north pins stand over the logic region only, about 0.2 um apart over its
-68 um. Other macros of the chip may abut the east edge. The budgets of each
-edge are in doc/integration.rst.
+The north pins stand over the logic region only. In the release run the pins
+were placed between x = 2.0 and 20.5 um, with centres 0.096 um apart on M5
+and 0.128 um apart on M7. Other macros of the chip may abut the east edge.
+The span of each port and the budgets of each edge are in
+doc/integration.rst.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -216,7 +225,8 @@ total                                                     1,790
 The address figure still counts a separate address for each bank, which the
 decode in the channels removes, so the real total is lower. Scan chain
 segments, scan_en and the clock are not counted (design review R14). The first
-global route reports M6 use over the band.
+global route reports M6 use over the band. The release run was routed on M2
+to M7 without a violation.
 
 Power grid
 ----------
@@ -226,20 +236,28 @@ M6 and the layers above up to M9, where the chip's grid lands. For sign-off
 each rail is fed from supply bumps on M9 over the block, 50 um apart in both
 directions: 24 VDD bumps at x = 25, 75, 125 and 175 um and y = 25 to 275 um,
 and 15 VSS bumps at x = 50, 100 and 150 um and y = 50 to 250 um, so the two
-grids are offset by 25 um in both directions. Each bump feeds its M9 strap at
-three points 6 um apart. The static drop on each rail must stay within 3% of
-the supply. The drop is judged at the typical corner, where 3% is 21 mV of
-the 0.70 V supply.
+grids are offset by 25 um in both directions. Under each bump column c the
+M9 strap is a pair of 2 um straps 1.2 um apart, centred at x = c - 1.6 um and
+c + 1.6 um, because the design rule manual allows 2 um of M9. Each bump feeds
+both straps of its pair, at three points 6 um apart on each. The static drop
+on each rail must stay within 3% of the supply. The drop is judged at the
+typical corner, where 3% is 21 mV of the 0.70 V supply.
 
-=====  ========================  ==========  ======================================
-layer  width (um)                pitch (um)  reason
-=====  ========================  ==========  ======================================
-M5     0.12                      5.4         stock; 2.16 over the SRAMs, 1.08 over the template RAM
-M6     0.288                     10.8        twice the stock pitch, for the signals over the band
-M7     0.544                     10.8        stock
-M8     1.6                       5.4         half the stock pitch, carries no signal
-M9     4.0                       50          one strap under each bump column, the widest the deck takes
-=====  ========================  ==========  ======================================
+=====  ==========  ==========  ===========================================================
+layer  width (um)  pitch (um)  reason
+=====  ==========  ==========  ===========================================================
+M5     0.12        5.4         stock; 2.16 over the SRAMs, 1.08 over the template RAM
+M6     0.288       10.8        twice the stock pitch, for the signals over the band
+M7     0.544       10.8        stock
+M8     1.6         5.4         half the stock pitch, carries no signal
+M9     2.0         50          a pair 1.2 um apart under each bump column
+=====  ==========  ==========  ===========================================================
+
+The release run of commit 4c68815 still had one 4 um M9 strap under each
+bump column, fed at three points on its centre line, and its drop was 1.70%
+on VDD (11.9 mV) and 2.12% on VSS (14.8 mV). The pairs routed and passed DRC
+in run r13, whose IR check could not run with feed points between the
+straps (runs/ir_grid.rst).
 
 The macros' supply pins are M4 stripes across their whole width. The M5
 straps over them are denser than the core's, because with three taps a pin
@@ -288,7 +306,8 @@ In func every path into or out of a macro keeps at least 30 ps of setup slack
 at SS, to cover the abstract SRAM model. The macros' Liberty asks 50 ps of
 setup and 50 ps of hold on each input. A path into a macro therefore needs
 about 50 ps of hold buffers at both hold corners, and its setup budget leaves
-room for them.
+room for them. In the release run the worst setup slack into or out of a
+macro was 139.7 ps (make check-macro-margin).
 
 Pipeline and budgets
 --------------------
@@ -318,7 +337,7 @@ bound                                                                  240
 Only 6 cycles are spare, so a stage added anywhere in this chain must be paid
 for by removing another. The testbench prints the figures latency16_cycles,
 cu16_interval_cycles and mbist_cycles, and the limits hold them to 240, 192
-and 5,999 cycles.
+and 5,999 cycles. In the release run they were 229, 192 and 2,565 cycles.
 
 A line-buffer read must fit the macro access, the wire, the five-way bank mux
 and the capturing flop's setup into one core_clk cycle.
@@ -346,7 +365,7 @@ Test
 Every flop except the four of the reset synchronizers is replaced by its scan
 flop after the floorplan, and the flops are stitched into 16 chains by
 location after global placement. The longest chain holds at most 5% more flops
-than the shortest. A chain passes between the core_clk and cfg_clk domains
+than the shortest. In the release run the chains hold 983 to 984 flops. A chain passes between the core_clk and cfg_clk domains
 only through a lockup latch (DLLx1_ASAP7_75t_R). The chains shift at 100 MHz
 with both clock ports on the tester clock. In the RTL scan_out is tied low,
 and the stitch connects the chains between scan_in and scan_out. The macros
@@ -361,7 +380,8 @@ macros in parallel at core_clk, each over its depth. March C- is 10 operations
 a word, one a cycle, so the 256-word macros take 10 x 256 = 2,560 cycles and
 the template RAM takes 640 cycles in parallel with them. With a few cycles for
 the read latency and the compare flop the run takes about 2,570 cycles,
-against the bound of 6,000 in RTL and in netlist simulation. Each collar keeps
+against the bound of 6,000 in RTL and in netlist simulation. The release run
+took 2,565 cycles in both. Each collar keeps
 a fail flag, and MBIST_STATUS reports one fail bit a macro.
 
 Lane count
@@ -396,10 +416,9 @@ count that LANES allows and about 1.7 times the estimate of 50,000, so LANES
 is 4. Its 12,230 um2 of cells and the macros' 19,195 um2 give
 A = 56,115 um2, a width of 193.4 um and, on the row and site grid, the
 outline of 193.32 x 289.98 um (56,059 um2) that the layout uses, 56.1% of it
-taken by cells and macros before scan and repair. The logic region is then
-about 86 um wide. Figures that depend on the implementation (cell count,
-area, timing, routing congestion, IR drop and the testbench's figures) come
-from the runs recorded
-in runs/, and the figures in this chapter are estimates until those runs
-confirm them. Figures that rest on the SRAMs' abstract, typical-only model
-remain estimates after sign-off.
+taken by cells and macros before scan and repair. The logic region of the
+release run is 84.5 um wide. Figures that depend on the implementation (cell
+count, area, timing, routing congestion, IR drop and the testbench's figures)
+come from the runs recorded in runs/, and the measured figures in this chapter
+are those of the release run of commit 4c68815. Figures that rest on the
+SRAMs' abstract, typical-only model remain estimates after sign-off.
