@@ -186,8 +186,8 @@ handoff: $(BUILD)/final.gds
 
 # each view read back against the routed DEF
 check-handoff:
-	python3 tests/check_handoff.py $(BUILD)/final.def $(HANDOFF) > $(LAYOUT_BUILD)/check_handoff.log 2>&1; \
-	  status=$$?; cat $(LAYOUT_BUILD)/check_handoff.log; exit $$status
+	python3 tests/check_handoff.py $(BUILD)/final.def $(BUILD)/handoff > $(BUILD)/check_handoff.log 2>&1; \
+	  status=$$?; cat $(BUILD)/check_handoff.log; exit $$status
 
 # tables of the integration notes, from the routed DEF and the clock tree check
 DOC_RUN ?= $(error give DOC_RUN, the run that the tables come from)
