@@ -16,8 +16,9 @@ The die is 193.32 um wide and 289.98 um tall (56,059 um2), with its origin
 at the south-west corner. The outline was fixed at RTL freeze from the
 frozen synthesis (specification, Outline) and is not changed by later runs.
 The placement rows start 1.08 um inside the west, south and north edges and
-run up to the east edge. The 22 macros stand in five columns along the east
-edge, and the line-buffer column at the east edge ends 0.02 um short of it.
+run up to the east edge. The 21 single-port macros stand in five columns
+along the east edge, and the template RAM stands west of them. The
+line-buffer column at the east edge ends 0.02 um short of it.
 
 The block routes its signals on M1 to M7 (the router used M2 to M7). M8 and
 M9 hold only the VDD and VSS straps, so the chip may route over the block on
@@ -210,8 +211,8 @@ taken with three feed points a bump on that strap. With them the drop was
 1.70% on VDD (11.9 mV, at the template RAM) and 2.12% on VSS (14.8 mV, at the
 east line-buffer column). The pairs passed DRC in run r13, whose IR check
 could not run because its feed points fell between the straps
-(runs/ir_grid.rst). The final run takes the pairs and the feed points of the
-table above.
+(runs/ir_grid.rst). The pairs and the feed points of the table above replace
+the single straps in the final run.
 
 The drop from the chip's bumps to the block's M9 adds to the block's own, so
 the chip must feed the block at least as densely as the pattern above and
@@ -281,17 +282,17 @@ run they hold 983 to 984 flops each, 15,732 in all, and chains 1, 5, 9 and 13
 pass their data unchanged while the other twelve invert it, because the scan
 flops have an inverting output (``make check-scan-chains``). The four flops
 of the reset synchronizers and the macros are not on the chains. During scan
-test the tester holds test_mode at 1, which holds the synchronized resets
-inactive and opens every clock gate, keeps mbist_en at 0, and holds scan_en
-at 1 while shifting. The chains shift at up to 100 MHz with both clock pins
-on the tester clock.
+test the tester holds test_mode at 1 and mbist_en at 0, and scan_en at 1
+while shifting. test_mode holds the synchronized resets inactive and opens
+every clock gate. The chains shift at up to 100 MHz with both clock pins on
+the tester clock.
 
 Chain 15 is the only chain that passes from one clock domain to the other,
 through the block's one lockup latch (DLLx1_ASAP7_75t_R). Where the chip joins
 a chain of this block to a chain on another clock, it adds a lockup latch
 there.
 
-A capture (test_mode 1, scan_en 0) pulses exactly one of the two clock pins,
+A capture (test_mode 1, scan_en 0) pulses only one of the two clock pins,
 core_clk or cfg_clk, and the other stays low during that capture. The paths
 between the two domains are bounded only in func and mbist, and no mode of
 the block's sign-off times a capture in which both pins pulse together. The
