@@ -193,7 +193,7 @@ check-handoff:
 DOC_RUN ?= $(error give DOC_RUN, the run that the tables come from)
 .PHONY: doc-tables
 doc-tables:
-	python3 doc/tables.py --def $(BUILD)/final.def --checks $(BUILD)/checks --run "$(DOC_RUN)" --out doc
+	python3 doc/tables.py --def $(BUILD)/final.def --checks $(BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
 
 # the whole sign-off of build/imr, whose files signoff/imr.toml names, then the
 # project's own checks on the same layout; every step runs, and any failure fails

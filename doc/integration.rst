@@ -224,14 +224,16 @@ East edge
 ---------
 
 The east edge has no pins, and other macros may abut it. The block's layout
-reaches that edge. Standard cells, taps and decaps stand in rows up to it,
-the east line-buffer column ends 0.02 um from it, the M1 and M2 rails and
-the M6 and M8 straps of both nets run up to it, and signal wires of 9 nets
-come within 0.3 um of it. A neighbour that abuts the edge must therefore keep
-its own shapes on M1 to M8 and on the device layers at the kit's spacing from
-its west edge, and its M8 at the height of the block's M8 straps must carry
-the same net or keep that spacing too. The block was checked for DRC on its
-own only, so the chip must run DRC across the joined edge.
+reaches that edge, because the placement rows, the east line-buffer column,
+the M1 and M2 rails and the M6 and M8 straps run up to it.
+
+.. include:: integration_east.inc
+
+A neighbour that abuts the edge must therefore keep its own shapes on M1 to
+M8 and on the device layers at the kit's spacing from its west edge, and its
+M8 at the height of the block's M8 straps must carry the same net or keep
+that spacing too. The block was checked for DRC on its own only, so the chip
+must run DRC across the joined edge.
 
 Resets
 ------
@@ -279,8 +281,9 @@ Scan
 
 The block has 16 scan chains from scan_in[i] to scan_out[i]. In the release
 run they hold 983 to 984 flops each, 15,732 in all, and chains 1, 5, 9 and 13
-pass their data unchanged while the other twelve invert it, because the scan
-flops have an inverting output (``make check-scan-chains``). The four flops
+pass their data unchanged while the other twelve invert it, because every
+scan flop inverts and those four hold an even number of flops
+(``make check-scan-chains``). The four flops
 of the reset synchronizers and the macros are not on the chains. During scan
 test the tester holds test_mode at 1 and mbist_en at 0, and scan_en at 1
 while shifting. test_mode holds the synchronized resets inactive and opens
