@@ -238,10 +238,10 @@ directions: 24 VDD bumps at x = 25, 75, 125 and 175 um and y = 25 to 275 um,
 and 15 VSS bumps at x = 50, 100 and 150 um and y = 50 to 250 um, so the two
 grids are offset by 25 um in both directions. Under each bump column c the
 M9 strap is a pair of 2 um straps 1.2 um apart, centred at x = c - 1.6 um and
-c + 1.6 um, because the design rule manual allows 2 um of M9. Each bump feeds
-both straps of its pair, at three points 6 um apart on each. The static drop
-on each rail must stay within 3% of the supply. The drop is judged at the
-typical corner, where 3% is 21 mV of the 0.70 V supply.
+c + 1.6 um, because the design rule manual allows M9 at most 2 um wide. Each
+bump feeds both straps of its pair, at three points 6 um apart on each. The
+static drop on each rail must stay within 3% of the supply. The drop is
+judged at the typical corner, where 3% is 21 mV of the 0.70 V supply.
 
 =====  ==========  ==========  ===========================================================
 layer  width (um)  pitch (um)  reason
@@ -365,11 +365,11 @@ Test
 Every flop except the four of the reset synchronizers is replaced by its scan
 flop after the floorplan, and the flops are stitched into 16 chains by
 location after global placement. The longest chain holds at most 5% more flops
-than the shortest. In the release run the chains hold 983 to 984 flops. A chain passes between the core_clk and cfg_clk domains
-only through a lockup latch (DLLx1_ASAP7_75t_R). The chains shift at 100 MHz
-with both clock ports on the tester clock. In the RTL scan_out is tied low,
-and the stitch connects the chains between scan_in and scan_out. The macros
-are not on the chains.
+than the shortest, and in the release run the chains hold 983 to 984 flops.
+A chain passes between the core_clk and cfg_clk domains only through a lockup
+latch (DLLx1_ASAP7_75t_R). The chains shift at 100 MHz with both clock ports
+on the tester clock. In the RTL scan_out is tied low, and the stitch connects
+the chains between scan_in and scan_out. The macros are not on the chains.
 
 Each lane sits behind its own clock gate (imr_icg, an ICGx1_ASAP7_75t_R cell),
 which stops the lane's clock while it has nothing to score. With four lanes,
@@ -381,8 +381,8 @@ a word, one a cycle, so the 256-word macros take 10 x 256 = 2,560 cycles and
 the template RAM takes 640 cycles in parallel with them. With a few cycles for
 the read latency and the compare flop the run takes about 2,570 cycles,
 against the bound of 6,000 in RTL and in netlist simulation. The release run
-took 2,565 cycles in both. Each collar keeps
-a fail flag, and MBIST_STATUS reports one fail bit a macro.
+took 2,565 cycles in both. Each collar keeps a fail flag, and MBIST_STATUS
+reports one fail bit a macro.
 
 Lane count
 ----------
