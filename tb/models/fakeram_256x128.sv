@@ -11,6 +11,10 @@ module fakeram_256x128 (
   logic [127:0] one_mask = '0;
   logic [7:0]  one_addr = '0;
   longint      one_from_ns = 0;
+  longint      one_until_ns = 64'h7fff_ffff_ffff_ffff;
+  longint      each_from_ns = -1;
+  longint      turn_ns = 4000;
+  string       place;
   longint      ones_from_ns = -1;
   longint      zeros_from_ns = -1;
   int          fault = -1;
@@ -62,13 +66,29 @@ module fakeram_256x128 (
       void'($value$plusargs("fault_ns=%d", one_from_ns));
       $display("fault: %m holds bit %0d of word %0d at 1 from %0d ns", fault % 128, one_addr, one_from_ns);
     end
+
+    // +fault_each_ns=T gives every macro the cell of +fault=K in turn: macro K holds it from
+    // T + K turns on, for one turn of +fault_turn_ns
+    if ($value$plusargs("fault_each_ns=%d", each_from_ns)) begin
+      void'($value$plusargs("fault_turn_ns=%d", turn_ns));
+      place = $sformatf("%m");
+      for (int number = 0; number < 22; number++)
+        if (is_macro(place, number)) begin
+          one_mask[number % 128] = 1'b1;
+          one_addr = 8'(37 + 11 * number);
+          one_from_ns = each_from_ns + number * turn_ns;
+          one_until_ns = one_from_ns + turn_ns;
+          $display("fault: %s holds bit %0d of word %0d at 1 from %0d to %0d ns", place, number % 128, one_addr, one_from_ns, one_until_ns);
+        end
+    end
+
     void'($value$plusargs("fault_ones_ns=%d", ones_from_ns));
     void'($value$plusargs("fault_zeros_ns=%d", zeros_from_ns));
   end
 
   function automatic logic [127:0] faulty(logic [7:0] addr, logic [127:0] word);
     logic [127:0] result = word;
-    if (addr == one_addr && one_mask != 0 && $time >= one_from_ns)
+    if (addr == one_addr && one_mask != 0 && $time >= one_from_ns && $time < one_until_ns)
       result |= one_mask;
     if (zeros_from_ns >= 0 && $time >= zeros_from_ns) begin
       if (addr == 8'(100))
