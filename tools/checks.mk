@@ -3,6 +3,7 @@
 
 CHECKS_SIMULATE = poppy sim -nospecify -f $(CHECKS_OUT)/cells/models.f
 CHECKS_PLUSARGS ?=
+CHECKS_BENCH := model/imr_model_pkg.sv tests/netlist_tb.sv
 
 # every run ends in a PASS or FAIL line of its testbench, and one without a PASS fails
 define checks_simulation
@@ -12,7 +13,7 @@ define checks_simulation
 	  status=$$?; cat $(CHECKS_OUT)/$(2).log; test $$status -eq 0 && grep -q '^PASS' $(CHECKS_OUT)/$(2).log
 endef
 
-.PHONY: check-scan check-xprop check-mbist-netlist
+.PHONY: check-scan check-xprop check-mbist-netlist check-mbist-rows
 
 # a pattern through every chain in shift mode, from the lengths that the structural trace found
 check-scan: check-scan-chains $(CHECKS_OUT)/cells/models.f
@@ -21,8 +22,37 @@ check-scan: check-scan-chains $(CHECKS_OUT)/cells/models.f
 
 # four states from X: no control output unknown after reset, through idle traffic
 check-xprop: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
-	$(call checks_simulation,$(SIM_NETLIST) tests/netlist_tb.sv --top netlist_tb +test=idle $(CHECKS_PLUSARGS),xprop)
+	$(call checks_simulation,$(SIM_NETLIST) $(CHECKS_BENCH) --top netlist_tb +test=idle $(CHECKS_PLUSARGS),xprop)
 
 # the memory test on the netlist: cycles to mbist_done and the fail bits read through the register port
 check-mbist-netlist: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
-	$(call checks_simulation,$(SIM_NETLIST) tests/netlist_tb.sv --top netlist_tb +test=mbist $(CHECKS_PLUSARGS),mbist_netlist)
+	$(call checks_simulation,$(SIM_NETLIST) $(CHECKS_BENCH) --top netlist_tb +test=mbist $(CHECKS_PLUSARGS),mbist_netlist)
+
+# every netlist row of the memory test's results, one timed simulation a row on one thread
+MBIST_THREADS ?= 1
+MBIST_ROWS := "mbist" \
+  "mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000" \
+  "mbist_every +fault_ones_ns=1000 +fault_zeros_ns=5000" \
+  "mbist_restart" \
+  "mbist_abort" \
+  "mbist_first_cu"
+
+check-mbist-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
+	@mkdir -p $(CHECKS_OUT)/mbist_rows
+	@echo "simulating $(SIM_NETLIST) on $(MBIST_THREADS) thread(s), logs in $(CHECKS_OUT)/mbist_rows"
+	@passed=0; failed=0; \
+	for row in $(MBIST_ROWS); do \
+	  name=$${row%% *}; log=$(CHECKS_OUT)/mbist_rows/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(CHECKS_SIMULATE) --threads $(MBIST_THREADS) $(SIM_NETLIST) $(CHECKS_BENCH) --top netlist_tb +test=$$row > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo $$start $$(date +%s.%N) | awk '{printf "%.1f", $$2 - $$1}'); \
+	  if [ $$status -eq 0 ] && grep -q "^PASS netlist $$name:" $$log; then \
+	    passed=$$((passed + 1)); echo "row $$name: PASS in $$seconds s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "row $$name: FAIL in $$seconds s (exit $$status)"; grep -e '^fault at' -e '^FAIL' $$log | head -n 5; \
+	  fi; \
+	  grep -e '^PASS' -e '^FIGURE' -e '^first list' $$log; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS mbist rows: $$passed of $$passed on $(SIM_NETLIST)"; \
+	else echo "FAIL mbist rows: $$failed of $$((passed + failed)) failed on $(SIM_NETLIST)"; exit 1; fi
