@@ -39,7 +39,7 @@ CHECKS_TIMING_ENV := PLATFORM_DIR=$(CHECKS_KIT) CHECK_LEFS="$(CHECKS_LEFS)" \
 
 .PHONY: checks check-vt check-macro-margin check-clock-tree check-capture-hold check-scan-chains
 
-checks: check-vt check-macro-margin check-clock-tree check-capture-hold check-scan check-xprop check-mbist-netlist
+checks: check-vt check-macro-margin check-clock-tree check-capture-hold check-scan check-xprop check-mbist-netlist check-mbist-rows
 
 # SLVT share of the standard cells
 check-vt: $(VT_INPUT)

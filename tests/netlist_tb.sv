@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module netlist_tb;
+  import imr_model_pkg::*;
 
   // clocks, cfg_clk out of phase with core_clk
   logic core_clk = 1'b0;
@@ -15,8 +16,14 @@ module netlist_tb;
 
   logic         core_rst_n = 1'b0;
   logic         cfg_rst_n = 1'b0;
+  logic         rec_valid = 1'b0;
   logic         rec_ready;
+  logic [159:0] rec_data = '0;
+  logic [15:0]  rec_pos = '0;
+  logic         cand_valid = 1'b0;
   logic         cand_ready;
+  logic [153:0] cand_modes = '0;
+  logic [25:0]  cand_geom = '0;
   logic         sort_valid;
   logic [153:0] sort_modes;
   logic         cfg_req = 1'b0;
@@ -36,14 +43,14 @@ module netlist_tb;
     .cfg_clk     (cfg_clk),
     .core_rst_n  (core_rst_n),
     .cfg_rst_n   (cfg_rst_n),
-    .rec_valid   (1'b0),
+    .rec_valid   (rec_valid),
     .rec_ready   (rec_ready),
-    .rec_data    (160'b0),
-    .rec_pos     (16'b0),
-    .cand_valid  (1'b0),
+    .rec_data    (rec_data),
+    .rec_pos     (rec_pos),
+    .cand_valid  (cand_valid),
     .cand_ready  (cand_ready),
-    .cand_modes  (154'b0),
-    .cand_geom   (26'b0),
+    .cand_modes  (cand_modes),
+    .cand_geom   (cand_geom),
     .sort_valid  (sort_valid),
     .sort_ready  (1'b1),
     .sort_modes  (sort_modes),
@@ -143,11 +150,15 @@ module netlist_tb;
     summary = "no control output unknown after reset";
   endtask
 
-  // memory test: cycles from the start to mbist_done, then the fail bits through the register port
-  task automatic run_mbist();
+  // the macros belong to the memory test while mbist_en is 1
+  always @(negedge core_clk)
+    if (core_watched && mbist_en === 1'b1 && (rec_ready !== 1'b0 || cand_ready !== 1'b0))
+      fail($sformatf("rec_ready %b and cand_ready %b with mbist_en high", rec_ready, cand_ready));
+
+  // a whole run and its fail bits through the register port, with mbist_en left high on keep_enabled
+  task automatic march_run(logic [21:0] want_fail, output longint cycles, input bit keep_enabled = 0);
     logic [31:0] data;
     longint started;
-    longint cycles;
     mbist_en <= 1'b1;
     repeat (10) @(posedge core_clk);
     mbist_start <= 1'b1;
@@ -161,21 +172,317 @@ module netlist_tb;
     while (mbist_done !== 1'b1 && cycle - started < 8000)
       @(posedge core_clk);
     cycles = cycle - started;
-    $display("FIGURE mbist_cycles %0d", cycles);
     if (mbist_done !== 1'b1)
       fail("mbist_done never rose");
     else if (cycles >= 6000)
       fail($sformatf("the memory test took %0d cycles", cycles));
-    if (mbist_fail !== 1'b0)
+    if (mbist_fail !== (want_fail != 0))
       fail($sformatf("mbist_fail is %b", mbist_fail));
     #100;
     register_access(0, 8'h05, '0, data);
     $display("MBIST_STATUS reads %h: FAIL bits %b, DONE %b, FAIL %b", data, data[21:0], data[30], data[31]);
-    if (data[21:0] !== '0 || data[30] !== 1'b1 || data[31] !== 1'b0)
+    if (data[21:0] !== want_fail || data[30] !== 1'b1 || data[31] !== (want_fail != 0))
+      fail($sformatf("MBIST_STATUS reads %h, expected FAIL bits %h", data, want_fail));
+    if (!keep_enabled) begin
+      mbist_en <= 1'b0;
+      repeat (10) @(posedge core_clk);
+    end
+  endtask
+
+  // memory test: cycles from the start to mbist_done, then the fail bits through the register port
+  task automatic run_mbist();
+    longint cycles;
+    march_run('0, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    summary = $sformatf("memory test in %0d cycles, every FAIL bit 0", cycles);
+  endtask
+
+  // a stuck cell in each macro in turn (+fault_each_ns, +fault_turn_ns), each on its own FAIL bit
+  task automatic run_mbist_macros();
+    longint each_ns = -1;
+    longint turn_ns = 4000;
+    longint turn_start;
+    longint cycles;
+    if (!$value$plusargs("fault_each_ns=%d", each_ns))
+      fail("no +fault_each_ns");
+    void'($value$plusargs("fault_turn_ns=%d", turn_ns));
+    for (int number = 0; number < 22 && each_ns >= 0; number++) begin
+      turn_start = each_ns + number * turn_ns;
+      if ($realtime > turn_start)
+        fail($sformatf("the turn of macro %0d began before its run", number));
+      while ($realtime < turn_start)
+        @(posedge core_clk);
+      march_run(22'b1 << number, cycles);
+      if ($realtime > turn_start + turn_ns)
+        fail($sformatf("the run of macro %0d outlasted its turn", number));
+    end
+    summary = "a stuck cell in each of the 22 macros, each on its own FAIL bit alone";
+  endtask
+
+  // a stuck-at-1 cell in every macro from +fault_ones_ns, a stuck-at-0 cell from +fault_zeros_ns
+  task automatic run_mbist_every();
+    longint every_ns [2] = '{-1, -1};
+    longint cycles;
+    if (!$value$plusargs("fault_ones_ns=%d", every_ns[0]) || !$value$plusargs("fault_zeros_ns=%d", every_ns[1]))
+      fail("no +fault_ones_ns or +fault_zeros_ns");
+    foreach (every_ns[k])
+      if (every_ns[k] >= 0) begin
+        if ($realtime > every_ns[k])
+          fail("the faults in every macro began before their run");
+        while ($realtime < every_ns[k])
+          @(posedge core_clk);
+        march_run('1, cycles);
+      end
+    summary = "every macro stuck at 1, then every macro stuck at 0, all 22 FAIL bits set";
+  endtask
+
+  // one-cycle pulses of mbist_start all through a run and a level held across mbist_done
+  task automatic run_mbist_restart();
+    logic [31:0] data;
+    longint clean;
+    longint started;
+    longint cycles;
+    int pulses = 0;
+    march_run('0, clean);
+    mbist_en <= 1'b1;
+    repeat (10) @(posedge core_clk);
+    mbist_start <= 1'b1;
+    @(posedge core_clk);
+    started = cycle;
+    mbist_start <= 1'b0;
+    while (cycle - started < clean - 4) begin
+      @(posedge core_clk);
+      mbist_start <= (cycle - started) % 97 == 0;
+      pulses += (cycle - started) % 97 == 0;
+      if (cycle - started > 3 && mbist_done !== 1'b0)
+        fail($sformatf("mbist_done is %b during the run", mbist_done));
+    end
+    mbist_start <= 1'b1;
+    while (mbist_done !== 1'b1 && cycle - started < 8000)
+      @(posedge core_clk);
+    cycles = cycle - started;
+    if (cycles != clean)
+      fail($sformatf("a run with mbist_start pulsed took %0d cycles, a plain run %0d", cycles, clean));
+    repeat (50) begin
+      @(posedge core_clk);
+      if (mbist_done !== 1'b1)
+        fail($sformatf("mbist_done is %b with mbist_start held after the run", mbist_done));
+    end
+    mbist_start <= 1'b0;
+    register_access(0, 8'h05, '0, data);
+    if (data !== 32'h4000_0000)
       fail($sformatf("MBIST_STATUS reads %h", data));
     mbist_en <= 1'b0;
     repeat (10) @(posedge core_clk);
-    summary = $sformatf("memory test in %0d cycles, every FAIL bit 0", cycles);
+    summary = $sformatf("runs of %0d cycles, also with %0d more pulses of mbist_start and a level held across mbist_done",
+                        clean, pulses);
+  endtask
+
+  // picture content for the model and the beats
+  function automatic void fill_picture(int width, int height);
+    pic_w = width;
+    pic_h = height;
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++)
+        picture[y][x] = 10'(400 + 3 * x - 2 * y + 40 * ((x / 5 + y / 3) % 4) + (x * y) % 29);
+  endfunction
+
+  // 22 different modes, from offset on in steps of 3 (modulo 67)
+  function automatic logic [153:0] list_modes(int offset);
+    logic [153:0] modes;
+    for (int k = 0; k < 22; k++)
+      modes[7 * k +: 7] = 7'((offset + 3 * k) % 67);
+    return modes;
+  endfunction
+
+  // inputs change 100 ps after the edge, and a transfer is judged at the falling edge before it
+  logic [153:0] expected_lists [$];
+  int lists_sorted = 0;
+  longint list_taken_cycle = 0;
+
+  always @(negedge core_clk)
+    if (core_watched && sort_valid === 1'b1) begin
+      if (expected_lists.size() == 0)
+        fail($sformatf("sorted list %h without a list outstanding", sort_modes));
+      else if (sort_modes !== expected_lists[0])
+        fail($sformatf("sorted list %h, expected %h", sort_modes, expected_lists[0]));
+      if (expected_lists.size() > 0)
+        void'(expected_lists.pop_front());
+      lists_sorted++;
+    end
+
+  task automatic wait_ready(bit list);
+    int waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while ((list ? cand_ready : rec_ready) !== 1'b1 && waited < 20000);
+    if ((list ? cand_ready : rec_ready) !== 1'b1)
+      fail($sformatf("%s never rose", list ? "cand_ready" : "rec_ready"));
+  endtask
+
+  task automatic send_beat(int bx, int by);
+    @(posedge core_clk);
+    #0.1;
+    rec_pos = {11'(bx), 5'(by % 32)};
+    for (int r = 0; r < 4; r++)
+      for (int c = 0; c < 4; c++)
+        rec_data[10 * (4 * r + c) +: 10] = picture[4 * by + r][4 * bx + c];
+    rec_valid = 1'b1;
+    wait_ready(0);
+    @(posedge core_clk);
+    #0.1;
+    rec_valid = 1'b0;
+  endtask
+
+  task automatic offer_list(int x0, int y0, int w, int h, logic [153:0] modes);
+    logic [25:0] geom;
+    logic [153:0] sorted;
+    logic [4:0] errors;
+    geom = {11'(x0 / 4), 11'(y0 / 4), 2'($clog2(w / 8)), 2'($clog2(h / 8))};
+    expected(geom, modes, '0, sorted, errors);
+    if (errors != 0)
+      fail($sformatf("the model gives errors %b for the list at (%0d, %0d)", errors, x0, y0));
+    @(posedge core_clk);
+    #0.1;
+    cand_geom = geom;
+    cand_modes = modes;
+    cand_valid = 1'b1;
+    wait_ready(1);
+    expected_lists.push_back(sorted);
+    list_taken_cycle = cycle + 1;
+    @(posedge core_clk);
+    #0.1;
+    cand_valid = 1'b0;
+  endtask
+
+  task automatic wait_sorted(int count);
+    int waited = 0;
+    while (lists_sorted < count && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (lists_sorted < count)
+      fail($sformatf("%0d of %0d sorted lists returned", lists_sorted, count));
+  endtask
+
+  // A 128 x 160 picture whose four CUs read all 22 macros. The CU at (16, 16) reads the store and
+  // the template RAM, the writer then copies the whole first CTU into every line-buffer macro, and
+  // the two CUs at the top of the second CTU row read them, the 32x32 one over both template halves.
+  task automatic run_picture(int first, bit first_offered = 0);
+    logic [31:0] data;
+    if (!first_offered)
+      offer_list(0, 0, 16, 16, list_modes(0));
+    wait_sorted(first + 1);
+
+    for (int by = 0; by < 8; by++)
+      for (int bx = 0; bx < 8; bx++)
+        if (bx < 4 || by < 4)
+          send_beat(bx, by);
+    offer_list(16, 16, 16, 16, list_modes(1));
+    wait_sorted(first + 2);
+
+    for (int by = 0; by < 32; by++)
+      for (int bx = 0; bx < 32; bx++)
+        if (bx >= 8 || by >= 8 || bx >= 4 && by >= 4)
+          send_beat(bx, by);
+    for (int by = 32; by < 36; by++)
+      for (int bx = 6; bx < 8; bx++)
+        send_beat(bx, by);
+    for (int by = 32; by < 40; by++)
+      for (int bx = 14; bx < 16; bx++)
+        send_beat(bx, by);
+    offer_list(32, 128, 16, 16, list_modes(2));
+    offer_list(64, 128, 32, 32, list_modes(3));
+    wait_sorted(first + 4);
+
+    #100;
+    register_access(0, 8'h03, '0, data);
+    if (data[8] !== 1'b1 || data[4:0] !== 5'b0)
+      fail($sformatf("STATUS reads %h after the picture", data));
+    register_access(0, 8'h04, '0, data);
+    if (data !== 32'(lists_sorted))
+      fail($sformatf("CU_COUNT reads %0d after %0d sorted lists", data, lists_sorted));
+  endtask
+
+  // configuration of the picture above, before the memory test
+  task automatic configure();
+    logic [31:0] data;
+    int polls = 0;
+    fill_picture(128, 160);
+    register_access(1, 8'h02, {5'b0, 11'd40, 5'b0, 11'd32}, data);
+    register_access(1, 8'h01, 32'h1, data);
+    do begin
+      register_access(0, 8'h03, '0, data);
+      polls++;
+    end while (data[8] !== 1'b1 && polls < 20);
+    if (data[8] !== 1'b1)
+      fail("STATUS.CONFIGURED never set");
+  endtask
+
+  // mbist_en taken low in mid-run, then the picture and a whole run
+  task automatic run_mbist_abort();
+    logic [31:0] data;
+    longint clean;
+    longint started;
+    longint cycles;
+    bit watching = 1;
+    configure();
+    march_run('0, clean);
+    mbist_en <= 1'b1;
+    repeat (10) @(posedge core_clk);
+    mbist_start <= 1'b1;
+    @(posedge core_clk);
+    started = cycle;
+    mbist_start <= 1'b0;
+    while (cycle - started < 1300)
+      @(posedge core_clk);
+    mbist_en <= 1'b0;
+    fork
+      begin
+        run_picture(lists_sorted);
+        watching = 0;
+      end
+      while (watching) begin
+        @(negedge core_clk);
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+          fail($sformatf("mbist_done %b and mbist_fail %b after the stopped run", mbist_done, mbist_fail));
+      end
+    join
+    register_access(0, 8'h05, '0, data);
+    if (data !== 32'h0)
+      fail($sformatf("MBIST_STATUS reads %h after the stopped run", data));
+    march_run('0, cycles);
+    if (cycles != clean)
+      fail($sformatf("a run after the stopped one took %0d cycles, the first %0d", cycles, clean));
+    summary = $sformatf("run stopped at cycle 1300, picture of %0d CUs as the model, then a whole run of %0d cycles",
+                        lists_sorted, cycles);
+  endtask
+
+  // the picture's first list offered while mbist_en is still high after a whole run
+  task automatic run_mbist_first_cu();
+    longint cycles;
+    longint fell;
+    longint edges;
+    int first = lists_sorted;
+    configure();
+    march_run('0, cycles, 1);
+    fork
+      offer_list(0, 0, 16, 16, list_modes(0));
+      begin
+        repeat (20) @(posedge core_clk);
+        if (expected_lists.size() != 0)
+          fail("a list was taken with mbist_en high");
+        #0.1;
+        mbist_en = 1'b0;
+        fell = cycle;
+      end
+    join
+    edges = list_taken_cycle - fell;
+    $display("first list taken at core_clk edge %0d after mbist_en fell", edges);
+    run_picture(first, 1);
+    summary = $sformatf("first list taken at edge %0d after mbist_en fell, picture of %0d CUs as the model",
+                        edges, lists_sorted);
   endtask
 
   initial begin
@@ -195,6 +502,11 @@ module netlist_tb;
     case (test_name)
       "idle": run_idle();
       "mbist": run_mbist();
+      "mbist_macros": run_mbist_macros();
+      "mbist_every": run_mbist_every();
+      "mbist_restart": run_mbist_restart();
+      "mbist_abort": run_mbist_abort();
+      "mbist_first_cu": run_mbist_first_cu();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
