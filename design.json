@@ -46,7 +46,11 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000"
+      "+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
+      "+test=mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000",
+      "+test=mbist_restart",
+      "+test=mbist_abort",
+      "+test=mbist_first_cu"
     ]
   },
   "spec": "doc/function.rst",

@@ -1741,6 +1741,7 @@ module imr_tb;
       fail($sformatf("mbist_fail is %b", core_cb.mbist_fail));
     #100ns;
     reg_read(REG_MBIST, data);
+    $display("MBIST_STATUS reads %h after %0d cycles", data, cycles);
     if (data[21:0] !== want_fail || data[30] !== 1'b1 || data[31] !== (want_fail != 0))
       fail($sformatf("MBIST_STATUS reads %h, expected FAIL bits %h", data, want_fail));
     core_cb.mbist_en <= 1'b0;
@@ -1802,6 +1803,157 @@ module imr_tb;
       end
   endtask
 
+  // a stuck cell in each macro in turn (+fault_each_ns, +fault_turn_ns), each on its own FAIL bit
+  task automatic test_mbist_macros();
+    longint each_ns = -1;
+    longint turn_ns = 4000;
+    longint turn_start;
+    longint cycles;
+    if (!$value$plusargs("fault_each_ns=%d", each_ns))
+      fail("no +fault_each_ns");
+    void'($value$plusargs("fault_turn_ns=%d", turn_ns));
+    for (int number = 0; number < 22 && each_ns >= 0; number++) begin
+      turn_start = each_ns + number * turn_ns;
+      if ($realtime > real'(turn_start))
+        fail($sformatf("the turn of macro %0d began before its run", number));
+      while ($realtime < real'(turn_start))
+        @(core_cb);
+      mbist_run(22'b1 << number, 0, cycles);
+      if ($realtime > real'(turn_start + turn_ns))
+        fail($sformatf("the run of macro %0d outlasted its turn", number));
+      last_progress = cycle();
+    end
+  endtask
+
+  // start of a run, with mbist_en already high
+  task automatic mbist_start_pulse(output longint started);
+    core_cb.mbist_start <= 1'b1;
+    @(core_cb);
+    started = cycle();
+    core_cb.mbist_start <= 1'b0;
+  endtask
+
+  // one-cycle pulses of mbist_start all through a run and a level held across mbist_done
+  task automatic test_mbist_restart();
+    logic [31:0] data;
+    longint clean;
+    longint started;
+    longint cycles;
+    int pulses = 0;
+    mbist_run('0, 0, clean);
+    core_cb.mbist_en <= 1'b1;
+    repeat (10) @(core_cb);
+    mbist_start_pulse(started);
+    while (cycle() - started < clean - 4) begin
+      @(core_cb);
+      core_cb.mbist_start <= (cycle() - started) % 97 == 0;
+      pulses += (cycle() - started) % 97 == 0;
+      if (cycle() - started > 3 && core_cb.mbist_done)
+        fail("mbist_done high during the run");
+      if (core_cb.rec_ready || core_cb.cand_ready)
+        fail("rec_ready or cand_ready high with mbist_en");
+    end
+    core_cb.mbist_start <= 1'b1;
+    while (!core_cb.mbist_done && cycle() - started < 8000)
+      @(core_cb);
+    cycles = cycle() - started;
+    if (cycles != clean)
+      fail($sformatf("a run with mbist_start pulsed took %0d cycles, a plain run %0d", cycles, clean));
+    repeat (50) begin
+      @(core_cb);
+      if (!core_cb.mbist_done)
+        fail("mbist_done fell with mbist_start held after the run");
+    end
+    core_cb.mbist_start <= 1'b0;
+    reg_read(REG_MBIST, data);
+    if (data !== 32'h4000_0000)
+      fail($sformatf("MBIST_STATUS reads %h", data));
+    core_cb.mbist_en <= 1'b0;
+    repeat (10) @(core_cb);
+    $display("runs of %0d cycles, also with %0d more pulses of mbist_start and a level held across mbist_done",
+             clean, pulses);
+  endtask
+
+  // mbist_en taken low in mid-run, then a picture and a whole run
+  task automatic test_mbist_abort();
+    logic [31:0] data;
+    longint clean;
+    longint started;
+    longint cycles;
+    bit watching = 1;
+    stimulus.split_style = 4;
+    prepare_picture(256, 192);
+    mbist_run('0, 0, clean);
+    core_cb.mbist_en <= 1'b1;
+    repeat (10) @(core_cb);
+    mbist_start_pulse(started);
+    while (cycle() - started < 1300)
+      @(core_cb);
+    core_cb.mbist_en <= 1'b0;
+    fork
+      begin
+        run_picture(256, 192);
+        watching = 0;
+      end
+      while (watching) begin
+        @(core_cb);
+        if (core_cb.mbist_done !== 1'b0 || core_cb.mbist_fail !== 1'b0)
+          fail($sformatf("mbist_done %b and mbist_fail %b after the stopped run", core_cb.mbist_done, core_cb.mbist_fail));
+      end
+    join
+    expect_status('0);
+    check_cu_count();
+    reg_read(REG_MBIST, data);
+    if (data !== 32'h0)
+      fail($sformatf("MBIST_STATUS reads %h after the stopped run", data));
+    last_progress = cycle();
+    mbist_run('0, 0, cycles);
+    if (cycles != clean)
+      fail($sformatf("a run after the stopped one took %0d cycles, the first %0d", cycles, clean));
+    $display("run stopped at cycle 1300, %0d lists as the model, then a whole run of %0d cycles", sorted_count, cycles);
+  endtask
+
+  // the picture's first list offered while mbist_en is still high after a whole run
+  task automatic test_mbist_first_cu();
+    logic [31:0] data;
+    longint started;
+    longint fell;
+    stimulus.split_style = 4;
+    prepare_picture(256, 192);
+    core_cb.mbist_en <= 1'b1;
+    repeat (10) @(core_cb);
+    mbist_start_pulse(started);
+    while (!core_cb.mbist_done && cycle() - started < 8000)
+      @(core_cb);
+    if (!core_cb.mbist_done || core_cb.mbist_fail)
+      fail($sformatf("mbist_done %b and mbist_fail %b after the run", core_cb.mbist_done, core_cb.mbist_fail));
+    #100ns;
+    reg_read(REG_MBIST, data);
+    if (data !== 32'h4000_0000)
+      fail($sformatf("MBIST_STATUS reads %h", data));
+    fork
+      run_picture(256, 192);
+      begin
+        repeat (20) begin
+          @(core_cb);
+          if (outstanding.size() != 0 || !core_cb.mbist_done)
+            fail("a list taken or mbist_done low with mbist_en high");
+        end
+        if (!cand_valid)
+          fail("the first list is not offered");
+        core_cb.mbist_en <= 1'b0;
+        fell = cycle() + 1;
+        do
+          @(core_cb);
+        while (!(core_cb.cand_ready && cand_valid) && cycle() - fell < 1000);
+        $display("first list taken at core_clk edge %0d after mbist_en fell", cycle() - fell + 1);
+      end
+    join
+    expect_status('0);
+    check_cu_count();
+    $display("%0d lists of the picture as the model", sorted_count);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1829,6 +1981,10 @@ module imr_tb;
       "cfg_reset": test_cfg_reset();
       "registers": test_registers();
       "mbist": test_mbist();
+      "mbist_macros": test_mbist_macros();
+      "mbist_restart": test_mbist_restart();
+      "mbist_abort": test_mbist_abort();
+      "mbist_first_cu": test_mbist_first_cu();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
