@@ -1881,13 +1881,15 @@ module imr_tb;
     longint started;
     longint cycles;
     bit watching = 1;
+    int stop = 1300;
+    void'($value$plusargs("stop_cycle=%d", stop));
     stimulus.split_style = 4;
     prepare_picture(256, 192);
     mbist_run('0, 0, clean);
     core_cb.mbist_en <= 1'b1;
     repeat (10) @(core_cb);
     mbist_start_pulse(started);
-    while (cycle() - started < 1300)
+    while (cycle() - started < stop)
       @(core_cb);
     core_cb.mbist_en <= 1'b0;
     fork
@@ -1897,8 +1899,10 @@ module imr_tb;
       end
       while (watching) begin
         @(core_cb);
-        if (core_cb.mbist_done !== 1'b0 || core_cb.mbist_fail !== 1'b0)
+        if (core_cb.mbist_done !== 1'b0 || core_cb.mbist_fail !== 1'b0) begin
           fail($sformatf("mbist_done %b and mbist_fail %b after the stopped run", core_cb.mbist_done, core_cb.mbist_fail));
+          watching = 0;
+        end
       end
     join
     expect_status('0);
@@ -1910,7 +1914,7 @@ module imr_tb;
     mbist_run('0, 0, cycles);
     if (cycles != clean)
       fail($sformatf("a run after the stopped one took %0d cycles, the first %0d", cycles, clean));
-    $display("run stopped at cycle 1300, %0d lists as the model, then a whole run of %0d cycles", sorted_count, cycles);
+    $display("run stopped after cycle %0d, %0d lists as the model, then a whole run of %0d cycles", stop, sorted_count, cycles);
   endtask
 
   // the picture's first list offered while mbist_en is still high after a whole run

@@ -180,7 +180,7 @@ module netlist_tb;
       fail($sformatf("mbist_fail is %b", mbist_fail));
     #100;
     register_access(0, 8'h05, '0, data);
-    $display("MBIST_STATUS reads %h: FAIL bits %b, DONE %b, FAIL %b", data, data[21:0], data[30], data[31]);
+    $display("MBIST_STATUS reads %h after %0d cycles: FAIL bits %b, DONE %b, FAIL %b", data, cycles, data[21:0], data[30], data[31]);
     if (data[21:0] !== want_fail || data[30] !== 1'b1 || data[31] !== (want_fail != 0))
       fail($sformatf("MBIST_STATUS reads %h, expected FAIL bits %h", data, want_fail));
     if (!keep_enabled) begin
@@ -427,6 +427,8 @@ module netlist_tb;
     longint started;
     longint cycles;
     bit watching = 1;
+    int stop = 1300;
+    void'($value$plusargs("stop_cycle=%d", stop));
     configure();
     march_run('0, clean);
     mbist_en <= 1'b1;
@@ -435,7 +437,7 @@ module netlist_tb;
     @(posedge core_clk);
     started = cycle;
     mbist_start <= 1'b0;
-    while (cycle - started < 1300)
+    while (cycle - started < stop)
       @(posedge core_clk);
     mbist_en <= 1'b0;
     fork
@@ -445,8 +447,10 @@ module netlist_tb;
       end
       while (watching) begin
         @(negedge core_clk);
-        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
           fail($sformatf("mbist_done %b and mbist_fail %b after the stopped run", mbist_done, mbist_fail));
+          watching = 0;
+        end
       end
     join
     register_access(0, 8'h05, '0, data);
@@ -455,8 +459,8 @@ module netlist_tb;
     march_run('0, cycles);
     if (cycles != clean)
       fail($sformatf("a run after the stopped one took %0d cycles, the first %0d", cycles, clean));
-    summary = $sformatf("run stopped at cycle 1300, picture of %0d CUs as the model, then a whole run of %0d cycles",
-                        lists_sorted, cycles);
+    summary = $sformatf("run stopped after cycle %0d, picture of %0d CUs as the model, then a whole run of %0d cycles",
+                        stop, lists_sorted, cycles);
   endtask
 
   // the picture's first list offered while mbist_en is still high after a whole run
