@@ -316,7 +316,7 @@ core_clk cycles in the release run on the RTL and on the routed netlist
 (bound 6,000), and mbist_fail then gives the OR of the per-macro results.
 
 MBIST_STATUS on the register port reports one FAIL bit a macro, together
-with DONE and the overall FAIL. The interface chapter (Registers) maps each
+with DONE and the overall FAIL. The interface chapter (Memory test) maps each
 bit to its line-buffer row and bank, store bank or the template RAM. A read
 can return a value up to about 50 ns old, so it follows mbist_done by at
 least that time. After the test the next picture starts with a CU at (0, 0)

@@ -158,14 +158,11 @@ index   name          access  fields
 0x05    MBIST_STATUS  R       21:0 FAIL per macro, 30 DONE, 31 FAIL (any)
 ======  ============  ======  ==========================================================
 
-Reserved bits read as 0 and ignore writes. MBIST_STATUS reads as 0 until the
-first memory test run. Writing 1 to a sticky bit of STATUS clears it. A bit that is set by an event
-and cleared in the same access stays set. CONFIGURED is 1 when the core holds
-a copy of CONTROL and PIC_SIZE, also when that copy holds the reset values.
-
-The FAIL bits of MBIST_STATUS are numbered by macro: bit 5q + b is line
-buffer row q (0 to 2), bank b (0 to 4); bits 15 to 20 are store banks 0 to 5;
-bit 21 is the template RAM.
+Reserved bits read as 0 and ignore writes. Writing 1 to a sticky bit of
+STATUS clears it. A bit that is set by an event and cleared in the same access
+stays set. CONFIGURED is 1 when the core holds a copy of CONTROL and PIC_SIZE,
+also when that copy holds the reset values. MBIST_STATUS and its FAIL bits are
+described with the memory test.
 
 Configuration and status transfer
 ---------------------------------
@@ -217,12 +214,162 @@ after the core is configured again is accepted normally.
 Memory test
 -----------
 
-While mbist_en is 1 the memories belong to the memory test, and rec_ready and
-cand_ready are low. A rising edge of mbist_start starts March C-
-({any(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); any(r0)}) on
-all 22 macros at once, with all-zero and all-one words. mbist_done falls at
-the start and rises when the run ends, after fewer than 6,000 cycles.
-mbist_fail then gives the OR of the per-macro FAIL bits, which MBIST_STATUS
-also reports. The stored samples are lost, so the next picture starts with a
-CU at (0, 0). mbist_start is ignored while a run is in progress or while
-mbist_en is 0.
+While mbist_en is 1 the 22 macros belong to the memory test, and rec_ready
+and cand_ready are low. A run applies March C-
+({any(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); any(r0)}) to
+all 22 macros at once, one operation a cycle, with all-zero and all-one
+words. The template RAM takes part over the first 64 addresses of each
+element and idles over the rest. Each collar compares the words read from its
+macro with the expected word and keeps a FAIL bit. A run must end in fewer
+than 6,000 core_clk cycles, counted from the edge that first samples
+mbist_start at 1 to the first edge that samples mbist_done at 1.
+
+The run overwrites the stored samples, so the next picture starts with a CU
+at (0, 0) or a write of 1 to CONTROL.PIC_START. mbist_en is raised only
+between pictures, once every accepted list has been returned, because a CU or
+a copy in progress goes on while mbist_en is 1 and would use the macros during
+the test.
+
+BIST register map
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - pin or field
+     - access
+     - function
+   * - mbist_en (pin, core_clk)
+     - in
+     - 1 connects the macros to the test controller through the collars and
+       holds rec_ready and cand_ready low, both in the same cycle. 0 gives
+       the macros back to the functional ports at once, and in mid-run it
+       stops the run at the next edge. A list offered while mbist_en is 1 is
+       taken at the first edge that samples mbist_en at 0.
+   * - mbist_start (pin, core_clk)
+     - in
+     - A change from 0 to 1, sampled on core_clk while mbist_en is 1, starts a
+       run. It is ignored while a run is in progress (until mbist_done rises)
+       and while mbist_en is 0, and a level held at 1 starts no further run.
+   * - mbist_done (pin, core_clk)
+     - out
+     - Falls at the edge after the one that first samples mbist_start at 1,
+       rises when the run has ended and its last compare has reached the FAIL
+       bits, and then stays 1 until the next start, also after mbist_en
+       falls. It stays 0 after a stopped run. 0 after a core reset.
+   * - mbist_fail (pin, core_clk)
+     - out
+     - OR of the FAIL bits, one cycle behind them. 0 after a core reset.
+   * - MBIST_STATUS[21:0] FAIL
+     - R
+     - One bit a macro, numbered as below. Set by a read that differs from
+       the expected word, cleared at the start of a run and by a core reset.
+   * - MBIST_STATUS[29:22]
+     - R
+     - Read as 0.
+   * - MBIST_STATUS[30] DONE
+     - R
+     - mbist_done.
+   * - MBIST_STATUS[31] FAIL
+     - R
+     - OR of bits 21:0.
+
+MBIST_STATUS is register 0x05. It reaches the register port through the
+status loop, so it is read at least 50 ns after mbist_done rises, and it reads
+as 0 until the first run. The FAIL bits and mbist_fail are a result only while
+mbist_done is 1. After a stopped run they hold what the compares found before
+the stop, and a stop in the cycle of an element's first read also sets them
+for macros without a fault, because the compare of the read that was not made
+still takes place. A new run clears them.
+
+=====  ============================================  =================  ==========================
+bit    macro                                         cell               wrapper instance
+=====  ============================================  =================  ==========================
+0-14   line buffer row q (0 to 2), bank b (0 to 4),  fakeram_256x64     u_memories.g_lb[5q + b]
+       at bit 5q + b
+15-20  store bank s (0 to 5), at bit 15 + s          fakeram_256x128    u_memories.g_store[s]
+21     template RAM                                  fakeregfile_64x64  u_memories.u_tpl_sram
+=====  ============================================  =================  ==========================
+
+Memory test results
+~~~~~~~~~~~~~~~~~~~
+
+Every row was run on the RTL by the testbench (tb/imr_tb.sv, the +test and
+plusargs given, each listed in design.json) and on the routed netlist of the
+release layout (commit 4c68815) by ``make check-mbist-rows``, which runs
+tests/netlist_tb.sv once for each row with the plusargs given. Each run checks
+its own figures, and all but those of the last row passed. The macro models
+plant the faults. +fault=K and +fault_each_ns hold bit K of word 37 + 11K
+(word 12 in the template RAM) of macro K at 1, +fault_ones_ns
+holds bit 3 of word 21 at 1 in every macro, and +fault_zeros_ns holds bit 59
+(123 in the store) of word 100 (36 in the template RAM) at 0 instead. Each
+whole run took 2,565 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - case
+     - RTL
+     - routed netlist
+   * - clean run
+     - ``+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000
+       +fault_zeros_ns=25000``, first run: 2,565 cycles, mbist_fail 0,
+       MBIST_STATUS 0x4000_0000, then a 128 x 128 picture as the model.
+     - ``+test=mbist``: 2,565 cycles, mbist_fail 0, MBIST_STATUS 0x4000_0000.
+   * - stuck bit in each line-buffer macro (bits 0 to 14)
+     - ``+test=mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000``: 22
+       runs, run K while macro K alone holds its bit (from 1,000 + 3,000K ns
+       for 3,000 ns). Runs 0 to 14 read 0xC000_0001 to 0xC000_4000, each FAIL
+       bit alone, with mbist_fail 1. The mbist run above also reads
+       0xC000_0008 for +fault=3.
+     - ``+test=mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000``: runs
+       0 to 14 read 0xC000_0001 to 0xC000_4000, each FAIL bit alone, with
+       mbist_fail 1.
+   * - stuck bit in each store macro (bits 15 to 20)
+     - The same run: runs 15 to 20 read 0xC000_8000 to 0xC010_0000.
+     - The same run: runs 15 to 20 read 0xC000_8000 to 0xC010_0000.
+   * - stuck bit in the template RAM (bit 21)
+     - The same run: run 21 reads 0xC020_0000.
+     - The same run: run 21 reads 0xC020_0000.
+   * - every macro stuck at 1
+     - The mbist run above, from 20,000 ns: 0xC03F_FFFF, mbist_fail 1.
+     - ``+test=mbist_every +fault_ones_ns=1000 +fault_zeros_ns=5000``, first
+       run: 0xC03F_FFFF, mbist_fail 1.
+   * - every macro stuck at 0
+     - The mbist run above, from 25,000 ns: 0xC03F_FFFF, mbist_fail 1.
+     - The same run, second run: 0xC03F_FFFF, mbist_fail 1.
+   * - mbist_start pulsed during a run
+     - ``+test=mbist_restart``: 26 one-cycle pulses, one every 97 cycles, then
+       a level from 3 cycles before mbist_done to 50 cycles after it. The run
+       takes 2,565 cycles like the plain run before it, mbist_done stays 1
+       under the level, and MBIST_STATUS reads 0x4000_0000. The mbist run
+       above has a 3-cycle pulse at cycle 1,000 in its clean run.
+     - ``+test=mbist_restart``: as on the RTL.
+   * - mbist_en low in mid-run
+     - ``+test=mbist_abort``: mbist_en first sampled 0 at edge 1,301 of the
+       run, in down(r0, w1). mbist_done and mbist_fail stay 0, MBIST_STATUS
+       reads 0x0000_0000, the 84 lists of a 256 x 192 picture sent after the
+       stop return as the model with no error bit, and the next whole run takes
+       2,565 cycles and reads 0x4000_0000.
+     - ``+test=mbist_abort``: as on the RTL, with a 128 x 160 picture whose
+       4 lists read all 22 macros (the store and template RAM directly, the
+       line buffer after the first CTU is copied into it).
+   * - first CU after a whole run
+     - ``+test=mbist_first_cu``: the picture's first list is offered while
+       mbist_en is still 1 after the run and is not taken for 20 cycles. It
+       is taken at the first edge that samples mbist_en at 0, and the 84
+       lists of the 256 x 192 picture return as the model.
+     - ``+test=mbist_first_cu``: taken at the first edge, and the 4 lists of
+       the 128 x 160 picture return as the model.
+   * - stop in an element's first read
+     - ``+test=mbist_abort +stop_cycle=769`` (first read of up(r1, w0)),
+       ``1281`` (down(r0, w1)) and ``2305`` (any(r0)): DONE 0 with
+       MBIST_STATUS 0x803F_FFFF, 0x801F_FFFF and 0x803F_FFFF and mbist_fail
+       1, as described above. The run reports these as faults, and is not
+       in design.json. The picture and the next whole run pass.
+     - The same plusargs: the same readings. Not among the rows.
+
+A core reset or a cfg reset during a run, and mbist_en raised while a CU is
+in progress, were not simulated.
