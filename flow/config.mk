@@ -24,7 +24,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(IMR_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(IMR_MACRO_LIBS)
 # in ps, the time unit of the kit's first Liberty file
-export HOLD_SLACK_MARGIN = 20
+# Every hold check already carries the specification's 10 ps of uncertainty,
+# so the margin only covers the flow's extraction against sign-off's.
+export HOLD_SLACK_MARGIN = 10
 export LAYER_PARASITICS_FILE = $(IMR_FLOW)/rc.tcl
 
 # floorplan

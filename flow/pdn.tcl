@@ -8,9 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # crosses the macro band. M8 carries no signal, so its straps run at half the
 # stock pitch to spread each bump's current sideways: the east macro column is
 # 35 um from the last VSS bump column, and with M8 at the stock pitch its
-# supply sagged 3% in sign-off. The M9 straps lie under the supply bumps, VDD
-# at x = 25 + 50k um and VSS at x = 50 + 50k um. They are 4 um wide, the most
-# that the deck's M9 width rule takes.
+# supply sagged 3% in sign-off. Under each column of supply bumps (VDD at
+# x = 25 + 50k um, VSS at x = 50 + 50k um) lie two M9 straps of 2 um, the
+# widest that the design rule manual allows, centred 1.6 um either side of the
+# bump column so that a bump's pad lands on both.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -22,11 +23,15 @@ set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_east [expr {[$core xMax] / double($dbu)}]
-set bump_strap 4.0
-set vdd_straps [expr {int(($core_east - 25 - $bump_strap) / 50) + 1}]
-set vss_straps [expr {int(($core_east - 50 - $bump_strap) / 50) + 1}]
-add_pdn_stripe -grid core -layer M9 -nets VDD -width $bump_strap -pitch 50 -offset [expr {25 - $core_x}] -number_of_straps $vdd_straps
-add_pdn_stripe -grid core -layer M9 -nets VSS -width $bump_strap -pitch 50 -offset [expr {50 - $core_x}] -number_of_straps $vss_straps
+set strap_width 2.0
+set strap_gap 1.2
+set half_pair [expr {($strap_width + $strap_gap) / 2}]
+set vdd_columns [expr {int(($core_east - 25 - $half_pair - $strap_width / 2) / 50) + 1}]
+set vss_columns [expr {int(($core_east - 50 - $half_pair - $strap_width / 2) / 50) + 1}]
+add_pdn_stripe -grid core -layer M9 -nets {VDD VDD} -width $strap_width -spacing $strap_gap -pitch 50 \
+  -offset [expr {25 - $half_pair - $core_x}] -number_of_straps $vdd_columns
+add_pdn_stripe -grid core -layer M9 -nets {VSS VSS} -width $strap_width -spacing $strap_gap -pitch 50 \
+  -offset [expr {50 - $half_pair - $core_x}] -number_of_straps $vss_columns
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -80,50 +80,51 @@ scheme = "qualified"
 from = ["u_regs.status_events", "u_regs.status_count", "u_regs.status_fail", "u_regs.status_done", "u_regs.status_configured"]
 reason = "status words, held still while status_req is high and taken on cfg_clk once the synchronized request arrives"
 
-# supply bumps 50 um apart on each rail, VDD and VSS staggered by 25 um, each on its own
-# M9 strap (VDD at x = 25 + 50k, VSS at x = 50 + 50k); three feed points span a bump's pad
+# supply bumps 50 um apart on each rail, VDD and VSS staggered by 25 um; each bump column
+# lies over a pair of 2 um M9 straps centred 1.6 um either side of it (VDD at x = 25 + 50k,
+# VSS at x = 50 + 50k), and each bump's pad feeds both straps at three points 6 um apart
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0],
-  ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0],
-  ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0],
-  ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0],
-  ["M9", 25.0, 219.0], ["M9", 25.0, 225.0], ["M9", 25.0, 231.0],
-  ["M9", 25.0, 269.0], ["M9", 25.0, 275.0], ["M9", 25.0, 281.0],
-  ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0],
-  ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0],
-  ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0],
-  ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0],
-  ["M9", 75.0, 219.0], ["M9", 75.0, 225.0], ["M9", 75.0, 231.0],
-  ["M9", 75.0, 269.0], ["M9", 75.0, 275.0], ["M9", 75.0, 281.0],
-  ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0],
-  ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0],
-  ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0],
-  ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0],
-  ["M9", 125.0, 219.0], ["M9", 125.0, 225.0], ["M9", 125.0, 231.0],
-  ["M9", 125.0, 269.0], ["M9", 125.0, 275.0], ["M9", 125.0, 281.0],
-  ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0],
-  ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0],
-  ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0],
-  ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0],
-  ["M9", 175.0, 219.0], ["M9", 175.0, 225.0], ["M9", 175.0, 231.0],
-  ["M9", 175.0, 269.0], ["M9", 175.0, 275.0], ["M9", 175.0, 281.0],
+  ["M9", 23.4, 19.0], ["M9", 23.4, 25.0], ["M9", 23.4, 31.0], ["M9", 26.6, 19.0], ["M9", 26.6, 25.0], ["M9", 26.6, 31.0],
+  ["M9", 23.4, 69.0], ["M9", 23.4, 75.0], ["M9", 23.4, 81.0], ["M9", 26.6, 69.0], ["M9", 26.6, 75.0], ["M9", 26.6, 81.0],
+  ["M9", 23.4, 119.0], ["M9", 23.4, 125.0], ["M9", 23.4, 131.0], ["M9", 26.6, 119.0], ["M9", 26.6, 125.0], ["M9", 26.6, 131.0],
+  ["M9", 23.4, 169.0], ["M9", 23.4, 175.0], ["M9", 23.4, 181.0], ["M9", 26.6, 169.0], ["M9", 26.6, 175.0], ["M9", 26.6, 181.0],
+  ["M9", 23.4, 219.0], ["M9", 23.4, 225.0], ["M9", 23.4, 231.0], ["M9", 26.6, 219.0], ["M9", 26.6, 225.0], ["M9", 26.6, 231.0],
+  ["M9", 23.4, 269.0], ["M9", 23.4, 275.0], ["M9", 23.4, 281.0], ["M9", 26.6, 269.0], ["M9", 26.6, 275.0], ["M9", 26.6, 281.0],
+  ["M9", 73.4, 19.0], ["M9", 73.4, 25.0], ["M9", 73.4, 31.0], ["M9", 76.6, 19.0], ["M9", 76.6, 25.0], ["M9", 76.6, 31.0],
+  ["M9", 73.4, 69.0], ["M9", 73.4, 75.0], ["M9", 73.4, 81.0], ["M9", 76.6, 69.0], ["M9", 76.6, 75.0], ["M9", 76.6, 81.0],
+  ["M9", 73.4, 119.0], ["M9", 73.4, 125.0], ["M9", 73.4, 131.0], ["M9", 76.6, 119.0], ["M9", 76.6, 125.0], ["M9", 76.6, 131.0],
+  ["M9", 73.4, 169.0], ["M9", 73.4, 175.0], ["M9", 73.4, 181.0], ["M9", 76.6, 169.0], ["M9", 76.6, 175.0], ["M9", 76.6, 181.0],
+  ["M9", 73.4, 219.0], ["M9", 73.4, 225.0], ["M9", 73.4, 231.0], ["M9", 76.6, 219.0], ["M9", 76.6, 225.0], ["M9", 76.6, 231.0],
+  ["M9", 73.4, 269.0], ["M9", 73.4, 275.0], ["M9", 73.4, 281.0], ["M9", 76.6, 269.0], ["M9", 76.6, 275.0], ["M9", 76.6, 281.0],
+  ["M9", 123.4, 19.0], ["M9", 123.4, 25.0], ["M9", 123.4, 31.0], ["M9", 126.6, 19.0], ["M9", 126.6, 25.0], ["M9", 126.6, 31.0],
+  ["M9", 123.4, 69.0], ["M9", 123.4, 75.0], ["M9", 123.4, 81.0], ["M9", 126.6, 69.0], ["M9", 126.6, 75.0], ["M9", 126.6, 81.0],
+  ["M9", 123.4, 119.0], ["M9", 123.4, 125.0], ["M9", 123.4, 131.0], ["M9", 126.6, 119.0], ["M9", 126.6, 125.0], ["M9", 126.6, 131.0],
+  ["M9", 123.4, 169.0], ["M9", 123.4, 175.0], ["M9", 123.4, 181.0], ["M9", 126.6, 169.0], ["M9", 126.6, 175.0], ["M9", 126.6, 181.0],
+  ["M9", 123.4, 219.0], ["M9", 123.4, 225.0], ["M9", 123.4, 231.0], ["M9", 126.6, 219.0], ["M9", 126.6, 225.0], ["M9", 126.6, 231.0],
+  ["M9", 123.4, 269.0], ["M9", 123.4, 275.0], ["M9", 123.4, 281.0], ["M9", 126.6, 269.0], ["M9", 126.6, 275.0], ["M9", 126.6, 281.0],
+  ["M9", 173.4, 19.0], ["M9", 173.4, 25.0], ["M9", 173.4, 31.0], ["M9", 176.6, 19.0], ["M9", 176.6, 25.0], ["M9", 176.6, 31.0],
+  ["M9", 173.4, 69.0], ["M9", 173.4, 75.0], ["M9", 173.4, 81.0], ["M9", 176.6, 69.0], ["M9", 176.6, 75.0], ["M9", 176.6, 81.0],
+  ["M9", 173.4, 119.0], ["M9", 173.4, 125.0], ["M9", 173.4, 131.0], ["M9", 176.6, 119.0], ["M9", 176.6, 125.0], ["M9", 176.6, 131.0],
+  ["M9", 173.4, 169.0], ["M9", 173.4, 175.0], ["M9", 173.4, 181.0], ["M9", 176.6, 169.0], ["M9", 176.6, 175.0], ["M9", 176.6, 181.0],
+  ["M9", 173.4, 219.0], ["M9", 173.4, 225.0], ["M9", 173.4, 231.0], ["M9", 176.6, 219.0], ["M9", 176.6, 225.0], ["M9", 176.6, 231.0],
+  ["M9", 173.4, 269.0], ["M9", 173.4, 275.0], ["M9", 173.4, 281.0], ["M9", 176.6, 269.0], ["M9", 176.6, 275.0], ["M9", 176.6, 281.0],
 ]
 sources.VSS = [
-  ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0],
-  ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0],
-  ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0],
-  ["M9", 50.0, 194.0], ["M9", 50.0, 200.0], ["M9", 50.0, 206.0],
-  ["M9", 50.0, 244.0], ["M9", 50.0, 250.0], ["M9", 50.0, 256.0],
-  ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0],
-  ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0],
-  ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0],
-  ["M9", 100.0, 194.0], ["M9", 100.0, 200.0], ["M9", 100.0, 206.0],
-  ["M9", 100.0, 244.0], ["M9", 100.0, 250.0], ["M9", 100.0, 256.0],
-  ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0],
-  ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0],
-  ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0],
-  ["M9", 150.0, 194.0], ["M9", 150.0, 200.0], ["M9", 150.0, 206.0],
-  ["M9", 150.0, 244.0], ["M9", 150.0, 250.0], ["M9", 150.0, 256.0],
+  ["M9", 48.4, 44.0], ["M9", 48.4, 50.0], ["M9", 48.4, 56.0], ["M9", 51.6, 44.0], ["M9", 51.6, 50.0], ["M9", 51.6, 56.0],
+  ["M9", 48.4, 94.0], ["M9", 48.4, 100.0], ["M9", 48.4, 106.0], ["M9", 51.6, 94.0], ["M9", 51.6, 100.0], ["M9", 51.6, 106.0],
+  ["M9", 48.4, 144.0], ["M9", 48.4, 150.0], ["M9", 48.4, 156.0], ["M9", 51.6, 144.0], ["M9", 51.6, 150.0], ["M9", 51.6, 156.0],
+  ["M9", 48.4, 194.0], ["M9", 48.4, 200.0], ["M9", 48.4, 206.0], ["M9", 51.6, 194.0], ["M9", 51.6, 200.0], ["M9", 51.6, 206.0],
+  ["M9", 48.4, 244.0], ["M9", 48.4, 250.0], ["M9", 48.4, 256.0], ["M9", 51.6, 244.0], ["M9", 51.6, 250.0], ["M9", 51.6, 256.0],
+  ["M9", 98.4, 44.0], ["M9", 98.4, 50.0], ["M9", 98.4, 56.0], ["M9", 101.6, 44.0], ["M9", 101.6, 50.0], ["M9", 101.6, 56.0],
+  ["M9", 98.4, 94.0], ["M9", 98.4, 100.0], ["M9", 98.4, 106.0], ["M9", 101.6, 94.0], ["M9", 101.6, 100.0], ["M9", 101.6, 106.0],
+  ["M9", 98.4, 144.0], ["M9", 98.4, 150.0], ["M9", 98.4, 156.0], ["M9", 101.6, 144.0], ["M9", 101.6, 150.0], ["M9", 101.6, 156.0],
+  ["M9", 98.4, 194.0], ["M9", 98.4, 200.0], ["M9", 98.4, 206.0], ["M9", 101.6, 194.0], ["M9", 101.6, 200.0], ["M9", 101.6, 206.0],
+  ["M9", 98.4, 244.0], ["M9", 98.4, 250.0], ["M9", 98.4, 256.0], ["M9", 101.6, 244.0], ["M9", 101.6, 250.0], ["M9", 101.6, 256.0],
+  ["M9", 148.4, 44.0], ["M9", 148.4, 50.0], ["M9", 148.4, 56.0], ["M9", 151.6, 44.0], ["M9", 151.6, 50.0], ["M9", 151.6, 56.0],
+  ["M9", 148.4, 94.0], ["M9", 148.4, 100.0], ["M9", 148.4, 106.0], ["M9", 151.6, 94.0], ["M9", 151.6, 100.0], ["M9", 151.6, 106.0],
+  ["M9", 148.4, 144.0], ["M9", 148.4, 150.0], ["M9", 148.4, 156.0], ["M9", 151.6, 144.0], ["M9", 151.6, 150.0], ["M9", 151.6, 156.0],
+  ["M9", 148.4, 194.0], ["M9", 148.4, 200.0], ["M9", 148.4, 206.0], ["M9", 151.6, 194.0], ["M9", 151.6, 200.0], ["M9", 151.6, 206.0],
+  ["M9", 148.4, 244.0], ["M9", 148.4, 250.0], ["M9", 148.4, 256.0], ["M9", 151.6, 244.0], ["M9", 151.6, 250.0], ["M9", 151.6, 256.0],
 ]
