@@ -20,8 +20,9 @@ check-capture-hold   worst hold between the trees +47.8 ps at FF                
                      (cfg_clk to core_clk), +151.0 ps at SS                      on all 26 ends
 check-scan-chains    16 chains of 983 to 984 flops (0.1% apart, at most 5%),     one SI pin of chain 12 tied low: FAIL, 719 flops on no
                      15,732 scan flops on the chains, one lockup latch           chain, chains 264 to 984 flops
-check-scan           a pattern through every chain in shift, every bit out       (the trace above feeds it; not run on a bad netlist here)
-                     as shifted in
+check-scan           a pattern through every chain in shift, every bit out       the hold buffer on one link of chain 14 made an inverter
+                     as shifted in                                               in a copy of the netlist: FAIL, 1002 bits of chain 14
+                                                                                 wrong, its output not inverted
 check-xprop          400 core cycles from X, no control output unknown after     the sort_valid flop fed from its own output: FAIL, sort_valid
                      reset                                                       is x from core cycle 53
 check-mbist-netlist  March C- in 2,565 cycles on the routed netlist, every FAIL  +fault=3 (a stuck bit in line-buffer bank 3): FAIL, mbist_fail

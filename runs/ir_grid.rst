@@ -49,7 +49,7 @@ took the release's netlist at eight threads. The worst nodes of r12 were not
 read out.
 
 The rule as written in the design rule manual allows 2 um of M9, and the
-release's 4 um straps pass the deck only because of how it is coded. Run r13
+release's 4 um straps passed the deck only because of how it is coded. Run r13
 tried pairs of 2 um straps 1.2 um apart under each bump column (the release's
 netlist, everything else as r12). DRC and slack passed (setup +38.8 ps, hold
 +15.1 ps), but the IR check could not run, because the bump pattern's feed
@@ -58,6 +58,30 @@ points at x = 25 + 50k um fall in the gap between the two straps::
   ERROR ir           0 of 2 items passed, 1165 s
         error drop/VDD: power.sources: ['M9', 25.0, 19.0] lies on no wire of VDD
 
-Feed points on both straps under each pad would serve, with a new IR run and
-a new release run. That was not done, so the release keeps 4 um straps, which
-the manual's 2 um limit does not allow. It stays a listed weakness.
+A bump's pad is wider than the pair (3.2 um from centre to centre), so the
+pattern now feeds both straps of a pair, at three points 6 um apart in y on
+each: 144 points on VDD and 90 on VSS. With those feed points, r13 passed IR
+with the same figures as the 4 um straps of the release (r13b, ``signoff run
+--only ir`` on the layout of r13). Run r14 then took the pairs and a hold
+margin of 10 ps (runs/cells.rst) through the whole flow, and passed IR, DRC
+and slack (``signoff run --only ir,drc,slack``)::
+
+  PASS  drc          3 of 3 items passed, 894 s
+  PASS  ir           2 of 2 items passed, 1184 s
+        drop/VDD: 1.7093 % (at most 3), 12 mV at u_memories.u_tpl_sram.u_macro (77.026, 144.864)
+        drop/VSS: 2.1124 % (at most 3), 14.8 mV at u_memories.g_lb[14].u_sram.u_macro (184.94, 268.608)
+
+=================  ======================  ==================  ================  ================  ====
+run                M9 under a bump column  VDD (worst node)    VSS (worst node)  setup, hold (ps)  DRC
+=================  ======================  ==================  ================  ================  ====
+release (4c68815)  one strap of 4 um       1.70%               2.12%             +28.0, +13.1      pass
+r13b               two straps of 2 um      1.71% template RAM  2.11% g_lb[14]    +38.8, +15.1      pass
+r14                two straps of 2 um      1.71% template RAM  2.11% g_lb[14]    +24.0, +9.3       pass
+=================  ======================  ==================  ================  ================  ====
+
+Slack is sign-off's worst setup at SS and hold at FF in func; r13b's
+DRC and slack are those of r13. The pairs carry the same copper as one 4 um
+strap, so the drop is unchanged, and flow/pdn.tcl now holds them. Every M9
+shape is within the manual's 2 um. The worst nodes on both rails are still
+macros, whose power in sign-off is counted about twice (runs/power.rst), so
+the figures are conservative estimates.

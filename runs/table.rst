@@ -27,6 +27,9 @@ release 1, whole sign-off     routed        +28.4     0         +16.0    n/a    
 synth (release, d8d11ee RTL)  synthesis     -257      -95.2     not run  n/a       n/a   31,476      87,501
 release, whole sign-off       routed        +28.0     0         +13.1    391 trk   pass  34,580      105,651
 r13 (2 um M9 pairs)           routed        +38.8     n/a       +15.1    n/a       pass  n/a         n/a
+r13b (IR only, both straps)   routed        n/a       n/a       n/a      n/a       n/a   n/a         n/a
+r14 (pairs, hold margin 10)   routed        +9.0      0         +10.0    333 trk   n/a   34,326      102,199
+r14, sign-off IR, DRC, slack  routed        +24.0     0         +9.3     n/a       pass  34,326      102,199
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
