@@ -90,6 +90,16 @@ and the writer serves it and pic_start_req with one start. The register
 write's acknowledge returns once the core has taken the start, and rec_ready
 and cand_ready stay low while control_start_req is 1.
 
+Synthesis cannot bound three indices of the writer, and each stays in range
+wherever its value is used. The beat's block column (beat_column, which
+selects from row_flags) is ctu_base plus x / 4 mod 32, taken modulo 36, and
+ctu_base only steps through 0, 32, 28 and so on down to 4, so the column is
+at most 35 whenever a beat is loaded. The copy's line counter (copy_line,
+which selects from edge_data) is reset and counts 0 to 2. The bank of the
+split end word (edge_bank, which selects from lb_rdata) is the bank after
+the previous copy's end bank, which counts 0 to 4. make check-index checks
+all three in every run of the testbench.
+
 Loader
 ------
 
@@ -126,6 +136,19 @@ ld_tpl_blocks counts the blocks written so far. A cycle with ref_swap copies
 the shadow arrays into ref_top and ref_left, which drive the lanes from
 flops. ld_ready falls in that cycle, and the loader may then take its next
 CU.
+
+Four indices of the loader are also beyond what synthesis can bound. The
+substituted ends are read from the even entries of the shadow arrays
+(top_even and left_even, 37 entries each) at half the last available
+sample, top_last_q or left_last_q. Neither is beyond Wt + Ht, 72 at 32x32,
+so the index is at most 36. Only size code 3 would give more, and imr_seq
+returns such a CU in input order without giving it to the loader. The
+column offset of a left column in the captured store row (left_off_q, which
+selects from srot_tail) and the word group of a template row (sel_group,
+which selects from tbuf) are a block column modulo 3 or a rotation of it.
+Both are set for every CU before its first store read, and before the first
+CU after a reset no store read or template write uses them. make
+check-index checks all four in every run of the testbench.
 
 Sequencer
 ---------
