@@ -26,3 +26,31 @@ check-xprop: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
 # the memory test on the netlist: cycles to mbist_done and the fail bits read through the register port
 check-mbist-netlist: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
 	$(call checks_simulation,$(SIM_NETLIST) tests/netlist_tb.sv --top netlist_tb +test=mbist $(CHECKS_PLUSARGS),mbist_netlist)
+
+# Every run of the testbench again, with the index checks of tb/imr_index_check.sv bound into the
+# writer and the loader. Sign-off's bench may not reach inside the design, so the checks run here.
+INDEX_SOURCES = $(wildcard tb/models/*.sv) \
+  $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  tb/imr_index_check.sv
+INDEX_EXTRA ?=
+
+.PHONY: check-index
+
+check-index:
+	@mkdir -p $(CHECKS_OUT)/index
+	@python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(run + " +period_ns=%g" % d["clocks"][0]["period_ns"] for run in d["bench"]["plusargs"]))' \
+	  > $(CHECKS_OUT)/index/runs.txt
+	@test -s $(CHECKS_OUT)/index/runs.txt || { echo "index checks FAILED: design.json lists no bench run"; exit 1; }
+	@status=0; while read -r run; do \
+	  name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
+	  log=$(CHECKS_OUT)/index/$$name.log; \
+	  poppy sim --timescale 1ns/1ps $(INDEX_SOURCES) $(INDEX_EXTRA) --top imr_tb $$run $(CHECKS_PLUSARGS) \
+	    < /dev/null > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^ERROR\|BENCH FAIL' $$log; then \
+	    echo "index checks held in run $$name"; \
+	  else \
+	    echo "index checks FAILED in run $$name ($$log)"; status=1; \
+	  fi; \
+	done < $(CHECKS_OUT)/index/runs.txt; \
+	exit $$status
