@@ -122,10 +122,10 @@ routed-picture: $(BUILD)/final.gds
 	  PICTURE_RESOLUTION=0.27 openroad -no_init -no_splash -exit flow/picture.tcl
 	convert $(BUILD)/routed.png -resize 50% -colors 16 $(BUILD)/routed_small.png
 
-# continuous integration: the bench, mutants and lock, the flow through
-# placement with its checks, the early sign-off on the placed design and the
-# equivalence of the placed netlist; the last line counts the steps
-CI_STEPS := ci-function ci-flow place ci-early equiv-placed
+# continuous integration: the bench, mutants and lock, the index checks, the
+# flow through placement with its checks, the early sign-off on the placed
+# design and the equivalence of the placed netlist; the last line counts the steps
+CI_STEPS := ci-function check-index ci-flow place ci-early equiv-placed
 .PHONY: ci ci-function ci-early
 ci:
 	@pass=0; fail=0; \
