@@ -64,7 +64,30 @@ and sets error bit REC. rec_ready is held low from the transfer of a CTU's
 last block until the writer has copied that CTU and moved on, so a source
 that waits for rec_ready never sends a beat of the next CTU early. rec_ready
 is also low while CONTROL.ENABLE is 0, while mbist_en is 1, and while
-core_rst_n is low. After a core reset, beats are accepted and dropped without
+core_rst_n is low.
+
+The copy is longest at the last CTU of a row. In a picture N CTUs wide (the
+width divided by 128, rounded up), the CTUs of a row are numbered 0 to N - 1.
+When no candidate list is in progress (every accepted list has been
+returned) from the transfer of a CTU's last block until rec_ready rises,
+rec_ready is low in at most the following number of cycles after that
+transfer.
+
+=====================================================  ======
+CTU of the row                                         cycles
+=====================================================  ======
+0, where N > 1                                         84
+any other CTU but the last, and the only one at N = 1  92
+N - 1, where N > 1 and N - 1 is a multiple of 3        98
+N - 1, where N > 1 otherwise                           95
+=====================================================  ======
+
+A list in progress in that time can be loaded beside the copy, and the
+loader's reads of the memories come first, so each such list adds up to 60
+cycles. The bounds assume that ENABLE stays 1, mbist_en stays 0 and no
+PIC_START write is taken in that time.
+
+After a core reset, beats are accepted and dropped without
 REC until the next picture start (a CU at (0, 0) or CONTROL.PIC_START). The
 writer accepts at most one beat every two cycles.
 

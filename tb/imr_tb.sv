@@ -178,6 +178,25 @@ module imr_tb;
   longint sort_cycles[$];
   longint last_beat_cycle = 0;
 
+  // writer's CTU and rec_ready at its end
+  bit      ctu_known = 0;
+  int      ctu_w4 = 0;
+  int      ctu_h4 = 0;
+  int      ctu_column = 0;
+  int      ctu_row = 0;
+  int      ctu_blocks = 0;
+  bit      ctu_written [32][32];
+  bit      ctu_end_pending = 0;
+  longint  ctu_end_cycle = 0;
+  int      ctu_end_bound = 0;
+  string   ctu_end_place = "";
+  int      ctu_end_low = 0;
+  int      ctu_end_lists = 0;
+  int      ctu_ends_alone = 0;
+  int      ctu_ends_beside = 0;
+  int      ctu_low_alone = 0;
+  int      ctu_low_beside = 0;
+
   // traffic shaping
   int rec_gap_percent = 0;
   int rec_gap_max = 1;
@@ -325,6 +344,7 @@ module imr_tb;
         @(core_cb);
         if (core_cb.rec_ready && !core_abort) begin
           beat.taken = 1;
+          ctu_beat_taken(beat.bx, beat.by);
           if (cycle() - last_beat_cycle < 2)
             fail("two beats taken in consecutive cycles");
           last_progress <= cycle();
@@ -372,6 +392,10 @@ module imr_tb;
         if (core_cb.cand_ready && !core_abort) begin
           item.taken = 1;
           outstanding.push_back(item);
+          if (ctu_end_pending)
+            ctu_end_lists++;
+          if (item.geom[25:4] == '0 && item.geom[3:2] != 2'd3 && item.geom[1:0] != 2'd3)
+            ctu_start_picture(0);
           if (verbose)
             $display("%0t list %s taken, %0d outstanding", $realtime, geom_text(item.geom), outstanding.size());
           last_progress <= cycle();
@@ -509,6 +533,108 @@ module imr_tb;
 
   function automatic logic [31:0] size_word();
     return {5'b0, 11'(size_h4), 5'b0, 11'(size_w4)};
+  endfunction
+
+  // rec_ready at a CTU's end
+  function automatic int ctu_end_limit(int column, int width4);
+    int columns = (width4 + 31) / 32;
+    if (column == columns - 1 && columns > 1)
+      return column % 3 == 0 ? 98 : 95;
+    if (column == 0 && columns > 1)
+      return 84;
+    return 92;
+  endfunction
+
+  function automatic void ctu_clear();
+    ctu_blocks = 0;
+    foreach (ctu_written[r, c])
+      ctu_written[r][c] = 0;
+  endfunction
+
+  function automatic void ctu_start_picture(bit by_register);
+    if (by_register)
+      ctu_end_pending = 0;
+    ctu_known = 1;
+    ctu_w4 = size_w4;
+    ctu_h4 = size_h4;
+    ctu_column = 0;
+    ctu_row = 0;
+    ctu_clear();
+  endfunction
+
+  function automatic void ctu_lost();
+    ctu_known = 0;
+    ctu_end_pending = 0;
+  endfunction
+
+  // the writer's own rules: a beat counts in the CTU that it fills, and only inside the picture
+  function automatic void ctu_beat_taken(int bx, int by);
+    int columns;
+    int rows;
+    if (!ctu_known)
+      return;
+    if (bx >= ctu_w4 || 32 * ctu_row + by % 32 >= ctu_h4 || bx / 32 != ctu_column)
+      return;
+    if (!ctu_written[by % 32][bx % 32]) begin
+      ctu_written[by % 32][bx % 32] = 1;
+      ctu_blocks++;
+    end
+    columns = ctu_w4 - 32 * ctu_column < 32 ? ctu_w4 - 32 * ctu_column : 32;
+    rows = ctu_h4 - 32 * ctu_row < 32 ? ctu_h4 - 32 * ctu_row : 32;
+    if (ctu_blocks < columns * rows)
+      return;
+
+    ctu_end_pending = 1;
+    ctu_end_cycle = cycle();
+    ctu_end_bound = ctu_end_limit(ctu_column, ctu_w4);
+    ctu_end_place = $sformatf("CTU (%0d, %0d) of a picture %0d wide", ctu_column, ctu_row, 4 * ctu_w4);
+    ctu_end_low = 0;
+    ctu_end_lists = outstanding.size();
+    if (32 * ctu_column + 32 >= ctu_w4) begin
+      ctu_column = 0;
+      ctu_row = 32 * ctu_row + 32 >= ctu_h4 ? 0 : ctu_row + 1;
+    end else begin
+      ctu_column++;
+    end
+    ctu_clear();
+  endfunction
+
+  // every list in progress may load beside the copy and lengthen it by up to 60 cycles
+  task automatic ctu_end_monitor();
+    forever begin
+      @(core_cb);
+      if (ctu_end_pending && cycle() > ctu_end_cycle && !core_abort) begin
+        if (core_cb.rec_ready) begin
+          ctu_end_pending = 0;
+          if (verbose)
+            $display("%0t end of %s: rec_ready low %0d cycles, bound %0d, %0d lists in progress", $realtime,
+                     ctu_end_place, ctu_end_low, ctu_end_bound, ctu_end_lists);
+          if (ctu_end_lists == 0) begin
+            ctu_ends_alone++;
+            if (ctu_end_low > ctu_low_alone)
+              ctu_low_alone = ctu_end_low;
+          end else begin
+            ctu_ends_beside++;
+            if (ctu_end_low - ctu_end_bound > ctu_low_beside)
+              ctu_low_beside = ctu_end_low - ctu_end_bound;
+          end
+        end else begin
+          ctu_end_low++;
+          if (ctu_end_low > ctu_end_bound + 60 * ctu_end_lists) begin
+            fail($sformatf("rec_ready low for more than %0d cycles at the end of a CTU, with %0d lists in progress",
+                           ctu_end_bound + 60 * ctu_end_lists, ctu_end_lists));
+            ctu_end_pending = 0;
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic void ctu_end_summary();
+    $display("CTU ends: %0d with no list in progress, rec_ready low at most %0d cycles; %0d beside lists, at most %0d over the bound",
+             ctu_ends_alone, ctu_low_alone, ctu_ends_beside, ctu_low_beside);
+    if (ctu_ends_alone > 0)
+      $display("FIGURE ctu_end_ready_low_cycles %0d", ctu_low_alone);
   endfunction
 
   // picture content, partitions and candidate lists, drawn from one stream
@@ -897,6 +1023,7 @@ module imr_tb;
       fail($sformatf("model taps left the reference arrays %0d times", range_faults));
     if (outstanding.size() > 0)
       fail($sformatf("%0d lists never returned", outstanding.size()));
+    ctu_end_summary();
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
@@ -1405,6 +1532,7 @@ module imr_tb;
 
   task automatic core_reset_pulse();
     core_rst_n = 1'b0;
+    ctu_lost();
     #0.05ns;
     if (rec_ready || cand_ready || sort_valid)
       fail("a handshake output stays high with core_rst_n low");
@@ -1450,6 +1578,7 @@ module imr_tb;
     access_requests.push_back(access);
     while (!access.answered)
       @(core_cb);
+    ctu_start_picture(1);
     enabled = 1;
   endtask
 
@@ -1814,6 +1943,7 @@ module imr_tb;
       list_server();
       access_server();
       picture_server();
+      ctu_end_monitor();
     join_none
     start_bench();
     case (test_name)
