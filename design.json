@@ -44,7 +44,7 @@
       "+test=malformed",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset,cfg_copy_reset",
       "+test=registers",
       "+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000"
     ]

@@ -81,6 +81,8 @@ module imr_tb;
 
   // run state
   string test_name = "workload";
+  string tests[$];
+  int name_start = 0;
   bit verbose = 0;
   int seed = 1;
   int failures = 0;
@@ -1758,6 +1760,149 @@ module imr_tb;
     check_cu_count();
   endtask
 
+  // A cfg_rst_n pulse of 2 ns, 1.3 ns into cfg_clk cycle k of a configuration copy. Cycle 0 starts at
+  // the edge at which copy_req rises, and the acknowledge reaches cfg_clk at the edge that starts
+  // cycle 2, so cycles -2 to 4 run from two before the request to two after the acknowledge.
+  task automatic copy_reset_pulse(realtime request_edge, int k, output bit answered_before, input Access access = null);
+    #(request_edge + 5.0ns * k + 1.3ns - $realtime);
+    answered_before = access != null && access.answered;
+    cfg_rst_n = 1'b0;
+    #0.05ns;
+    if (cfg_ack)
+      fail($sformatf("cfg_ack high with cfg_rst_n low in cycle %0d of a copy", k));
+    #1.95ns;
+    cfg_rst_n = 1'b1;
+    repeat (2) begin
+      @(cfg_cb);
+      if (cfg_cb.cfg_ack)
+        fail($sformatf("cfg_ack high before the cfg reset of cycle %0d was released", k));
+    end
+  endtask
+
+  task automatic wait_handshake(int cycles, output bit ready);
+    ready = 0;
+    repeat (cycles) begin
+      @(core_cb);
+      if (core_cb.rec_ready || core_cb.cand_ready)
+        ready = 1;
+    end
+  endtask
+
+  task automatic write_configuration();
+    reg_write(REG_PIC_SIZE, size_word());
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_PIC_SIZE, size_word());
+    reg_expect(REG_CONTROL, 32'h1);
+  endtask
+
+  // A PIC_SIZE write with its own value starts the copy, while a picture runs. Where the write was
+  // acknowledged before the reset, the core must keep its configuration and go on. Otherwise the
+  // write is taken again after the reset, with CONTROL at 0, and the core must hold both inputs off.
+  task automatic copy_reset_running(int k);
+    Access access = new;
+    realtime request_edge;
+    bit answered_before;
+    bit ready;
+    access.write = 1;
+    access.addr = REG_PIC_SIZE;
+    access.data = size_word();
+    repeat (12) @(cfg_cb);
+    request_edge = $realtime + 10.0ns;
+    fork
+      begin
+        #2ns;
+        access_requests.push_back(access);
+      end
+      copy_reset_pulse(request_edge, k, answered_before, access);
+    join
+    if (!answered_before)
+      ctu_end_pending = 0;
+    while (!access.settled)
+      @(cfg_cb);
+
+    if (answered_before) begin
+      $display("cfg reset in cycle %0d of a copy in mid-picture: the write was acknowledged before it", k);
+      wait_handshake(2000, ready);
+      if (!ready)
+        fail($sformatf("the core stopped after a cfg reset in cycle %0d of a copy", k));
+      reg_expect(REG_PIC_SIZE, 32'h0);
+    end else begin
+      $display("cfg reset in cycle %0d of a copy in mid-picture: the write was taken after it", k);
+      reg_expect(REG_PIC_SIZE, size_word());
+      repeat (30) @(core_cb);
+      ctu_end_pending = 0;
+      wait_handshake(200, ready);
+      if (ready)
+        fail($sformatf("rec_ready or cand_ready high after a PIC_SIZE write with ENABLE 0 (cfg reset in cycle %0d)", k));
+    end
+    reg_expect(REG_CONTROL, 32'h0);
+    #100ns;
+    reg_expect(REG_STATUS, 32'h100, 32'h100);
+    write_configuration();
+  endtask
+
+  // The copy that the core asks for after a core reset, with the cfg reset in cycle k of it. The
+  // core then holds either the configuration or the reset values, and takes lists again once
+  // software has written the configuration.
+  task automatic copy_reset_after_core_reset(int k);
+    realtime reset_edge;
+    bit answered_before;
+    CuItem item;
+    @(cfg_cb);
+    #0.3ns;
+    reset_edge = $realtime - 0.3ns;
+
+    // the core's call for a copy crosses two cfg_clk flops, so copy_req rises three edges later
+    fork
+      core_reset_pulse();
+      copy_reset_pulse(reset_edge + 15.0ns, k, answered_before);
+    join
+    item = new_item(32, 32, 16, 16, stimulus.random_modes(), 5'b01000);
+    fork
+      send_beat(8, 8);
+      score(item);
+      begin
+        repeat (300) @(core_cb);
+        if (item.taken)
+          $display("cfg reset in cycle %0d of the copy after a core reset: the core took the configuration", k);
+        else
+          $display("cfg reset in cycle %0d of the copy after a core reset: the core took the reset values", k);
+        write_configuration();
+      end
+    join
+    expect_status(5'b01000);
+    clear_status(5'b01000);
+
+    // a picture after both resets
+    score(new_item(0, 0, 8, 8, stimulus.random_modes()));
+    for (int by = 0; by < 8; by++)
+      for (int bx = 0; bx < 8; bx++)
+        void'(queue_beat(bx, by));
+    wait_beats_done();
+    score(new_item(16, 16, 16, 16, stimulus.random_modes()));
+    expect_status('0);
+  endtask
+
+  task automatic test_cfg_copy_reset();
+    list_depth = 3;
+    stimulus.split_style = 4;
+    prepare_picture(128, 128);
+    fork
+      run_picture(128, 128);
+      begin
+        while (sorted_count < 2)
+          @(core_cb);
+        for (int k = -2; k <= 4; k++)
+          copy_reset_running(k);
+      end
+    join
+    expect_status('0);
+
+    for (int k = -2; k <= 4; k++)
+      copy_reset_after_core_reset(k);
+    check_cu_count();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     CuItem item;
@@ -1931,6 +2076,25 @@ module imr_tb;
       end
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "stream16": test_stream16();
+      "latency16": test_latency16();
+      "edges": test_edges();
+      "narrow": test_narrow();
+      "ctu_row": test_ctu_row();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "cfg_copy_reset": test_cfg_copy_reset();
+      "registers": test_registers();
+      "mbist": test_mbist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1946,21 +2110,15 @@ module imr_tb;
       ctu_end_monitor();
     join_none
     start_bench();
-    case (test_name)
-      "workload": test_workload();
-      "stream16": test_stream16();
-      "latency16": test_latency16();
-      "edges": test_edges();
-      "narrow": test_narrow();
-      "ctu_row": test_ctu_row();
-      "malformed": test_malformed();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "registers": test_registers();
-      "mbist": test_mbist();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a run may name several tests, separated by commas, which run in turn
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        tests.push_back(test_name.substr(name_start, n - 1));
+        name_start = n + 1;
+      end
+    foreach (tests[n])
+      run_test(tests[n]);
     finish_bench();
   end
 
