@@ -227,11 +227,21 @@ core_rst_n low
   restarts from 0. The register port is not disturbed.
 
 cfg_rst_n low
-  cfg_ack falls at once. The registers return to their reset values, and
+  cfg_ack falls at once and stays low until the register port has left
+  reset, two cfg_clk edges after cfg_rst_n rises, also after a pulse shorter
+  than a cycle. The registers return to their reset values, and
   the sticky bits are cleared. The core keeps its configuration and goes on.
   A status transfer in progress completes after the reset ends. CONTROL and
   PIC_SIZE read as 0 until they are written again, and a later core reset
   then copies those values.
+
+  A cfg reset near a configuration copy never hands the core part of a
+  copy. A write whose cfg_ack the master saw before the reset has reached the core,
+  and one still waiting for cfg_ack is performed after the reset, with the
+  other register at its reset value. In the copy after a core reset, the core
+  takes the configuration if the copy comes first. If the cfg reset comes
+  first, the core takes the reset values and accepts no beat or list until
+  software has written the configuration again.
 
 An access in the first cfg_clk cycle after cfg_rst_n is released internally
 is served normally. A beat or a candidate list offered in the first cycle

@@ -98,7 +98,8 @@ these four flops have an asynchronous clear. The other flops reset
 synchronously on the synchronized reset, so that they can all be scan flops.
 The handshake outputs of a domain (rec_ready, cand_ready and sort_valid for
 core_rst_n, cfg_ack for cfg_rst_n) are gated by the reset port itself and fall
-before any clock edge. What a reset of one domain alone does is specified in
+before any clock edge. cfg_ack is also gated by the synchronized reset, so it
+stays low until the register port has left reset. What a reset of one domain alone does is specified in
 the interface chapter (Resets), and the order of release is free
 (doc/integration.rst).
 

@@ -420,7 +420,10 @@ module imr_top
   assign rec_ready = writer_rec_ready & core_rst_n;
   assign cand_ready = seq_cand_ready & core_rst_n;
   assign sort_valid = seq_sort_valid & core_rst_n;
-  assign cfg_ack = regs_cfg_ack & cfg_rst_n;
+
+  // The ack flop clears only at the next cfg_clk edge, so after a pulse shorter than a cycle
+  // the synchronized reset keeps cfg_ack low until the register port is out of reset.
+  assign cfg_ack = regs_cfg_ack & cfg_rst_n & cfg_rst_sync_n;
 
   // chains are stitched after placement
   assign scan_out = '0;
