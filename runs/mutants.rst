@@ -1,14 +1,34 @@
 Surviving mutants
 =================
 
-Sign-off's mutant check passes its bars (a clean run of the frozen RTL gave
-26 of 30 killed in all logic and 18 of 20 in control), with the same six
-survivors in every run since be6369f. Each was applied to a copy of
-the RTL and run through all twelve bench runs, with seed 1 and with seeds 2 to
-7, and each passed them all. A copy of the writer and loader with extra
-prints counted the events that the mutants depend on. None of the six can be
-told apart from the design by port traffic that the interface chapter
-allows, so no test was added, and the design was not changed.
+Sign-off's mutant check passes its bars. The last run, with the bench that
+bounds rec_ready at a CTU's end, killed 26 of 30 mutants in all logic and 19
+of 20 in control. One more control mutant (91, the reset of lane 0's
+s3_valid stuck inactive) was set aside by rule and redrawn. The run gave the
+same verdicts on the frozen RTL (commit 405d6e6) and with the proposed
+cfg_ack fix.
+
+=======  ===================  ===================  ======================================
+draw     before (be6369f on)  now                  survivors
+=======  ===================  ===================  ======================================
+all      26 of 30             26 of 30             1, 11, 20, 21
+control  18 of 20             19 of 20             90
+=======  ===================  ===================  ======================================
+
+The copy mutant (97 in the earlier draws, 98 now: writer, read_copy inverted
+in read_issue) makes every copy 9 to 11 cycles longer. It survived while the
+interface chapter set no bound on that time. Now malformed fails on the
+bound::
+
+  BENCH FAIL rec_ready low for more than 84 cycles at the end of a CTU, with 0 lists in progress (test malformed, cycle 3412, 3411500)
+  BENCH FAIL rec_ready low for more than 92 cycles at the end of a CTU, with 0 lists in progress (test malformed, cycle 6356, 6355500)
+
+The five others are the survivors of every run since be6369f. Each was applied
+to a copy of the RTL and run through all twelve bench runs, with seed 1 and
+with seeds 2 to 7, and each passed them all. A copy of the writer and loader
+with extra prints counted the events that the mutants depend on. None of the
+five can be told apart from the design by port traffic that the interface
+chapter allows, so no test was added, and the design was not changed.
 
 =====  =======  ===========================================  ===========================================================
 no.    class    change                                       why no bench run can fail
@@ -32,11 +52,6 @@ no.    class    change                                       why no bench run ca
 90     control  sorter: bit 0 of a loop constant inverted    During load_order the sorter writes modes only. The key that
                 (entry_key)                                  the mutant copies is cleared before the next scored CU's
                                                              first insertion. Equivalent.
-97     control  writer: read_copy inverted in read_issue     Each copy takes 9 to 11 cycles longer (72, 79 and 83 become
-                                                             81, 89 and 94), so rec_ready rises that much later after a
-                                                             CTU. The sorted lists are the same, and the interface
-                                                             chapter sets no bound on that time, so no run may fail on
-                                                             it. Not equivalent in timing, and listed as a weakness.
 =====  =======  ===========================================  ===========================================================
 
 Mutant 21 also shows that the writer's copy-end phase protects samples that
