@@ -81,6 +81,8 @@ module imr_tb;
 
   // run state
   string test_name = "workload";
+  string tests[$];
+  int name_start = 0;
   bit verbose = 0;
   int seed = 1;
   int failures = 0;
@@ -177,6 +179,25 @@ module imr_tb;
   realtime sort_times[$];
   longint sort_cycles[$];
   longint last_beat_cycle = 0;
+
+  // writer's CTU and rec_ready at its end
+  bit      ctu_known = 0;
+  int      ctu_w4 = 0;
+  int      ctu_h4 = 0;
+  int      ctu_column = 0;
+  int      ctu_row = 0;
+  int      ctu_blocks = 0;
+  bit      ctu_written [32][32];
+  bit      ctu_end_pending = 0;
+  longint  ctu_end_cycle = 0;
+  int      ctu_end_bound = 0;
+  string   ctu_end_place = "";
+  int      ctu_end_low = 0;
+  int      ctu_end_lists = 0;
+  int      ctu_ends_alone = 0;
+  int      ctu_ends_beside = 0;
+  int      ctu_low_alone = 0;
+  int      ctu_low_beside = 0;
 
   // traffic shaping
   int rec_gap_percent = 0;
@@ -325,6 +346,7 @@ module imr_tb;
         @(core_cb);
         if (core_cb.rec_ready && !core_abort) begin
           beat.taken = 1;
+          ctu_beat_taken(beat.bx, beat.by);
           if (cycle() - last_beat_cycle < 2)
             fail("two beats taken in consecutive cycles");
           last_progress <= cycle();
@@ -372,6 +394,10 @@ module imr_tb;
         if (core_cb.cand_ready && !core_abort) begin
           item.taken = 1;
           outstanding.push_back(item);
+          if (ctu_end_pending)
+            ctu_end_lists++;
+          if (item.geom[25:4] == '0 && item.geom[3:2] != 2'd3 && item.geom[1:0] != 2'd3)
+            ctu_start_picture(0);
           if (verbose)
             $display("%0t list %s taken, %0d outstanding", $realtime, geom_text(item.geom), outstanding.size());
           last_progress <= cycle();
@@ -509,6 +535,108 @@ module imr_tb;
 
   function automatic logic [31:0] size_word();
     return {5'b0, 11'(size_h4), 5'b0, 11'(size_w4)};
+  endfunction
+
+  // rec_ready at a CTU's end
+  function automatic int ctu_end_limit(int column, int width4);
+    int columns = (width4 + 31) / 32;
+    if (column == columns - 1 && columns > 1)
+      return column % 3 == 0 ? 98 : 95;
+    if (column == 0 && columns > 1)
+      return 84;
+    return 92;
+  endfunction
+
+  function automatic void ctu_clear();
+    ctu_blocks = 0;
+    foreach (ctu_written[r, c])
+      ctu_written[r][c] = 0;
+  endfunction
+
+  function automatic void ctu_start_picture(bit by_register);
+    if (by_register)
+      ctu_end_pending = 0;
+    ctu_known = 1;
+    ctu_w4 = size_w4;
+    ctu_h4 = size_h4;
+    ctu_column = 0;
+    ctu_row = 0;
+    ctu_clear();
+  endfunction
+
+  function automatic void ctu_lost();
+    ctu_known = 0;
+    ctu_end_pending = 0;
+  endfunction
+
+  // the writer's own rules: a beat counts in the CTU that it fills, and only inside the picture
+  function automatic void ctu_beat_taken(int bx, int by);
+    int columns;
+    int rows;
+    if (!ctu_known)
+      return;
+    if (bx >= ctu_w4 || 32 * ctu_row + by % 32 >= ctu_h4 || bx / 32 != ctu_column)
+      return;
+    if (!ctu_written[by % 32][bx % 32]) begin
+      ctu_written[by % 32][bx % 32] = 1;
+      ctu_blocks++;
+    end
+    columns = ctu_w4 - 32 * ctu_column < 32 ? ctu_w4 - 32 * ctu_column : 32;
+    rows = ctu_h4 - 32 * ctu_row < 32 ? ctu_h4 - 32 * ctu_row : 32;
+    if (ctu_blocks < columns * rows)
+      return;
+
+    ctu_end_pending = 1;
+    ctu_end_cycle = cycle();
+    ctu_end_bound = ctu_end_limit(ctu_column, ctu_w4);
+    ctu_end_place = $sformatf("CTU (%0d, %0d) of a picture %0d wide", ctu_column, ctu_row, 4 * ctu_w4);
+    ctu_end_low = 0;
+    ctu_end_lists = outstanding.size();
+    if (32 * ctu_column + 32 >= ctu_w4) begin
+      ctu_column = 0;
+      ctu_row = 32 * ctu_row + 32 >= ctu_h4 ? 0 : ctu_row + 1;
+    end else begin
+      ctu_column++;
+    end
+    ctu_clear();
+  endfunction
+
+  // every list in progress may load beside the copy and lengthen it by up to 60 cycles
+  task automatic ctu_end_monitor();
+    forever begin
+      @(core_cb);
+      if (ctu_end_pending && cycle() > ctu_end_cycle && !core_abort) begin
+        if (core_cb.rec_ready) begin
+          ctu_end_pending = 0;
+          if (verbose)
+            $display("%0t end of %s: rec_ready low %0d cycles, bound %0d, %0d lists in progress", $realtime,
+                     ctu_end_place, ctu_end_low, ctu_end_bound, ctu_end_lists);
+          if (ctu_end_lists == 0) begin
+            ctu_ends_alone++;
+            if (ctu_end_low > ctu_low_alone)
+              ctu_low_alone = ctu_end_low;
+          end else begin
+            ctu_ends_beside++;
+            if (ctu_end_low - ctu_end_bound > ctu_low_beside)
+              ctu_low_beside = ctu_end_low - ctu_end_bound;
+          end
+        end else begin
+          ctu_end_low++;
+          if (ctu_end_low > ctu_end_bound + 60 * ctu_end_lists) begin
+            fail($sformatf("rec_ready low for more than %0d cycles at the end of a CTU, with %0d lists in progress",
+                           ctu_end_bound + 60 * ctu_end_lists, ctu_end_lists));
+            ctu_end_pending = 0;
+          end
+        end
+      end
+    end
+  endtask
+
+  function automatic void ctu_end_summary();
+    $display("CTU ends: %0d with no list in progress, rec_ready low at most %0d cycles; %0d beside lists, at most %0d over the bound",
+             ctu_ends_alone, ctu_low_alone, ctu_ends_beside, ctu_low_beside);
+    if (ctu_ends_alone > 0)
+      $display("FIGURE ctu_end_ready_low_cycles %0d", ctu_low_alone);
   endfunction
 
   // picture content, partitions and candidate lists, drawn from one stream
@@ -897,6 +1025,7 @@ module imr_tb;
       fail($sformatf("model taps left the reference arrays %0d times", range_faults));
     if (outstanding.size() > 0)
       fail($sformatf("%0d lists never returned", outstanding.size()));
+    ctu_end_summary();
     if (failures == 0)
       $display("BENCH PASS");
     $finish;
@@ -1405,6 +1534,7 @@ module imr_tb;
 
   task automatic core_reset_pulse();
     core_rst_n = 1'b0;
+    ctu_lost();
     #0.05ns;
     if (rec_ready || cand_ready || sort_valid)
       fail("a handshake output stays high with core_rst_n low");
@@ -1450,6 +1580,7 @@ module imr_tb;
     access_requests.push_back(access);
     while (!access.answered)
       @(core_cb);
+    ctu_start_picture(1);
     enabled = 1;
   endtask
 
@@ -1626,6 +1757,149 @@ module imr_tb;
     // the next picture starts at (0, 0)
     run_picture(128, 192);
     expect_status('0);
+    check_cu_count();
+  endtask
+
+  // A cfg_rst_n pulse of 2 ns, 1.3 ns into cfg_clk cycle k of a configuration copy. Cycle 0 starts at
+  // the edge at which copy_req rises, and the acknowledge reaches cfg_clk at the edge that starts
+  // cycle 2, so cycles -2 to 4 run from two before the request to two after the acknowledge.
+  task automatic copy_reset_pulse(realtime request_edge, int k, output bit answered_before, input Access access = null);
+    #(request_edge + 5.0ns * k + 1.3ns - $realtime);
+    answered_before = access != null && access.answered;
+    cfg_rst_n = 1'b0;
+    #0.05ns;
+    if (cfg_ack)
+      fail($sformatf("cfg_ack high with cfg_rst_n low in cycle %0d of a copy", k));
+    #1.95ns;
+    cfg_rst_n = 1'b1;
+    repeat (2) begin
+      @(cfg_cb);
+      if (cfg_cb.cfg_ack)
+        fail($sformatf("cfg_ack high before the cfg reset of cycle %0d was released", k));
+    end
+  endtask
+
+  task automatic wait_handshake(int cycles, output bit ready);
+    ready = 0;
+    repeat (cycles) begin
+      @(core_cb);
+      if (core_cb.rec_ready || core_cb.cand_ready)
+        ready = 1;
+    end
+  endtask
+
+  task automatic write_configuration();
+    reg_write(REG_PIC_SIZE, size_word());
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_PIC_SIZE, size_word());
+    reg_expect(REG_CONTROL, 32'h1);
+  endtask
+
+  // A PIC_SIZE write with its own value starts the copy, while a picture runs. Where the write was
+  // acknowledged before the reset, the core must keep its configuration and go on. Otherwise the
+  // write is taken again after the reset, with CONTROL at 0, and the core must hold both inputs off.
+  task automatic copy_reset_running(int k);
+    Access access = new;
+    realtime request_edge;
+    bit answered_before;
+    bit ready;
+    access.write = 1;
+    access.addr = REG_PIC_SIZE;
+    access.data = size_word();
+    repeat (12) @(cfg_cb);
+    request_edge = $realtime + 10.0ns;
+    fork
+      begin
+        #2ns;
+        access_requests.push_back(access);
+      end
+      copy_reset_pulse(request_edge, k, answered_before, access);
+    join
+    if (!answered_before)
+      ctu_end_pending = 0;
+    while (!access.settled)
+      @(cfg_cb);
+
+    if (answered_before) begin
+      $display("cfg reset in cycle %0d of a copy in mid-picture: the write was acknowledged before it", k);
+      wait_handshake(2000, ready);
+      if (!ready)
+        fail($sformatf("the core stopped after a cfg reset in cycle %0d of a copy", k));
+      reg_expect(REG_PIC_SIZE, 32'h0);
+    end else begin
+      $display("cfg reset in cycle %0d of a copy in mid-picture: the write was taken after it", k);
+      reg_expect(REG_PIC_SIZE, size_word());
+      repeat (30) @(core_cb);
+      ctu_end_pending = 0;
+      wait_handshake(200, ready);
+      if (ready)
+        fail($sformatf("rec_ready or cand_ready high after a PIC_SIZE write with ENABLE 0 (cfg reset in cycle %0d)", k));
+    end
+    reg_expect(REG_CONTROL, 32'h0);
+    #100ns;
+    reg_expect(REG_STATUS, 32'h100, 32'h100);
+    write_configuration();
+  endtask
+
+  // The copy that the core asks for after a core reset, with the cfg reset in cycle k of it. The
+  // core then holds either the configuration or the reset values, and takes lists again once
+  // software has written the configuration.
+  task automatic copy_reset_after_core_reset(int k);
+    realtime reset_edge;
+    bit answered_before;
+    CuItem item;
+    @(cfg_cb);
+    #0.3ns;
+    reset_edge = $realtime - 0.3ns;
+
+    // the core's call for a copy crosses two cfg_clk flops, so copy_req rises three edges later
+    fork
+      core_reset_pulse();
+      copy_reset_pulse(reset_edge + 15.0ns, k, answered_before);
+    join
+    item = new_item(32, 32, 16, 16, stimulus.random_modes(), 5'b01000);
+    fork
+      send_beat(8, 8);
+      score(item);
+      begin
+        repeat (300) @(core_cb);
+        if (item.taken)
+          $display("cfg reset in cycle %0d of the copy after a core reset: the core took the configuration", k);
+        else
+          $display("cfg reset in cycle %0d of the copy after a core reset: the core took the reset values", k);
+        write_configuration();
+      end
+    join
+    expect_status(5'b01000);
+    clear_status(5'b01000);
+
+    // a picture after both resets
+    score(new_item(0, 0, 8, 8, stimulus.random_modes()));
+    for (int by = 0; by < 8; by++)
+      for (int bx = 0; bx < 8; bx++)
+        void'(queue_beat(bx, by));
+    wait_beats_done();
+    score(new_item(16, 16, 16, 16, stimulus.random_modes()));
+    expect_status('0);
+  endtask
+
+  task automatic test_cfg_copy_reset();
+    list_depth = 3;
+    stimulus.split_style = 4;
+    prepare_picture(128, 128);
+    fork
+      run_picture(128, 128);
+      begin
+        while (sorted_count < 2)
+          @(core_cb);
+        for (int k = -2; k <= 4; k++)
+          copy_reset_running(k);
+      end
+    join
+    expect_status('0);
+
+    for (int k = -2; k <= 4; k++)
+      copy_reset_after_core_reset(k);
     check_cu_count();
   endtask
 
@@ -1958,6 +2232,29 @@ module imr_tb;
     $display("%0d lists of the picture as the model", sorted_count);
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "stream16": test_stream16();
+      "latency16": test_latency16();
+      "edges": test_edges();
+      "narrow": test_narrow();
+      "ctu_row": test_ctu_row();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "cfg_copy_reset": test_cfg_copy_reset();
+      "registers": test_registers();
+      "mbist": test_mbist();
+      "mbist_macros": test_mbist_macros();
+      "mbist_restart": test_mbist_restart();
+      "mbist_abort": test_mbist_abort();
+      "mbist_first_cu": test_mbist_first_cu();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1970,27 +2267,18 @@ module imr_tb;
       list_server();
       access_server();
       picture_server();
+      ctu_end_monitor();
     join_none
     start_bench();
-    case (test_name)
-      "workload": test_workload();
-      "stream16": test_stream16();
-      "latency16": test_latency16();
-      "edges": test_edges();
-      "narrow": test_narrow();
-      "ctu_row": test_ctu_row();
-      "malformed": test_malformed();
-      "backpressure": test_backpressure();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "registers": test_registers();
-      "mbist": test_mbist();
-      "mbist_macros": test_mbist_macros();
-      "mbist_restart": test_mbist_restart();
-      "mbist_abort": test_mbist_abort();
-      "mbist_first_cu": test_mbist_first_cu();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a run may name several tests, separated by commas, which run in turn
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        tests.push_back(test_name.substr(name_start, n - 1));
+        name_start = n + 1;
+      end
+    foreach (tests[n])
+      run_test(tests[n]);
     finish_bench();
   end
 
