@@ -247,7 +247,7 @@ module imr_tb;
     CuItem item;
     forever begin
       @(core_cb);
-      if (!core_rst_n) begin
+      if (!core_rst_n || core_abort) begin
         held_valid = 0;
       end else begin
         if (held_valid && (!core_cb.sort_valid || core_cb.sort_modes != held_modes))
@@ -1553,6 +1553,26 @@ module imr_tb;
     core_abort = 0;
   endtask
 
+  // a pulse shorter than a cycle, between two edges
+  task automatic core_reset_short_pulse();
+    core_abort = 1;
+    core_rst_n = 1'b0;
+    #0.3ns;
+    core_rst_n = 1'b1;
+    repeat (2) begin
+      @(core_cb);
+      if (core_cb.rec_ready || core_cb.cand_ready || core_cb.sort_valid)
+        fail("a handshake output is high at an edge where the core is still in reset");
+    end
+    outstanding.delete();
+    beat_requests.delete();
+    list_requests.delete();
+    sort_times.delete();
+    sort_cycles.delete();
+    repeat (12) @(core_cb);
+    core_abort = 0;
+  endtask
+
   // a beat and a list offered from the end of the reset on, then lists that return with LOST
   task automatic after_core_reset();
     CuItem item;
@@ -1663,6 +1683,21 @@ module imr_tb;
             sort_held = 0;
           end
         join
+        after_core_reset();
+
+        // a pulse shorter than a cycle, while a beat is being taken
+        start_picture();
+        for (int by = 0; by < 8; by++)
+          for (int bx = 0; bx < 8; bx++)
+            void'(queue_beat(bx, by));
+        repeat (20)
+          @(core_cb);
+        do begin
+          @(core_cb);
+          #0.3ns;
+        end while (!(rec_valid && rec_ready));
+        core_reset_short_pulse();
+        wait_beats_done();
         after_core_reset();
         reg_watch = 0;
       end
