@@ -212,7 +212,9 @@ follows.
 
 core_rst_n low
   rec_ready, cand_ready and sort_valid fall at once, without waiting for a
-  clock edge, so no transfer is accepted or offered while the core is in reset.
+  clock edge, and stay low until the core has left reset, two core_clk edges
+  after core_rst_n rises, also after a pulse shorter than a cycle. No transfer
+  is accepted or offered while the core is in reset.
   Lists in progress and the written flags are lost, and the core's copy of
   the configuration returns to its reset value. Once the reset ends, the core
   asks the register port for a full copy of the configuration, and accepts

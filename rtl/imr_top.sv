@@ -416,10 +416,12 @@ module imr_top
     .tpl_rdata   (tpl_rdata)
   );
 
-  // handshake outputs fall with the raw reset, before any clock edge
-  assign rec_ready = writer_rec_ready & core_rst_n;
-  assign cand_ready = seq_cand_ready & core_rst_n;
-  assign sort_valid = seq_sort_valid & core_rst_n;
+  // Handshake outputs fall with the raw reset, before any clock edge. The flops
+  // behind them reset only at the next edge, so after a pulse shorter than a
+  // cycle the synchronized reset keeps the outputs low until the core is out of reset.
+  assign rec_ready = writer_rec_ready & core_rst_n & core_rst_sync_n;
+  assign cand_ready = seq_cand_ready & core_rst_n & core_rst_sync_n;
+  assign sort_valid = seq_sort_valid & core_rst_n & core_rst_sync_n;
 
   // The ack flop clears only at the next cfg_clk edge, so after a pulse shorter than a cycle
   // the synchronized reset keeps cfg_ack low until the register port is out of reset.
