@@ -36,8 +36,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stream16",
-      "+test=latency16",
+      "+test=latency16,stream16",
       "+test=edges",
       "+test=narrow",
       "+test=ctu_row",
@@ -45,12 +44,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=cfg_reset,cfg_copy_reset",
-      "+test=registers",
+      "+test=registers,mbist_restart,mbist_abort,mbist_first_cu",
       "+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
-      "+test=mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000",
-      "+test=mbist_restart",
-      "+test=mbist_abort",
-      "+test=mbist_first_cu"
+      "+test=mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000"
     ]
   },
   "spec": "doc/function.rst",

@@ -376,14 +376,15 @@ whole run took 2,565 cycles.
      - The mbist run above, from 25,000 ns: 0xC03F_FFFF, mbist_fail 1.
      - The same run, second run: 0xC03F_FFFF, mbist_fail 1.
    * - mbist_start pulsed during a run
-     - ``+test=mbist_restart``: 26 one-cycle pulses, one every 97 cycles, then
+     - mbist_restart in ``+test=registers,mbist_restart,mbist_abort,mbist_first_cu``:
+       26 one-cycle pulses, one every 97 cycles, then
        a level from 3 cycles before mbist_done to 50 cycles after it. The run
        takes 2,565 cycles like the plain run before it, mbist_done stays 1
        under the level, and MBIST_STATUS reads 0x4000_0000. The mbist run
        above has a 3-cycle pulse at cycle 1,000 in its clean run.
      - ``+test=mbist_restart``: as on the RTL.
    * - mbist_en low in mid-run
-     - ``+test=mbist_abort``: mbist_en first sampled 0 at edge 1,301 of the
+     - mbist_abort in the same run: mbist_en first sampled 0 at edge 1,301 of the
        run, in down(r0, w1). mbist_done and mbist_fail stay 0, MBIST_STATUS
        reads 0x0000_0000, the 84 lists of a 256 x 192 picture sent after the
        stop return as the model with no error bit, and the next whole run takes
@@ -392,7 +393,7 @@ whole run took 2,565 cycles.
        4 lists read all 22 macros (the store and template RAM directly, the
        line buffer after the first CTU is copied into it).
    * - first CU after a whole run
-     - ``+test=mbist_first_cu``: the picture's first list is offered while
+     - mbist_first_cu in the same run: the picture's first list is offered while
        mbist_en is still 1 after the run and is not taken for 20 cycles. It
        is taken at the first edge that samples mbist_en at 0, and the 84
        lists of the 256 x 192 picture return as the model.

@@ -2236,6 +2236,10 @@ module imr_tb;
     core_cb.mbist_en <= 1'b1;
     repeat (10) @(core_cb);
     mbist_start_pulse(started);
+
+    // mbist_done of an earlier run falls a few cycles after the start
+    while (core_cb.mbist_done && cycle() - started < 10)
+      @(core_cb);
     while (!core_cb.mbist_done && cycle() - started < 8000)
       @(core_cb);
     if (!core_cb.mbist_done || core_cb.mbist_fail)
