@@ -9,7 +9,9 @@ specification. R13 to R15 were found later, while the budgets of the
 specification were derived, and change nothing in the architecture so far.
 R16 to R19 come from a second review of the plan, made by reading the plan
 and the requirements, and each was then run on the design as it stood. R20
-was found by a bench probe after the RTL freeze.
+was found by a bench probe after the RTL freeze. R21 to R31 come from a review
+of the first signed-off layout and its records, and from the tests written
+for them. R24 and R31 were found by bench probes during that work.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -229,3 +231,104 @@ finding. Results are recorded in runs/.
        it starts while the writer still fills or copies the CTU to its left,
        as the plan intended. It took 229 cycles in the release run.
      - latency16, with CUs at the corners (128, 0), (256, 0) and (128, 128)
+   * - R21
+     - The M9 straps under the bump columns were 4 um wide, where the design
+       rule manual allows 2 um of M9. The deck passed them only because it
+       codes that rule as two shrinks of 1 um.
+     - medium
+     - Two 2 um straps 1.2 um apart under each bump column, and the bump
+       pattern feeds both straps of a pair at three points each. The drop is
+       unchanged (VDD 1.71%, VSS 2.11% in run r14).
+     - runs/ir_grid.rst (r13, r13b, r14); sign-off ir and drc
+   * - R22
+     - Synthesis warns that seven reads can pass the end of their arrays
+       (row_flags, edge_data and lb_rdata in the writer, top_even, left_even,
+       srot_tail and tbuf in the loader), because their indices are wider than
+       the arrays. Such a read gives x in simulation and any value in the
+       netlist.
+     - low
+     - None needed. Each index is in range in every cycle in which its read is
+       used (microarchitecture chapter, writer and loader). It can be out of
+       range only in flops without reset, before their first load.
+     - make check-index, every bench run with the seven index checks bound in
+       (runs/array_bounds.rst)
+   * - R23
+     - cfg_rst_n pulses for 2 ns in the cycle in which a PIC_SIZE write is
+       acknowledged in mid-picture, or in the next. cfg_ack was gated by the
+       pin alone and its flop clears only at the next cfg_clk edge, so
+       cfg_ack rose again while the register port was in reset. The master
+       took its write as done, and the reset cleared it.
+     - medium
+     - cfg_ack is also gated by the synchronized cfg reset, so it stays low
+       until the port leaves reset, and the waiting write is served again.
+     - cfg_reset,cfg_copy_reset, with cfg_rst_n in each cycle from two before
+       copy_req to two after its acknowledge, in mid-picture and after a core
+       reset (runs/cfg_copy_reset.rst)
+   * - R24
+     - A 0.3 ns core_rst_n pulse between two edges, while a beat is being
+       taken, left rec_ready high at the next edge while the core was still in
+       reset, so a beat could be accepted by logic in reset.
+     - medium
+     - rec_ready, cand_ready and sort_valid are also gated by the synchronized
+       core reset, as cfg_ack is.
+     - core_reset, with a pulse shorter than a cycle
+   * - R25
+     - A line-buffer copy about ten cycles slower at a CTU's end (mutant 97)
+       passed every run, because nothing bounded how long rec_ready stays low
+       at a CTU's end, and the reconstruction block's 240-cycle loop runs
+       through that time.
+     - medium
+     - The interface chapter bounds it by the CTU's place in its row: 84, 92,
+       95 or 98 cycles with no list in progress, and 60 more for each list
+       in progress.
+     - every bench run (runs/ctu_end_ready.rst), and the mutants, where
+       malformed now catches the slow copy
+   * - R26
+     - The shift simulation of make check-scan had never been seen to fail,
+       so a chain that inverts or drops bits might pass it.
+     - low
+     - None needed in the design. The simulation was run on a netlist whose
+       scan path has one buffer turned into an inverter, and it failed on
+       that chain.
+     - runs/checks_routed.rst
+   * - R27
+     - The routed layout held 105,651 cells against 87,164 synthesized. Of
+       7,297 hold buffers, 5,074 sat on scan shift paths, added because the
+       flow repaired hold to 20 ps on top of the specification's 10 ps of
+       hold uncertainty.
+     - low
+     - The flow repairs hold to 10 ps, which covers the difference between
+       its extraction and sign-off's. Run r14 had 3,974 hold buffers and
+       102,199 cells, with sign-off hold at +9.3 ps.
+     - runs/cells.rst
+   * - R28
+     - Sign-off adds the specification's per-macro power to each macro's
+       Liberty power, so the 117.3 mW of the macros exceeds the 52.2 mW that
+       the specification gives for all 22 at full rate.
+     - low
+     - None in the design. The power record splits the figure by macro kind,
+       and the documents mark power and IR drop as conservative estimates.
+     - runs/power.rst
+   * - R29
+     - The router's crosstalk repair is off, and no check judges noise, so a
+       coupled net could fail in silicon without any report showing it.
+     - low
+     - None. No limit of the specification covers noise and sign-off has no
+       noise check, so the router's crosstalk repair stays off and its effect
+       was not measured. The README lists crosstalk among the checks not run.
+     - none
+   * - R30
+     - doc/index.rst gave about 50,000 cells and doc/integration.rst an
+       outline of about 176 x 264 um, figures from before the RTL freeze.
+     - low
+     - Every figure in doc/ and the README comes from a named run.
+     - the documents
+   * - R31
+     - mbist_en taken low in the cycle of an element's first read leaves FAIL
+       bits set for macros without a fault, because the compare of the read
+       that was not made still takes place.
+     - low
+     - None in the RTL. The interface chapter states that the FAIL bits and
+       mbist_fail are a result only while mbist_done is 1.
+     - mbist_abort with +stop_cycle, run outside the bench's list
+       (runs/mbist_results.rst)
