@@ -197,11 +197,14 @@ doc-tables:
 
 # the whole sign-off of build/imr, whose files signoff/imr.toml names, then the
 # project's own checks on the same layout; every step runs, and any failure fails
+# A release run (SIGNOFF_MODE=--release) records nothing, so that its figures are
+# held to those of runs/signoff.csv.
+SIGNOFF_MODE ?= --record
 .PHONY: signoff
 signoff: $(BUILD)/final.gds
 	@test "$(abspath $(BUILD))" = "$(abspath build/imr)" || { echo "signoff/imr.toml reads build/imr, not $(BUILD)"; exit 1; }
 	@status=0; \
-	signoff run signoff/imr.toml -j 8 --record --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/imr.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
