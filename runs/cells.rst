@@ -64,6 +64,12 @@ worst hold slack of +9.3 ps (func at FF, on a scan input) against +13.1 ps
 in the release, and a worst setup slack of +24.0 ps (``signoff run --only
 ir,drc,slack``).
 
+The closure layout of commit 3835221, with the reset fixes of the RTL, the
+same flow and the same margin, has 102,914 cells: 85,622 kept from synthesis
+(87,073 synthesized), 10,957 placement buffers, 4,013 hold buffers (2,144 on
+scan inputs, 719 on flop data inputs, 434 on macro inputs and 716 on other
+logic), 807 cells of rebuilt logic and 703 clock tree buffers.
+
 The largest share is the buffering of timing-driven global placement: 10,386
 buffers on 4,776 nets after global placement, of which 1,113 form the tree
 of scan_en (15,732 scan-enable pins) and 79 that of mbist_en. On the other

@@ -11,7 +11,22 @@ layout (commit 4c68815) by::
 Every bench run passed (20 of 20, mbist_macros, mbist_restart, mbist_abort
 and mbist_first_cu among them), and so did every netlist row. Every whole run
 took 2,565 cycles on both. The netlist rows ran one after the other, each as
-its own simulation on one thread:
+its own simulation on one thread. The bench later joined mbist_restart,
+mbist_abort and mbist_first_cu into the run of registers, to keep to
+sign-off's twelve runs.
+
+The closure run of commit 3835221 ran the same rows on its own routed netlist
+as part of ``make signoff``, and each passed with the same readings::
+
+  row mbist: PASS in 1.5 s
+  row mbist_macros: PASS in 19.8 s
+  row mbist_every: PASS in 2.6 s
+  row mbist_restart: PASS in 2.2 s
+  row mbist_abort: PASS in 3.0 s
+  row mbist_first_cu: PASS in 2.1 s
+  PASS mbist rows: 6 of 6 on build/imr/flow/results/asap7/imr/base/6_final.v
+
+The times of the first layout:
 
 ==============  ===========  =====================================================
 row             seconds      core cycles simulated

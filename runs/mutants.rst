@@ -6,7 +6,8 @@ bounds rec_ready at a CTU's end, killed 26 of 30 mutants in all logic and 19
 of 20 in control. One more control mutant (91, the reset of lane 0's
 s3_valid stuck inactive) was set aside by rule and redrawn. The run gave the
 same verdicts on the frozen RTL (commit 405d6e6) and with the proposed
-cfg_ack fix.
+cfg_ack fix, and the closure run of commit 3835221, with both reset fixes,
+again killed 26 of 30 and 19 of 20 with the same survivors.
 
 =======  ===================  ===================  ======================================
 draw     before (be6369f on)  now                  survivors

@@ -1,20 +1,21 @@
 name,figure,value
+imr,bench_ctu_end_ready_low_cycles,90
 imr,bench_cu16_interval_cycles,192
 imr,bench_cycles,86714
 imr,bench_latency16_cycles,229
 imr,bench_mbist_cycles,2565
 imr,bench_workload_cycles_per_cu,190
 imr,bench_workload_scoring_pct,78
-imr,cell_area_um2,15159.1
+imr,cell_area_um2,14992.2
 imr,core_area_um2,55330.5
 imr,die_area_um2,56058.9
 imr,excepted_endpoints,416
 imr,exceptions,16
-imr,hold_slack_ns,0.013096
+imr,hold_slack_ns,0.009019
 imr,max_delays_ns,6
 imr,period_ns,1
-imr,power_mw,151.741
-imr,setup_slack_ns,0.027973
-imr,synth_cells,87479
+imr,power_mw,152.32
+imr,setup_slack_ns,0.009674
+imr,synth_cells,87073
 imr,timed_endpoints,100845
-imr,wire_length_um,1.25819e+06
+imr,wire_length_um,1.21955e+06

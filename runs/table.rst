@@ -30,6 +30,10 @@ r13 (2 um M9 pairs)           routed        +38.8     n/a       +15.1    n/a    
 r13b (IR only, both straps)   routed        n/a       n/a       n/a      n/a       n/a   n/a         n/a
 r14 (pairs, hold margin 10)   routed        +9.0      0         +10.0    333 trk   n/a   34,326      102,199
 r14, sign-off IR, DRC, slack  routed        +24.0     0         +9.3     n/a       pass  34,326      102,199
+synth (3835221, reset fixes)  synthesis     -225      n/a       not run  n/a       n/a   31,445      87,073
+r15 (reset fixes)             routed        -3.7      -0.007    +9.2     285 trk   n/a   34,413      102,914
+r15, sign-off slack           routed        +9.7      0         +9.0     n/a       n/a   34,413      102,914
+closure (3835221), sign-off   routed        +9.7      0         +9.0     285 trk   pass  34,413      102,914
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
