@@ -4,9 +4,9 @@ Bryozoan-IMR intra mode-list reorder unit
 The intra mode-list reorder unit (imr) of the video decoder scores the 22
 candidate intra modes of each CU by template matching and returns them sorted
 by cost. It is one flat block in ASAP7 at 1.0 GHz, with 22 SRAM macros on a
-die of 193.32 x 289.98 um. In the release run of commit 4c68815 it had 87,164
-standard cells after synthesis, not counting buffers and ties, and 105,651 in
-the routed layout with the clock tree and the repair buffers.
+die of 193.32 x 289.98 um. In the closure run of commit 3835221 it had 87,073
+standard cells after synthesis (86,753 without buffers and ties) and 102,914
+in the routed layout with the clock tree and the repair buffers.
 
 .. toctree::
    :maxdepth: 2

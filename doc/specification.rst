@@ -17,8 +17,8 @@ The ports, registers, handshakes and resets are specified in the interface
 chapter (doc/interface.rst), and the split into units and the memory maps in
 the microarchitecture chapter (doc/microarchitecture.rst). This chapter gives
 the targets and the physical design, and derives the main sizes and margins.
-Measured figures in it come from the release run of commit 4c68815
-(runs/signoff_release.rst) unless they name another run.
+Measured figures in it come from the closure run of commit 3835221, a whole
+sign-off of a clean checkout, unless they name another run.
 
 Level and names
 ---------------
@@ -29,7 +29,7 @@ item                value
 level               imr, one flat level, signed off as a block
 top module          imr_top
 kit                 ASAP7, with OpenROAD-flow-scripts
-standard cells      87,164 in the release run (estimate 50,000, limit 100,000)
+standard cells      86,753 without buffers and ties (estimate 50,000, limit 100,000)
 macros              15 fakeram_256x64, 6 fakeram_256x128, 1 fakeregfile_64x64
 threshold voltages  LVT unrestricted, SLVT at most 25% of cells
 sizing parameter    LANES in imr_pkg (see Lane count)
@@ -100,8 +100,9 @@ these four flops have an asynchronous clear. The other flops reset
 synchronously on the synchronized reset, so that they can all be scan flops.
 The handshake outputs of a domain (rec_ready, cand_ready and sort_valid for
 core_rst_n, cfg_ack for cfg_rst_n) are gated by the reset port itself and fall
-before any clock edge. cfg_ack is also gated by the synchronized reset, so it
-stays low until the register port has left reset. What a reset of one domain alone does is specified in
+before any clock edge. They are also gated by the synchronized reset of their
+domain, so they stay low until that domain has left reset, also after a pulse
+shorter than a cycle. What a reset of one domain alone does is specified in
 the interface chapter (Resets), and the order of release is free
 (doc/integration.rst).
 
@@ -129,13 +130,13 @@ and its height 1.5 times the width. The frozen synthesis gave 12,230 um2 of
 cells, so A = 56,115 um2, and on the row and site grid the die is
 193.32 x 289.98 um (56,059 um2). The flops are swapped for scan flops after
 the floorplan (SDFHx1 is 1.35 um wide against 1.08 um for DFFHQNx1), and the
-clock tree and the repair add cells, so the routed layout of the release run
-fills 62.5% of the core with cells and macros.
+clock tree and the repair add cells, so the routed layout of the closure run
+fills 62.2% of the core with cells and macros.
 
 The store column is 3 x 84 = 252 um tall and must fit the die height together
 with its halos and the supply straps at the die edge, about 256 um in all. At
 56% this holds while the cell area is at least 5,300 um2 (design review R13).
-In the release run the column stands from y = 37.25 to 289.73 um. A wide
+In the closure run the column stands from y = 37.25 to 289.73 um. A wide
 outline of the same area, 193.32 um tall, cannot hold the column at all.
 
 Macro band
@@ -145,7 +146,7 @@ The 21 single-port macros stand in a band of five columns along the east edge.
 Their pins lie on one long edge on M4 (the west edge in R0), so a macro is
 placed in R0 or mirrored (MY) and never rotated by 90 degrees. Columns are
 placed back to back in pairs with their pins facing outward, and a channel of
-about 12 um (12.0 um in the release run) serves the two columns whose pins
+about 12 um (12.0 um in the closure run) serves the two columns whose pins
 face it.
 
 ======  ==============================  ===========  ============
@@ -161,11 +162,11 @@ column  contents                        orientation  pins face
 Column 1 is the westmost and faces the logic. Column 5 stands at the die's east
 edge. Each channel holds the test collars of its two columns, the per-bank
 address decode and, in channel A, the store's read-modify-write merge for
-column 2. The band is 5 x 16.72 + 2 x 12 = 107.6 um wide. In the release run
+column 2. The band is 5 x 16.72 + 2 x 12 = 107.6 um wide. In the closure run
 it runs from x = 85.54 um to the east edge, which leaves 84.5 um of the core's
 width to the logic region. The template RAM stands at the band's west edge,
 at the height of the lanes (x = 72.85 to 81.21 um and y = 130.94 to
-158.94 um in the release run).
+158.94 um in the closure run).
 
 Logic region
 ~~~~~~~~~~~~
@@ -191,8 +192,8 @@ south  cfg_*, test_mode, scan_*, mbist_*, clocks and resets  117   M5, M7
 east   none                                                  0
 =====  ====================================================  ====  ===========
 
-The north pins stand over the logic region only. In the release run the pins
-were placed between x = 2.0 and 20.5 um, with centres 0.096 um apart on M5
+The north pins stand over the logic region only. In the closure run the pins
+were placed between x = 2.0 and 26.1 um, with centres 0.096 um apart on M5
 and 0.128 um apart on M7. Other macros of the chip may abut the east edge.
 The span of each port and the budgets of each edge are in
 doc/integration.rst.
@@ -226,7 +227,7 @@ total                                                     1,790
 The address figure still counts a separate address for each bank, which the
 decode in the channels removes, so the real total is lower. Scan chain
 segments, scan_en and the clock are not counted (design review R14). The first
-global route reports M6 use over the band. The release run was routed on M2
+global route reports M6 use over the band. The closure run was routed on M2
 to M7 without a violation.
 
 Power grid
@@ -251,19 +252,13 @@ M5     0.12        5.4         stock; 2.16 over the SRAMs, 1.08 over the templat
 M6     0.288       10.8        twice the stock pitch, for the signals over the band
 M7     0.544       10.8        stock
 M8     1.6         5.4         half the stock pitch, carries no signal
-M9     2.0         50          a pair 1.2 um apart under each bump column
+M9     2.0         50          two 2 um straps under each bump column, 1.2 um apart
 =====  ==========  ==========  ===========================================================
-
-The release run of commit 4c68815 still had one 4 um M9 strap under each
-bump column, fed at three points on its centre line, and its drop was 1.70%
-on VDD (11.9 mV) and 2.12% on VSS (14.8 mV). The pairs routed and passed DRC
-in run r13, whose IR check could not run with feed points between the
-straps (runs/ir_grid.rst).
 
 The macros' supply pins are M4 stripes across their whole width. The M5
 straps over them are denser than the core's, because with three taps a pin
-the template RAM's supply sagged 3.8% and the east SRAM column's 3.3% in
-sign-off (runs/ir_grid.rst).
+earlier sign-off runs estimated a drop of 3.8% at the template RAM and 3.3%
+at the east SRAM column (runs/ir_grid.rst).
 
 =================  =====  =============  ==========
 master             count  power (mW)     total (mW)
@@ -275,7 +270,19 @@ macros                                   52.2
 =================  =====  =============  ==========
 
 The macro powers are estimates at full rate and draw about 75 mA at 0.70 V.
-The cells' power comes from the activity of the workload run of the testbench.
+The cells' power comes from the activity of the workload run of the
+testbench, at TT in func. Sign-off adds each macro's power from the table to
+the power that the macro's Liberty view gives for the same activity, so the
+macros are counted about twice (runs/power.rst). In the closure run the block
+drew an estimated 152.3 mW, of which 117.3 mW in the macros. This power and
+the static drop computed from it are therefore conservative estimates, and
+both rest on the SRAMs' typical-only abstract views.
+
+In the closure run every bump column had its pair of 2 um straps, and
+sign-off fed both straps of each pair at the bump's three points, 144 points
+on VDD and 90 on VSS. The estimated drop was 1.72% on VDD (12.0 mV, at the
+template RAM) and 2.11% on VSS (14.8 mV, at line-buffer bank g_lb[14] in the
+east column), within the 3% of each rail.
 
 Memories
 --------
@@ -307,8 +314,8 @@ In func every path into or out of a macro keeps at least 30 ps of setup slack
 at SS, to cover the abstract SRAM model. The macros' Liberty asks 50 ps of
 setup and 50 ps of hold on each input. A path into a macro therefore needs
 about 50 ps of hold buffers at both hold corners, and its setup budget leaves
-room for them. In the release run the worst setup slack into or out of a
-macro was 139.7 ps (make check-macro-margin).
+room for them. In the closure run the worst setup slack into or out of a
+macro was 223.3 ps (make check-macro-margin).
 
 Pipeline and budgets
 --------------------
@@ -338,7 +345,7 @@ bound                                                                  240
 Only 6 cycles are spare, so a stage added anywhere in this chain must be paid
 for by removing another. The testbench prints the figures latency16_cycles,
 cu16_interval_cycles and mbist_cycles, and the limits hold them to 240, 192
-and 5,999 cycles. In the release run they were 229, 192 and 2,565 cycles.
+and 5,999 cycles. In the closure run they were 229, 192 and 2,565 cycles.
 
 A line-buffer read must fit the macro access, the wire, the five-way bank mux
 and the capturing flop's setup into one core_clk cycle.
@@ -366,7 +373,7 @@ Test
 Every flop except the four of the reset synchronizers is replaced by its scan
 flop after the floorplan, and the flops are stitched into 16 chains by
 location after global placement. The longest chain holds at most 5% more flops
-than the shortest, and in the release run the chains hold 983 to 984 flops.
+than the shortest, and in the closure run the chains hold 983 to 984 flops.
 A chain passes between the core_clk and cfg_clk domains only through a lockup
 latch (DLLx1_ASAP7_75t_R). The chains shift at 100 MHz with both clock ports
 on the tester clock. In the RTL scan_out is tied low, and the stitch connects
@@ -381,7 +388,7 @@ macros in parallel at core_clk, each over its depth. March C- is 10 operations
 a word, one a cycle, so the 256-word macros take 10 x 256 = 2,560 cycles and
 the template RAM takes 640 cycles in parallel with them. With a few cycles for
 the read latency and the compare flop the run takes about 2,570 cycles,
-against the bound of 6,000 in RTL and in netlist simulation. The release run
+against the bound of 6,000 in RTL and in netlist simulation. The closure run
 took 2,565 cycles in both. Each collar keeps a fail flag, and MBIST_STATUS
 reports one fail bit a macro.
 
@@ -409,17 +416,26 @@ Status
 
 The RTL is frozen with the files of commit 4bdc5c1. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its
-commit. One such change followed: d8d11ee lets a CU at the top-left corner of
-its CTU start while the writer still fills the CTU to its left, for the
-failing latency case R20 (design review chapter). It adds two flops, and the
-outline stays as derived below. The frozen RTL synthesizes to 86,821 cells with LANES = 4, the lowest
+commit. Three such changes followed. d8d11ee lets a CU at the top-left corner
+of its CTU start while the writer still fills the CTU to its left, for the
+failing latency case R20, and adds two flops. 0fba7c8 gates cfg_ack with the
+synchronized cfg reset, for R23, and 8892c9f gates rec_ready, cand_ready and
+sort_valid with the synchronized core reset, for R24 (design review chapter).
+The outline stays as derived below.
+
+The frozen RTL synthesizes to 86,821 cells with LANES = 4, the lowest
 count that LANES allows and about 1.7 times the estimate of 50,000, so LANES
 is 4. Its 12,230 um2 of cells and the macros' 19,195 um2 give
 A = 56,115 um2, a width of 193.4 um and, on the row and site grid, the
 outline of 193.32 x 289.98 um (56,059 um2) that the layout uses, 56.1% of it
-taken by cells and macros before scan and repair. The logic region of the
-release run is 84.5 um wide. Figures that depend on the implementation (cell
-count, area, timing, routing congestion, IR drop and the testbench's figures)
-come from the runs recorded in runs/, and the measured figures in this chapter
-are those of the release run of commit 4c68815. Figures that rest on the
-SRAMs' abstract, typical-only model remain estimates after sign-off.
+taken by cells and macros before scan and repair.
+
+The closure run of commit 3835221 is a whole sign-off of a clean checkout. It
+gave SIGNOFF PASS, and every check of the project's own passed on its layout.
+Synthesis gave 87,073 cells, and the routed layout holds 102,914 with the
+scan flops, the clock tree and the repair buffers. The worst setup slack was
++9.7 ps (func, SS) and the worst hold slack +9.0 ps (FF). The logic region is
+84.5 um wide. Figures that depend on the implementation (cell count, area,
+timing, routing congestion, power, IR drop and the testbench's figures) are
+measured, and those in this chapter are of the closure run. Figures that rest
+on the SRAMs' abstract, typical-only model remain estimates after sign-off.
