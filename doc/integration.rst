@@ -4,10 +4,10 @@ Integration
 The unit is delivered as one hard block, imr (cell imr_top), signed off on
 its own in ASAP7. Each decode core places one instance in R0, with its west
 edge towards the reconstruction block and its north edge towards the syntax
-parser. This chapter describes release 1.0 of the block. Its figures come
-from the release run of commit 4c68815 (runs/signoff_release.rst) unless they
-name another run, and the tables that say so are generated from that run's
-routed DEF and reports by ``make doc-tables``.
+parser. This chapter describes the block as built in the closure run of
+commit 3835221, a whole sign-off of a clean checkout. Its figures come from
+that run unless they name another run, and the tables that say so are
+generated from that run's routed DEF and reports by ``make doc-tables``.
 
 Outline
 -------
@@ -99,7 +99,7 @@ The SRAM macros come with a Liberty model of the typical corner only (0.70 V,
 25 C). Every macro path in the SS and FF models uses that view with a 10%
 derate, so those paths, the macro powers and the IR drop computed from them
 are estimates. The 30 ps of setup slack that every macro path keeps in func
-at SS covers the model, and the release run kept at least 139.7 ps
+at SS covers the model, and the closure run kept at least 223.3 ps
 (``make check-macro-margin``).
 
 Pins
@@ -201,24 +201,20 @@ with their centres at x = c - 1.6 um and c + 1.6 um, so the pair spans
 x = c - 2.6 to c + 2.6 um. The chip's bump or grid must meet both straps of
 every pair. The M8 straps are 1.6 um wide at a pitch of 5.4 um for each net,
 run west to east and end at the east edge. The abstract gives both layers as
-pins. The table lists the straps of the release run.
+pins. The table lists the straps of the closure run.
 
 .. include:: integration_straps.inc
 
-The release run still has one 4 um M9 strap under each bump column, which
-the design rule manual's 2 um limit does not allow, and its IR figures were
-taken with three feed points a bump on that strap. With them the drop was
-1.70% on VDD (11.9 mV, at the template RAM) and 2.12% on VSS (14.8 mV, at the
-east line-buffer column). The pairs passed DRC in run r13, whose IR check
-could not run because its feed points fell between the straps
-(runs/ir_grid.rst). The pairs and the feed points of the table above replace
-the single straps in the final run.
+With the feed points of the table above, the closure run gave an estimated
+static drop of 1.72% on VDD (12.0 mV, at the template RAM) and 2.11% on VSS
+(14.8 mV, at the east line-buffer column). The drop is computed from
+sign-off's estimate of the block's power in the workload run, 152.3 mW of
+which 117.3 mW in the macros, and is conservative for the reason given in
+the specification (Power grid).
 
 The drop from the chip's bumps to the block's M9 adds to the block's own, so
 the chip must feed the block at least as densely as the pattern above and
-keep its own share of the drop within the chip's limit less 3%. The drop
-figures rest on the macro power estimates of the specification (52.2 mW for
-the 22 macros).
+keep its own share of the drop within the chip's limit less 3%.
 
 East edge
 ---------
@@ -279,7 +275,7 @@ register-port master (design review R15).
 Scan
 ----
 
-The block has 16 scan chains from scan_in[i] to scan_out[i]. In the release
+The block has 16 scan chains from scan_in[i] to scan_out[i]. In the closure
 run they hold 983 to 984 flops each, 15,732 in all, and chains 1, 5, 9 and 13
 pass their data unchanged while the other twelve invert it, because every
 scan flop inverts and those four hold an even number of flops
@@ -300,8 +296,8 @@ core_clk or cfg_clk, and the other stays low during that capture. The paths
 between the two domains are bounded only in func and mbist, and no mode of
 the block's sign-off times a capture in which both pins pulse together. The
 layout flow still repairs hold between the two trees with both clocks
-aligned, and the project's own capture check gives +47.8 ps at FF and
-+151.0 ps at SS for that hold (``make check-capture-hold``), but patterns
+aligned, and the project's own capture check gives +57.2 ps at FF and
++168.1 ps at SS for that hold (``make check-capture-hold``), but patterns
 must not rely on it.
 
 Memory test
@@ -312,7 +308,7 @@ pins. Since the run overwrites the stored samples, mbist_en is raised between
 pictures. While mbist_en is 1 the block accepts no beats and no candidate
 lists. A rising edge of mbist_start while mbist_en is 1 starts March C- on
 all 22 macros at once. mbist_done rises when the run ends, after 2,565
-core_clk cycles in the release run on the RTL and on the routed netlist
+core_clk cycles in the closure run on the RTL and on the routed netlist
 (bound 6,000), and mbist_fail then gives the OR of the per-macro results.
 
 MBIST_STATUS on the register port reports one FAIL bit a macro, together
@@ -326,10 +322,6 @@ their tests at the same time.
 Open items
 ----------
 
-* The M9 straps of the release run are 4 um wide, against the 2 um that the
-  design rule manual allows. The pairs of 2 um straps need the final run,
-  with sign-off's feed points on both straps, before their IR figures are
-  known, and the tables above are generated again from that run.
 * The macros are typical-only models without layout. Their paths, power and
   IR drop are estimates, and DRC and LVS treat them as black boxes.
 * Sign-off's DRC sampled 116 of the die's 580 windows.
@@ -338,7 +330,8 @@ Open items
   are timed only in the block's own sign-off.
 * The abstract has no antenna figures, so the chip's antenna check cannot
   see the gate area behind the block's inputs.
-* A cfg reset that falls within about one cfg_clk cycle of a configuration
-  copy can hand the core the registers' reset values. The core then refuses
-  traffic until software writes CONTROL again. This was found by reading
-  and has not been simulated.
+* A cfg reset just before the configuration copy that follows a core reset
+  hands the core the registers' reset values, and the core then refuses
+  traffic until software writes CONTROL again (interface chapter, Resets).
+  The testbench runs a cfg reset in each cfg_clk cycle around a copy, but
+  with one phase between the two clocks and one pulse width only.
