@@ -229,7 +229,8 @@ finding. Results are recorded in runs/.
      - high
      - A CU at the top-left corner of its CTU reads no sample of that CTU, so
        it starts while the writer still fills or copies the CTU to its left,
-       as the plan intended. It took 229 cycles in the release run.
+       as the plan intended. It took 229 cycles in the closure run of commit
+       3835221.
      - latency16, with CUs at the corners (128, 0), (256, 0) and (128, 128)
    * - R21
      - The M9 straps under the bump columns were 4 um wide, where the design
@@ -237,9 +238,11 @@ finding. Results are recorded in runs/.
        codes that rule as two shrinks of 1 um.
      - medium
      - Two 2 um straps 1.2 um apart under each bump column, and the bump
-       pattern feeds both straps of a pair at three points each. The drop is
-       unchanged (VDD 1.71%, VSS 2.11% in run r14).
-     - runs/ir_grid.rst (r13, r13b, r14); sign-off ir and drc
+       pattern feeds both straps of a pair at three points each. The
+       estimated drop is about that of the 4 um straps (VDD 1.72%, VSS 2.11%
+       in the closure run of commit 3835221).
+     - runs/ir_grid.rst (r13, r13b, r14); sign-off ir and drc of the closure
+       run
    * - R22
      - Synthesis warns that seven reads can pass the end of their arrays
        (row_flags, edge_data and lb_rdata in the writer, top_even, left_even,
@@ -299,11 +302,12 @@ finding. Results are recorded in runs/.
      - low
      - The flow repairs hold to 10 ps, which covers the difference between
        its extraction and sign-off's. Run r14 had 3,974 hold buffers and
-       102,199 cells, with sign-off hold at +9.3 ps.
+       102,199 cells, with sign-off hold at +9.3 ps, and the closure run of
+       commit 3835221 had 102,914 cells, with sign-off hold at +9.0 ps.
      - runs/cells.rst
    * - R28
      - Sign-off adds the specification's per-macro power to each macro's
-       Liberty power, so the 117.3 mW of the macros exceeds the 52.2 mW that
+       Liberty power, so the macros' estimated 117.3 mW exceeds the 52.2 mW that
        the specification gives for all 22 at full rate.
      - low
      - None in the design. The power record splits the figure by macro kind,
