@@ -303,7 +303,8 @@ finding. Results are recorded in runs/.
      - The flow repairs hold to 10 ps, which covers the difference between
        its extraction and sign-off's. Run r14 had 3,974 hold buffers and
        102,199 cells, with sign-off hold at +9.3 ps, and the closure run of
-       commit 3835221 had 102,914 cells, with sign-off hold at +9.0 ps.
+       commit 3835221 had 4,013 hold buffers and 102,914 cells, with sign-off
+       hold at +9.0 ps.
      - runs/cells.rst
    * - R28
      - Sign-off adds the specification's per-macro power to each macro's

@@ -4,10 +4,10 @@ Integration
 The unit is delivered as one hard block, imr (cell imr_top), signed off on
 its own in ASAP7. Each decode core places one instance in R0, with its west
 edge towards the reconstruction block and its north edge towards the syntax
-parser. This chapter describes the block as built in the closure run of
-commit 3835221, a whole sign-off of a clean checkout. Its figures come from
-that run unless they name another run, and the tables that say so are
-generated from that run's routed DEF and reports by ``make doc-tables``.
+parser. This chapter describes release 1.0 of the block. Its figures come
+from the closure run of commit 3835221 (runs/signoff_closure.rst) unless they
+name another run, and the tables that say so are generated from that run's
+routed DEF and reports by ``make doc-tables``.
 
 Outline
 -------

@@ -339,7 +339,8 @@ passed. The six netlist rows ran one after the other on one thread, in 1.5 s
 (mbist), 19.8 s (mbist_macros), 2.6 s (mbist_every), 2.2 s (mbist_restart),
 3.0 s (mbist_abort) and 2.1 s (mbist_first_cu). The last row is in neither
 list, and its readings come from the RTL and the routed netlist of the
-release layout of commit 4c68815 (runs/mbist_results.rst). The macro models
+release layout of commit 4c68815. runs/mbist_results.rst records both
+layouts. The macro models
 plant the faults. +fault=K and +fault_each_ns hold bit K of word 37 + 11K
 (word 12 in the template RAM) of macro K at 1, +fault_ones_ns
 holds bit 3 of word 21 at 1 in every macro, and +fault_zeros_ns holds bit 59

@@ -17,8 +17,8 @@ The ports, registers, handshakes and resets are specified in the interface
 chapter (doc/interface.rst), and the split into units and the memory maps in
 the microarchitecture chapter (doc/microarchitecture.rst). This chapter gives
 the targets and the physical design, and derives the main sizes and margins.
-Measured figures in it come from the closure run of commit 3835221, a whole
-sign-off of a clean checkout, unless they name another run.
+Measured figures in it come from the closure run of commit 3835221
+(runs/signoff_closure.rst) unless they name another run.
 
 Level and names
 ---------------
