@@ -34,6 +34,7 @@ synth (3835221, reset fixes)  synthesis     -225      n/a       not run  n/a    
 r15 (reset fixes)             routed        -3.7      -0.007    +9.2     285 trk   n/a   34,413      102,914
 r15, sign-off slack           routed        +9.7      0         +9.0     n/a       n/a   34,413      102,914
 closure (3835221), sign-off   routed        +9.7      0         +9.0     285 trk   pass  34,413      102,914
+release 1.0 (4bb91b0, v1.0)   routed        +9.7      0         +9.0     285 trk   pass  34,413      102,914
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by

@@ -22,9 +22,11 @@ a clean checkout of commit 3835221, whose RTL, constraints, flow and sign-off
 configuration are those of the release, gave `SIGNOFF PASS imr: 27 passed`,
 and every own check and the check of the hand-off views passed on the same
 layout (runs/signoff_closure.rst). The lock check had no locked files beside
-that checkout; it passes in CI. The release run, `make signoff
-SIGNOFF_MODE=--release` on a clean checkout of the tagged commit, is recorded
-in runs/release_1.0.rst.
+that checkout. The release run, `make signoff SIGNOFF_MODE=--release` on a
+clean checkout of the tagged commit 4bb91b0, gave `SIGNOFF PASS imr: 29
+passed` with the lock and record checks, the same routed DEF byte for byte
+and the same figures, and every own check passed again
+(runs/release_1.0.rst).
 
 The hand-off (`make handoff`, described in doc/integration.rst) holds the
 GDS, the LEF abstract with the M8 and M9 supply straps as pins, Liberty at SS
