@@ -1,0 +1,12 @@
+# synthesis and equivalence targets of release 1.1; the Makefile includes this file
+
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+# the patched RTL synthesized as release 1.0's was
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/applied tools/synth.tcl tools/kit.tcl constraints/imr_common.sdc constraints/imr_func.sdc
+	gatesyn tools/synth.tcl $(ECO_BUILD) $(ECO_RTL_FILES) > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; exit 1)
+	cat $(ECO_BUILD)/synth/summary.txt
