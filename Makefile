@@ -209,3 +209,36 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# release 1.1: the RTL and bench of release 1.0 with the patches of eco/, in a
+# copy under build/eco/src, and that copy's bench on the 1.0 RTL under
+# build/eco/src_bench (the stopped-read cases must fail there)
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL_PATCHES := eco/mbist_stop_rtl.patch
+ECO_TB_PATCHES := $(wildcard eco/mbist_stop_tb.patch)
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
+
+define eco_copy
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r rtl tb $(1).new/
+	for patch in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(1).new < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	rm -rf $(1)
+	mv $(1).new $(1)
+endef
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied $(ECO_BUILD)/src_bench/applied
+
+$(ECO_SRC)/applied: $(ECO_SOURCES)
+	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES))
+	sha256sum $(ECO_SOURCES) > $@
+
+$(ECO_BUILD)/src_bench/applied: $(ECO_SOURCES)
+	$(call eco_copy,$(ECO_BUILD)/src_bench,$(ECO_TB_PATCHES))
+	sha256sum $(ECO_SOURCES) > $@
+
+include tools/eco.mk
