@@ -10,3 +10,8 @@ eco-synth: $(ECO_BUILD)/synth.v
 $(ECO_BUILD)/synth.v: $(ECO_SRC)/applied tools/synth.tcl tools/kit.tcl constraints/imr_common.sdc constraints/imr_func.sdc
 	gatesyn tools/synth.tcl $(ECO_BUILD) $(ECO_RTL_FILES) > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; exit 1)
 	cat $(ECO_BUILD)/synth/summary.txt
+
+# the ECO's routed netlist, with scan stitched, against the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	EQUIV_BUILD=$(ECO_BUILD) tclsh tools/equiv.tcl $(ECO_RESULTS)/6_final.v eco $(ECO_RTL_FILES)

@@ -14,7 +14,12 @@ if {![llength $sources]} {
 source tools/kit.tcl
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder
-set build [file normalize build/imr/equiv]
+# EQUIV_BUILD names the build folder of the synthesis whose stages give the hints
+set build_folder build/imr
+if {[info exists ::env(EQUIV_BUILD)]} {
+  set build_folder $::env(EQUIV_BUILD)
+}
+set build [file normalize $build_folder/equiv]
 set build [file dirname $build]
 set work equiv/$name
 file mkdir $build/$work
