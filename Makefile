@@ -1,4 +1,5 @@
 BUILD ?= build/imr
+ECO_BUILD := build/eco
 export LAYOUT_BUILD := $(abspath $(BUILD))
 WORK := $(LAYOUT_BUILD)/flow
 RESULTS := $(WORK)/results/asap7/imr/base
@@ -151,26 +152,31 @@ routed-report: $(RESULTS)/6_final.odb
 	done
 	head -n 2 $(LAYOUT_BUILD)/routed_report/*/setup.rpt $(LAYOUT_BUILD)/routed_report/*/hold.rpt $(LAYOUT_BUILD)/routed_report/*/ends.rpt
 
-# hand-off views of the routed database
+# hand-off views of a routed database: release 1.1's (build/eco) unless
+# HANDOFF_BUILD names release 1.0's (build/imr)
 # The SPEF of each corner is the sign-off run's extraction where that run is
 # newer than the layout, and the flow's own extraction otherwise; spef.txt
 # in the hand-off folder says which.
-HANDOFF := $(LAYOUT_BUILD)/handoff
-SIGNOFF_SPEF := $(LAYOUT_BUILD)/signoff/parasitics
-HANDOFF_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(RESULTS)/6_final.odb
-.PHONY: handoff check-handoff
-handoff: $(BUILD)/final.gds
+HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_RESULTS := $(abspath $(HANDOFF_BUILD))/flow/results/asap7/imr/base
+HANDOFF := $(abspath $(HANDOFF_BUILD))/handoff
+SIGNOFF_SPEF := $(abspath $(HANDOFF_BUILD))/signoff/parasitics
+HANDOFF_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(HANDOFF_BUILD))/flow run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) \
+  HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb
+.PHONY: handoff handoff-1.0 check-handoff
+handoff: $(HANDOFF_BUILD)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(HANDOFF)/imr.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/imr.v
+	cp $(HANDOFF_BUILD)/final.gds $(HANDOFF)/imr.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/imr.v
 	for corner in ss:SS ff:FF; do \
 	  view=$(HANDOFF)/imr_$${corner%:*}.spef; \
 	  signoff_spef=$(SIGNOFF_SPEF)/$${corner#*:}.spef; \
-	  if test $$signoff_spef -nt $(BUILD)/final.gds; then \
+	  if test $$signoff_spef -nt $(HANDOFF_BUILD)/final.gds; then \
 	    cp $$signoff_spef $$view && echo "$$(basename $$view): sign-off extraction $$signoff_spef" >> $(HANDOFF)/spef.txt || exit 1; \
 	  else \
-	    cp $(RESULTS)/6_final.spef $$view && echo "$$(basename $$view): the layout flow's extraction $(RESULTS)/6_final.spef, since no sign-off run is newer than the layout" >> $(HANDOFF)/spef.txt || exit 1; \
+	    cp $(HANDOFF_RESULTS)/6_final.spef $$view && echo "$$(basename $$view): the layout flow's extraction $(HANDOFF_RESULTS)/6_final.spef, since no sign-off run is newer than the layout" >> $(HANDOFF)/spef.txt || exit 1; \
 	  fi; \
 	done
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ss CORNERS=slow HANDOFF_VIEW=imr_ss.lib \
@@ -181,39 +187,54 @@ handoff: $(BUILD)/final.gds
 	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=$(CURDIR)/constraints/imr_$$mode.sdc || exit 1; \
 	done
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_lef HANDOFF_VIEW=imr.lef
-	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory check-handoff HANDOFF_BUILD=$(HANDOFF_BUILD)
 	ls -l $(HANDOFF)
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(BUILD)
 
 # each view read back against the routed DEF
 check-handoff:
-	python3 tests/check_handoff.py $(BUILD)/final.def $(BUILD)/handoff > $(BUILD)/check_handoff.log 2>&1; \
-	  status=$$?; cat $(BUILD)/check_handoff.log; exit $$status
+	python3 tests/check_handoff.py $(HANDOFF_BUILD)/final.def $(HANDOFF) > $(HANDOFF_BUILD)/check_handoff.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_BUILD)/check_handoff.log; exit $$status
 
 # tables of the integration notes, from the routed DEF and the clock tree check
 DOC_RUN ?= $(error give DOC_RUN, the run that the tables come from)
+DOC_BUILD ?= $(ECO_BUILD)
 .PHONY: doc-tables
 doc-tables:
-	python3 doc/tables.py --def $(BUILD)/final.def --checks $(BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
+	python3 doc/tables.py --def $(DOC_BUILD)/final.def --checks $(DOC_BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
 
-# the whole sign-off of build/imr, whose files signoff/imr.toml names, then the
-# project's own checks on the same layout; every step runs, and any failure fails
-# A release run (SIGNOFF_MODE=--release) records nothing, so that its figures are
-# held to those of runs/signoff.csv.
+# The whole sign-off of release 1.1 (make signoff) rebuilds the layout of
+# release 1.0, applies the ECO, runs signoff/imr_eco.toml and then the
+# project's own checks on the ECO layout. make signoff-1.0 signs off release
+# 1.0 alone with signoff/imr.toml. Each needs most of the machine's memory, so
+# they run one after the other. Every step runs, and any failure fails.
+# A release run (SIGNOFF_MODE=--release) records nothing, so that its figures
+# are held to those of runs/signoff.csv.
 SIGNOFF_MODE ?= --record
-.PHONY: signoff
-signoff: $(BUILD)/final.gds
+.PHONY: signoff signoff-1.0
+signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	@status=0; \
+	signoff run signoff/imr_eco.toml -j 8 $(SIGNOFF_MODE) --out $(ECO_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-eco || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+signoff-1.0: $(BUILD)/final.gds
 	@test "$(abspath $(BUILD))" = "$(abspath build/imr)" || { echo "signoff/imr.toml reads build/imr, not $(BUILD)"; exit 1; }
 	@status=0; \
 	signoff run signoff/imr.toml -j 8 $(SIGNOFF_MODE) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-1.0 || status=1; \
 	exit $$status
 
 # release 1.1: the RTL and bench of release 1.0 with the patches of eco/, in a
 # copy under build/eco/src, and that copy's bench on the 1.0 RTL under
 # build/eco/src_bench (the stopped-read cases must fail there)
-ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCHES := eco/mbist_stop_rtl.patch
 ECO_TB_PATCHES := $(wildcard eco/mbist_stop_tb.patch)
@@ -240,5 +261,46 @@ $(ECO_SRC)/applied: $(ECO_SOURCES)
 $(ECO_BUILD)/src_bench/applied: $(ECO_SOURCES)
 	$(call eco_copy,$(ECO_BUILD)/src_bench,$(ECO_TB_PATCHES))
 	sha256sum $(ECO_SOURCES) > $@
+
+# the ECO on the routed database of release 1.0, in a flow folder of its own:
+# eco/eco.tcl applies the netlist edit, places and routes it and restores the
+# fill, then the flow's final report and GDS steps write the 1.1 views
+ECO_WORK := $(abspath $(ECO_BUILD))/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/imr/base
+ECO_EDIT := eco/mbist_stop_edit.tcl
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK)
+$(eval $(call stamp,eco,eco/eco.tcl $(ECO_EDIT) $(FLOW_COMMON)))
+
+.PHONY: eco
+eco: $(ECO_BUILD)/final.gds
+
+$(ECO_RESULTS)/eco_start.odb: $(BUILD)/final.gds
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(RESULTS)/6_final.odb $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_start.odb $(STAMPS)/eco.sum
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco ECO_EDIT=$(CURDIR)/$(ECO_EDIT)
+
+$(ECO_BUILD)/final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# the ECO layout against release 1.0's: only the listed changes, no start cell moved
+ECO_CHANGES := eco/mbist_stop_changes.txt
+.PHONY: eco-diff check-eco
+eco-diff: $(ECO_BUILD)/final.gds
+	@mkdir -p $(ECO_BUILD)/checks
+	python3 tests/eco_diff.py $(BUILD)/final.def $(ECO_BUILD)/final.def $(ECO_CHANGES) > $(ECO_BUILD)/checks/eco_diff.log 2>&1; \
+	  status=$$?; cat $(ECO_BUILD)/checks/eco_diff.log; exit $$status
+
+# the ECO's own checks: the change list, the proof against the patched RTL and
+# the memory test's cases of release 1.1 on the ECO netlist
+check-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-diff || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	exit $$status
 
 include tools/eco.mk

@@ -10,7 +10,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/imr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO in place: new cells in free sites, only the touched nets rerouted"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a functional ECO in place: two gates in free sites, with only the five nets that they touch routed again, below M7"
 
 [[mode]]
 name = "func"
