@@ -1,5 +1,6 @@
 BUILD ?= build/imr
 ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
 export LAYOUT_BUILD := $(abspath $(BUILD))
 WORK := $(LAYOUT_BUILD)/flow
 RESULTS := $(WORK)/results/asap7/imr/base
@@ -124,10 +125,11 @@ routed-picture: $(BUILD)/final.gds
 	convert $(BUILD)/routed.png -resize 50% -colors 16 $(BUILD)/routed_small.png
 
 # continuous integration: the bench, mutants and lock, the index checks, the
-# flow through placement with its checks, the early sign-off on the placed
-# design and the equivalence of the placed netlist; the last line counts the steps
-CI_STEPS := ci-function check-index ci-flow place ci-early equiv-placed
-.PHONY: ci ci-function ci-early
+# bench of release 1.1 on its patched RTL, the flow through placement with its
+# checks, the early sign-off on the placed design and the equivalence of the
+# placed netlist; the last line counts the steps
+CI_STEPS := ci-function check-index ci-eco ci-flow place ci-early equiv-placed
+.PHONY: ci ci-function ci-early ci-eco
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -138,6 +140,10 @@ ci:
 
 ci-function:
 	signoff run signoff/imr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# release 1.1: the patches apply, and the bench passes on the patched RTL
+ci-eco: $(ECO_SRC)/applied $(ECO_BUILD)/src_bench/applied
+	signoff run signoff/imr_eco.toml --only design,bench --out $(BUILD)/signoff-eco-function
 
 ci-early: $(RESULTS)/3_place.odb.def
 	signoff run signoff/imr.toml --early $< --out $(BUILD)/signoff-early
@@ -235,7 +241,6 @@ signoff-1.0: $(BUILD)/final.gds
 # release 1.1: the RTL and bench of release 1.0 with the patches of eco/, in a
 # copy under build/eco/src, and that copy's bench on the 1.0 RTL under
 # build/eco/src_bench (the stopped-read cases must fail there)
-ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCHES := eco/mbist_stop_rtl.patch
 ECO_TB_PATCHES := $(wildcard eco/mbist_stop_tb.patch)
 ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
