@@ -224,6 +224,7 @@ signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	@status=0; \
 	signoff run signoff/imr_eco.toml -j 8 $(SIGNOFF_MODE) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory check-1.0-layout || status=1; \
 	$(MAKE) --no-print-directory check-eco || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ECO_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -307,5 +308,10 @@ check-eco:
 	$(MAKE) --no-print-directory eco-diff || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
+
+# the rebuilt layout of release 1.0 against the release's digests
+.PHONY: check-1.0-layout
+check-1.0-layout: $(BUILD)/final.gds
+	python3 tests/layout_digest.py $(BUILD)/final.def $(BUILD)/final.gds eco/release_1.0.digest
 
 include tools/eco.mk
