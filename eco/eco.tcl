@@ -118,11 +118,15 @@ set_net_routing -layers $::env(MIN_ROUTING_LAYER)-M6 [get_nets $eco_nets]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {[file size $::env(REPORTS_DIR)/eco_route_drc.rpt] > 0} {
+  error "ECO: the router left violations, see $::env(REPORTS_DIR)/eco_route_drc.rpt"
+}
 
 # fill of the sites left free
 filler_placement -prefix ECO_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+puts "ECO: placement legal"
 
 puts "ECO end: [llength [$block getInsts]] cells, [llength [$block getNets]] nets"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
