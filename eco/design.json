@@ -63,11 +63,11 @@
       "+test=ctu_row",
       "+test=malformed",
       "+test=backpressure",
-      "+test=core_reset",
-      "+test=cfg_reset,cfg_copy_reset",
-      "+test=registers,mbist_restart,mbist_abort,mbist_first_cu",
-      "+test=mbist +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
-      "+test=mbist_macros +fault_each_ns=1000 +fault_turn_ns=3000"
+      "+test=core_reset,mbist_core_reset",
+      "+test=cfg_reset,cfg_copy_reset,mbist_cfg_reset",
+      "+test=registers,mbist_restart,mbist_abort,mbist_first_cu,mbist_during_cu,mbist_reenable",
+      "+test=mbist,mbist_stop_fault +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
+      "+test=mbist_macros,mbist_stop +fault_each_ns=1000 +fault_turn_ns=3000"
     ]
   },
   "spec": "doc/function.rst",
