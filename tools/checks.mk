@@ -59,8 +59,10 @@ check-mbist-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
 
 # Every run of the testbench again, with the index checks of tb/imr_index_check.sv bound into the
 # writer and the loader. Sign-off's bench may not reach inside the design, so the checks run here.
+# INDEX_DESIGN=eco/design.json runs the patched copy of release 1.1 instead (make eco-src first).
+INDEX_DESIGN ?= design.json
 INDEX_SOURCES = $(wildcard tb/models/*.sv) \
-  $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+  $(shell python3 -c 'import json; d = json.load(open("$(INDEX_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
   tb/imr_index_check.sv
 INDEX_EXTRA ?=
 
@@ -68,10 +70,11 @@ INDEX_EXTRA ?=
 
 check-index:
 	@mkdir -p $(CHECKS_OUT)/index
-	@python3 -c 'import json; d = json.load(open("design.json")); \
+	@python3 -c 'import json; d = json.load(open("$(INDEX_DESIGN)")); \
 	  print("\n".join(run + " +period_ns=%g" % d["clocks"][0]["period_ns"] for run in d["bench"]["plusargs"]))' \
 	  > $(CHECKS_OUT)/index/runs.txt
-	@test -s $(CHECKS_OUT)/index/runs.txt || { echo "index checks FAILED: design.json lists no bench run"; exit 1; }
+	@test -s $(CHECKS_OUT)/index/runs.txt || { echo "index checks FAILED: $(INDEX_DESIGN) lists no bench run"; exit 1; }
+	@for file in $(INDEX_SOURCES); do test -f $$file || { echo "index checks FAILED: $$file is missing"; exit 1; }; done
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
 	  log=$(CHECKS_OUT)/index/$$name.log; \
