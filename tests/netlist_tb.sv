@@ -297,17 +297,42 @@ module netlist_tb;
 
   // inputs change 100 ps after the edge, and a transfer is judged at the falling edge before it
   logic [153:0] expected_lists [$];
+  logic [153:0] offered_lists [$];
+  bit any_order_lists [$];
   int lists_sorted = 0;
   longint list_taken_cycle = 0;
+
+  // the same 22 modes in any order
+  function automatic bit same_modes(logic [153:0] got, logic [153:0] modes);
+    int count [128];
+    foreach (count[k])
+      count[k] = 0;
+    for (int k = 0; k < 22; k++) begin
+      count[modes[7 * k +: 7]]++;
+      count[got[7 * k +: 7]]--;
+    end
+    foreach (count[k])
+      if (count[k] != 0)
+        return 0;
+    return 1;
+  endfunction
 
   always @(negedge core_clk)
     if (core_watched && sort_valid === 1'b1) begin
       if (expected_lists.size() == 0)
         fail($sformatf("sorted list %h without a list outstanding", sort_modes));
-      else if (sort_modes !== expected_lists[0])
+      else if (any_order_lists[0] && !same_modes(sort_modes, offered_lists[0]))
+        fail($sformatf("sorted list %h, not an order of the modes %h", sort_modes, offered_lists[0]));
+      else if (!any_order_lists[0] && sort_modes !== expected_lists[0])
         fail($sformatf("sorted list %h, expected %h", sort_modes, expected_lists[0]));
-      if (expected_lists.size() > 0)
+      if (expected_lists.size() > 0 && any_order_lists[0])
+        $display("sorted list %h of a list in progress while mbist_en was high, %s the model's order", sort_modes,
+                 sort_modes === expected_lists[0] ? "in" : "not in");
+      if (expected_lists.size() > 0) begin
         void'(expected_lists.pop_front());
+        void'(offered_lists.pop_front());
+        void'(any_order_lists.pop_front());
+      end
       lists_sorted++;
     end
 
@@ -335,7 +360,7 @@ module netlist_tb;
     rec_valid = 1'b0;
   endtask
 
-  task automatic offer_list(int x0, int y0, int w, int h, logic [153:0] modes);
+  task automatic offer_list(int x0, int y0, int w, int h, logic [153:0] modes, bit any_order = 0);
     logic [25:0] geom;
     logic [153:0] sorted;
     logic [4:0] errors;
@@ -350,6 +375,8 @@ module netlist_tb;
     cand_valid = 1'b1;
     wait_ready(1);
     expected_lists.push_back(sorted);
+    offered_lists.push_back(modes);
+    any_order_lists.push_back(any_order);
     list_taken_cycle = cycle + 1;
     @(posedge core_clk);
     #0.1;
@@ -489,6 +516,280 @@ module netlist_tb;
                         edges, lists_sorted);
   endtask
 
+  // A stop at cycle S of a run takes mbist_en low from the edge at cycle - started == S on, the cycle
+  // in which the run issues step S of March C-.
+  function automatic logic [31:0] mbist_word(logic [21:0] fail_bits, bit done);
+    return {fail_bits != 0, done, 8'd0, fail_bits};
+  endfunction
+
+  task automatic start_pulse(output longint started);
+    mbist_start <= 1'b1;
+    @(posedge core_clk);
+    started = cycle;
+    mbist_start <= 1'b0;
+  endtask
+
+  // mbist_en low from cycle stop of a run on, for low cycles or, at 0, until the next run
+  task automatic stopped_run(int stop, int low, logic [21:0] want_fail, bit want_done);
+    logic [31:0] data;
+    longint started;
+    bit pins_wrong = 0;
+    mbist_en <= 1'b1;
+    repeat (10) @(posedge core_clk);
+    start_pulse(started);
+    while (cycle - started < stop)
+      @(posedge core_clk);
+    mbist_en <= 1'b0;
+    if (low > 0) begin
+      repeat (low) @(posedge core_clk);
+      mbist_en <= 1'b1;
+    end
+    while (cycle - started <= stop + (low > 0 ? 3000 : 120)) begin
+      @(negedge core_clk);
+      if ((mbist_done !== want_done || mbist_fail !== (want_fail != 0)) && !pins_wrong) begin
+        fail($sformatf("mbist_done %b and mbist_fail %b %0d cycles after a stop at cycle %0d", mbist_done, mbist_fail,
+                       cycle - started - stop, stop));
+        pins_wrong = 1;
+      end
+    end
+    register_access(0, 8'h05, '0, data);
+    $display("stop at cycle %0d%s: MBIST_STATUS reads %h, mbist_done %b, mbist_fail %b", stop,
+             low > 0 ? $sformatf(" for %0d cycle(s)", low) : "", data, mbist_done, mbist_fail);
+    if (data !== mbist_word(want_fail, want_done))
+      fail($sformatf("MBIST_STATUS reads %h after a stop at cycle %0d, expected %h", data, stop, mbist_word(want_fail, want_done)));
+    mbist_en <= 1'b0;
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  // a stop in every kind of cycle of a run, each followed by a whole run
+  task automatic run_mbist_stop();
+    int stops [13] = '{257, 769, 1281, 1793, 2305, 1025, 2400, 256, 768, 1792, 2560, 2563, 2564};
+    longint clean;
+    longint cycles;
+    march_run('0, clean);
+    foreach (stops[k]) begin
+      stopped_run(stops[k], 0, '0, stops[k] >= clean - 1);
+      march_run('0, cycles);
+      if (cycles != clean)
+        fail($sformatf("a run after a stop at cycle %0d took %0d cycles, a plain run %0d", stops[k], cycles, clean));
+    end
+    stopped_run(1281, 1, '0, 0);
+    march_run('0, cycles);
+    summary = $sformatf("13 stops and one cycle of mbist_en low, no FAIL bit set, each followed by a run of %0d cycles",
+                        cycles);
+  endtask
+
+  // the cell of +fault=K, found by up(r0, w1), stays on its own FAIL bit after a stop
+  task automatic run_mbist_stop_fault();
+    int fault = -1;
+    longint cycles;
+    if (!$value$plusargs("fault=%d", fault) || fault < 0 || fault > 21) begin
+      fail("no +fault");
+      return;
+    end
+    stopped_run(769, 0, 22'b1 << fault, 0);
+    stopped_run(257, 0, '0, 0);
+    march_run(22'b1 << fault, cycles);
+    summary = $sformatf("FAIL bit %0d alone after a stop in up(r1, w0), none after a stop in up(r0, w1)", fault);
+  endtask
+
+  // a run started with mbist_en already high, which must end as a plain run with no FAIL bit
+  task automatic whole_run_from(longint started, longint clean, string when);
+    logic [31:0] data;
+    longint cycles;
+    while (mbist_done === 1'b1 && cycle - started < 10)
+      @(posedge core_clk);
+    while (mbist_done !== 1'b1 && cycle - started < 8000) begin
+      @(posedge core_clk);
+      if (mbist_fail !== 1'b0)
+        fail($sformatf("mbist_fail is %b in the run started %s", mbist_fail, when));
+    end
+    cycles = cycle - started;
+    if (mbist_done !== 1'b1 || cycles != clean)
+      fail($sformatf("the run started %s: mbist_done %b after %0d cycles, a plain run takes %0d", when, mbist_done,
+                     cycles, clean));
+    #100;
+    register_access(0, 8'h05, '0, data);
+    if (data !== 32'h4000_0000)
+      fail($sformatf("MBIST_STATUS reads %h after the run started %s", data, when));
+  endtask
+
+  task automatic read_mbist_either(logic [31:0] first, logic [31:0] second, string when);
+    logic [31:0] data;
+    register_access(0, 8'h05, '0, data);
+    $display("MBIST_STATUS reads %h in the first access %s", data, when);
+    if (data !== first && data !== second)
+      fail($sformatf("MBIST_STATUS reads %h in the first access %s, expected %h or %h", data, when, first, second));
+  endtask
+
+  // the list at (0, 0), offered while mbist_en is high, goes in at the first edge that samples mbist_en at 0
+  task automatic release_first_list(longint offered);
+    longint fell;
+    repeat (20) @(posedge core_clk);
+    if (expected_lists.size() != 0 || list_taken_cycle > offered)
+      fail("a list was taken with mbist_en high");
+    #0.1;
+    mbist_en = 1'b0;
+    fell = cycle;
+    while (list_taken_cycle <= offered && cycle - fell < 1000)
+      @(posedge core_clk);
+    if (list_taken_cycle - fell != 1)
+      fail($sformatf("the waiting list was taken at edge %0d after mbist_en fell", list_taken_cycle - fell));
+  endtask
+
+  // core_rst_n alone in mid-run, then MBIST_STATUS, a new run and a list from the first cycle out of reset
+  task automatic run_mbist_core_reset();
+    longint clean;
+    longint started;
+    longint offered;
+    configure();
+    march_run('0, clean, 1);
+    start_pulse(started);
+    while (cycle - started < 1000)
+      @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    #0.05;
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0 || rec_ready !== 1'b0 || cand_ready !== 1'b0)
+      fail($sformatf("mbist_done %b, mbist_fail %b, rec_ready %b, cand_ready %b with core_rst_n low", mbist_done,
+                     mbist_fail, rec_ready, cand_ready));
+    repeat (12) @(posedge core_clk);
+    #0.4;
+    core_rst_n = 1'b1;
+    lists_sorted = 0;
+    repeat (2) @(posedge core_clk);
+    offered = cycle;
+    fork
+      read_mbist_either(32'h0, 32'h0, "after a core reset in mid-run");
+      offer_list(0, 0, 16, 16, list_modes(0));
+      begin
+        start_pulse(started);
+        whole_run_from(started, clean, "in the first cycle after a core reset");
+        release_first_list(offered);
+      end
+    join
+    run_picture(0, 1);
+    summary = $sformatf("a run of %0d cycles from the first cycle after a core reset, picture of %0d CUs as the model",
+                        clean, lists_sorted);
+  endtask
+
+  // cfg_rst_n alone in mid-run: the run goes on, and a start in the first cycle after is ignored
+  task automatic run_mbist_cfg_reset();
+    longint clean;
+    longint started;
+    longint ignored;
+    longint offered;
+    int first;
+    configure();
+    march_run('0, clean, 1);
+    start_pulse(started);
+    while (cycle - started < 1000)
+      @(posedge core_clk);
+    @(posedge cfg_clk);
+    #0.7;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    if (cfg_ack !== 1'b0)
+      fail($sformatf("cfg_ack is %b during a cfg reset", cfg_ack));
+    #1.7;
+    cfg_rst_n = 1'b1;
+    first = lists_sorted;
+    @(posedge core_clk);
+    offered = cycle;
+    fork
+      read_mbist_either(32'h0, 32'h0, "after a cfg reset in mid-run");
+      offer_list(0, 0, 16, 16, list_modes(0));
+      begin
+        start_pulse(ignored);
+        whole_run_from(started, clean, "before a cfg reset");
+        release_first_list(offered);
+      end
+    join
+    run_picture(first, 1);
+    summary = $sformatf("a run of %0d cycles across a cfg reset, picture of %0d CUs as the model", clean,
+                        lists_sorted - first);
+  endtask
+
+  // mbist_en raised while a CU is scored: the run is not disturbed, and the list returns its modes in some order
+  task automatic run_mbist_during_cu();
+    longint clean;
+    longint started;
+    longint offered;
+    int first;
+    configure();
+    march_run('0, clean);
+    offer_list(0, 0, 16, 16, list_modes(0));
+    wait_sorted(1);
+    for (int by = 0; by < 8; by++)
+      for (int bx = 0; bx < 8; bx++)
+        if (bx < 4 || by < 4)
+          send_beat(bx, by);
+    offer_list(16, 16, 16, 16, list_modes(1), 1);
+    repeat (99) @(posedge core_clk);
+    if (lists_sorted != 1)
+      fail("the CU at (16, 16) was scored before mbist_en rose");
+    mbist_en <= 1'b1;
+    @(posedge core_clk);
+    first = lists_sorted + 1;
+    offered = cycle;
+    fork
+      read_mbist_either(32'h4000_0000, 32'h0, "after mbist_en rose during a CU");
+      offer_list(0, 0, 16, 16, list_modes(0));
+      begin
+        start_pulse(started);
+        whole_run_from(started, clean, "while a CU is scored");
+        if (lists_sorted != 2)
+          fail("the CU at (16, 16) did not return during the run");
+        release_first_list(offered);
+      end
+    join
+    run_picture(first, 1);
+    summary = $sformatf("a run of %0d cycles beside a CU, picture of %0d CUs as the model after it", clean,
+                        lists_sorted - first);
+  endtask
+
+  // mbist_en low for one cycle in an element's first read and for 50 in mid-element, then high again
+  task automatic run_mbist_reenable();
+    int stops [2] = '{769, 1301};
+    int lows [2] = '{1, 50};
+    longint clean;
+    longint started;
+    longint offered;
+    int first;
+    configure();
+    march_run('0, clean);
+    foreach (stops[k]) begin
+      first = lists_sorted;
+      mbist_en <= 1'b1;
+      repeat (10) @(posedge core_clk);
+      start_pulse(started);
+      while (cycle - started < stops[k])
+        @(posedge core_clk);
+      mbist_en <= 1'b0;
+      repeat (lows[k]) begin
+        @(posedge core_clk);
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+          fail($sformatf("mbist_done %b and mbist_fail %b with mbist_en low", mbist_done, mbist_fail));
+      end
+      mbist_en <= 1'b1;
+      @(posedge core_clk);
+      offered = cycle;
+      fork
+        read_mbist_either(32'h0, 32'h0, "after mbist_en rose again");
+        offer_list(0, 0, 16, 16, list_modes(0));
+        begin
+          start_pulse(started);
+          whole_run_from(started, clean, "in the first cycle after mbist_en rose again");
+          release_first_list(offered);
+        end
+      join
+      wait_sorted(first + 1);
+    end
+    run_picture(first, 1);
+    summary = $sformatf("runs of %0d cycles from the first cycle after mbist_en rose again, picture of %0d CUs as the model",
+                        clean, lists_sorted - first);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
 
@@ -511,6 +812,12 @@ module netlist_tb;
       "mbist_restart": run_mbist_restart();
       "mbist_abort": run_mbist_abort();
       "mbist_first_cu": run_mbist_first_cu();
+      "mbist_stop": run_mbist_stop();
+      "mbist_stop_fault": run_mbist_stop_fault();
+      "mbist_core_reset": run_mbist_core_reset();
+      "mbist_cfg_reset": run_mbist_cfg_reset();
+      "mbist_during_cu": run_mbist_during_cu();
+      "mbist_reenable": run_mbist_reenable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
