@@ -13,7 +13,7 @@ define checks_simulation
 	  status=$$?; cat $(CHECKS_OUT)/$(2).log; test $$status -eq 0 && grep -q '^PASS' $(CHECKS_OUT)/$(2).log
 endef
 
-.PHONY: check-scan check-xprop check-mbist-netlist check-mbist-rows
+.PHONY: check-scan check-xprop check-mbist-netlist check-mbist-rows check-mbist-eco-rows
 
 # a pattern through every chain in shift mode, from the lengths that the structural trace found
 check-scan: check-scan-chains $(CHECKS_OUT)/cells/models.f
@@ -37,12 +37,28 @@ MBIST_ROWS := "mbist" \
   "mbist_abort" \
   "mbist_first_cu"
 
-check-mbist-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
-	@mkdir -p $(CHECKS_OUT)/mbist_rows
-	@echo "simulating $(SIM_NETLIST) on $(MBIST_THREADS) thread(s), logs in $(CHECKS_OUT)/mbist_rows"
+# the stops and mode changes of release 1.1, on the netlist given as SIM_NETLIST on the command line
+MBIST_ECO_ROWS := "mbist_stop" \
+  "mbist_stop_fault +fault=3" \
+  "mbist_core_reset" \
+  "mbist_cfg_reset" \
+  "mbist_during_cu" \
+  "mbist_reenable"
+
+check-mbist-rows: ROWS := $(MBIST_ROWS)
+check-mbist-rows: ROWS_FOLDER := mbist_rows
+check-mbist-rows: ROWS_LABEL := mbist rows
+check-mbist-eco-rows: ROWS := $(MBIST_ECO_ROWS)
+check-mbist-eco-rows: ROWS_FOLDER := mbist_eco_rows
+check-mbist-eco-rows: ROWS_LABEL := mbist eco rows
+
+check-mbist-rows check-mbist-eco-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
+	@test $@ = check-mbist-rows -o "$(origin SIM_NETLIST)" = "command line" || { echo "give SIM_NETLIST, the netlist to simulate"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)/$(ROWS_FOLDER)
+	@echo "simulating $(SIM_NETLIST) on $(MBIST_THREADS) thread(s), logs in $(CHECKS_OUT)/$(ROWS_FOLDER)"
 	@passed=0; failed=0; \
-	for row in $(MBIST_ROWS); do \
-	  name=$${row%% *}; log=$(CHECKS_OUT)/mbist_rows/$$name.log; \
+	for row in $(ROWS); do \
+	  name=$${row%% *}; log=$(CHECKS_OUT)/$(ROWS_FOLDER)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(CHECKS_SIMULATE) --threads $(MBIST_THREADS) $(SIM_NETLIST) $(CHECKS_BENCH) --top netlist_tb +test=$$row > $$log 2>&1; \
 	  status=$$?; \
@@ -52,10 +68,10 @@ check-mbist-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models.f
 	  else \
 	    failed=$$((failed + 1)); echo "row $$name: FAIL in $$seconds s (exit $$status)"; grep -e '^fault at' -e '^FAIL' $$log | head -n 5; \
 	  fi; \
-	  grep -e '^PASS' -e '^FIGURE' -e '^first list' $$log; \
+	  grep -e '^PASS' -e '^FIGURE' -e '^first list' -e '^stop at' -e 'in the first access' $$log; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "PASS mbist rows: $$passed of $$passed on $(SIM_NETLIST)"; \
-	else echo "FAIL mbist rows: $$failed of $$((passed + failed)) failed on $(SIM_NETLIST)"; exit 1; fi
+	if [ $$failed -eq 0 ]; then echo "PASS $(ROWS_LABEL): $$passed of $$passed on $(SIM_NETLIST)"; \
+	else echo "FAIL $(ROWS_LABEL): $$failed of $$((passed + failed)) failed on $(SIM_NETLIST)"; exit 1; fi
 
 # Every run of the testbench again, with the index checks of tb/imr_index_check.sv bound into the
 # writer and the loader. Sign-off's bench may not reach inside the design, so the checks run here.
