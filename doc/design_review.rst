@@ -11,7 +11,10 @@ R16 to R19 come from a second review of the plan, made by reading the plan
 and the requirements, and each was then run on the design as it stood. R20
 was found by a bench probe after the RTL freeze. R21 to R31 come from a review
 of the first signed-off layout and its records, and from the tests written
-for them. R24 and R31 were found by bench probes during that work.
+for them. R24 and R31 were found by bench probes during that work. R32 to R38
+come from the memory test cases of release 1.1: a stop in every kind of cycle
+of a run, and resets and changes of mbist_en around a run, each simulated on
+the patched copy and on release 1.0.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -333,7 +336,80 @@ finding. Results are recorded in runs/.
        bits set for macros without a fault, because the compare of the read
        that was not made still takes place.
      - low
-     - None in the RTL. The interface chapter states that the FAIL bits and
-       mbist_fail are a result only while mbist_done is 1.
+     - None in release 1.0, whose interface chapter states that the FAIL bits
+       and mbist_fail are a result only while mbist_done is 1. Release 1.1
+       fixes it (R32).
      - mbist_abort with +stop_cycle, run outside the bench's list
        (runs/mbist_results.rst)
+   * - R32
+     - The stop of R31 also sets FAIL bits in the first read of down(r1, w0)
+       (cycle 1,793 of a run, 0x801F_FFFF), and in the first read of
+       up(r0, w1) (cycle 257, 0x801F_FFFF) after a stopped run has left ones
+       in word 255. A stop in cycle 769 with macro 3's stuck bit already
+       found reads 0x803F_FFFF instead of 0x8000_0008, so the fault is hidden
+       among false ones.
+     - medium
+     - Release 1.1 gates the first stage of the controller's read pipeline
+       with mbist_en, so a read issued with mbist_en at 0 is not compared.
+       The interface chapter gives the FAIL bits, DONE and the pins after a
+       stop in each kind of cycle.
+     - mbist_stop, mbist_stop_fault and the netlist rows of the same names
+       (runs/mbist_stop_modes.rst)
+   * - R33
+     - mbist_en taken low after the run's last read but before mbist_done
+       rises (cycles 2,561 to 2,563) leaves DONE at 0, although every read
+       has been compared and the FAIL bits are final.
+     - low
+     - None in the RTL. The interface chapter states that mbist_en stays 1
+       until mbist_done rises, and that only DONE at 1 marks a whole run.
+     - mbist_stop, stops in cycles 2,560, 2,563 and 2,564
+   * - R34
+     - A single cycle of mbist_en at 0 in mid-run ends the run for good.
+       mbist_done then stays 0 with mbist_en back at 1, and a tester that
+       waits for it waits forever. In release 1.0 that cycle in an element's
+       first read also sets FAIL bits, as in R31.
+     - low
+     - None in the RTL beyond R32. The interface chapter states that a run
+       does not go on after a stop, and that a new start runs whole, also
+       from the first cycle after mbist_en returns to 1.
+     - mbist_stop (one cycle in cycle 1,281), mbist_reenable
+   * - R35
+     - A core reset during a run: the interface chapter did not say what the
+       run, the pins and MBIST_STATUS do. The register port keeps the status
+       captured before the reset until the first transfer after it, so
+       "at most about 50 ns old" did not hold across a core reset. The reset
+       also changes the core's status words while a transfer may be under
+       way, so that one transfer can mix old and reset bits in silicon, which
+       no simulation shows. A level of mbist_start held across the reset
+       starts a run after it.
+     - low
+     - None in the RTL. The interface chapter states the outcome, and that
+       CU_COUNT, STATUS.CONFIGURED and MBIST_STATUS are read at least 50 ns
+       after the core leaves reset.
+     - mbist_core_reset; the held level by a scratch run only
+   * - R36
+     - A cfg reset during a run: the chapter did not say whether the run goes
+       on, or what MBIST_STATUS reads after it (0 until the first status
+       transfer, about 50 ns).
+     - low
+     - None in the RTL. The run goes on, and the interface chapter states the
+       reads and that a start in the first cycle after is ignored.
+     - mbist_cfg_reset
+   * - R37
+     - mbist_en raised while a CU is scored: the chapter only said not to do
+       it. The CU and the lists already accepted are scored with the test's
+       data and return their modes in another order than the model's.
+     - low
+     - None in the RTL. The collars keep every functional access from the
+       macros while mbist_en is 1, so a run started then is not disturbed.
+       The interface chapter states the outcome and the restart of the
+       picture.
+     - mbist_during_cu
+   * - R38
+     - mbist_en at 0 for a few cycles in mid-run lets rec_ready and cand_ready
+       rise, and a list taken then is scored after mbist_en rises again,
+       while the macros belong to the test.
+     - low
+     - None in the RTL. The interface chapter states it with the outcome of
+       R37.
+     - mbist_reenable (no list is offered in the window)

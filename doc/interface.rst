@@ -223,7 +223,10 @@ core_rst_n low
   CONTROL.PIC_START), every CU returns its input order and sets LOST, and
   beats are accepted and dropped. A write of 1 to PIC_START while the core is
   in reset is acknowledged once the core has taken it after the reset. CU_COUNT
-  restarts from 0. The register port is not disturbed.
+  restarts from 0. The register port is not disturbed, so CU_COUNT,
+  STATUS.CONFIGURED and MBIST_STATUS read the values captured before the
+  reset until the first status transfer after it, at most about 50 ns after
+  the core has left reset.
 
 cfg_rst_n low
   cfg_ack falls at once and stays low until the register port has left
@@ -279,27 +282,33 @@ BIST register map
      - in
      - 1 connects the macros to the test controller through the collars and
        holds rec_ready and cand_ready low, both in the same cycle. 0 gives
-       the macros back to the functional ports at once, and in mid-run it
-       stops the run at the next edge. A list offered while mbist_en is 1 is
-       taken at the first edge that samples mbist_en at 0.
+       the macros back to the functional ports at once, and in any cycle
+       before mbist_done rises it stops the run (Stopped runs). A list
+       offered while mbist_en is 1 is taken at the first edge that samples
+       mbist_en at 0.
    * - mbist_start (pin, core_clk)
      - in
      - A change from 0 to 1, sampled on core_clk while mbist_en is 1, starts a
        run. It is ignored while a run is in progress (until mbist_done rises)
        and while mbist_en is 0, and a level held at 1 starts no further run.
+       A core reset clears the edge detection, so a level held at 1 across a
+       core reset starts a run once the core has left reset, if mbist_en is 1.
    * - mbist_done (pin, core_clk)
      - out
      - Falls at the edge after the one that first samples mbist_start at 1,
        rises when the run has ended and its last compare has reached the FAIL
-       bits, and then stays 1 until the next start, also after mbist_en
-       falls. It stays 0 after a stopped run. 0 after a core reset.
+       bits (edge 2,564 of the run), and then stays 1 until the next start,
+       also after mbist_en falls. It stays 0 after a stopped run. Falls at
+       the first core_clk edge of a core reset.
    * - mbist_fail (pin, core_clk)
      - out
-     - OR of the FAIL bits, one cycle behind them. 0 after a core reset.
+     - OR of the FAIL bits, one cycle behind them. Falls at the first
+       core_clk edge of a core reset.
    * - MBIST_STATUS[21:0] FAIL
      - R
      - One bit a macro, numbered as below. Set by a read that differs from
        the expected word, cleared at the start of a run and by a core reset.
+       A read that a stop keeps from being made is not compared.
    * - MBIST_STATUS[29:22]
      - R
      - Read as 0.
@@ -311,12 +320,12 @@ BIST register map
      - OR of bits 21:0.
 
 MBIST_STATUS is register 0x05. It reaches the register port through the
-status loop, so it is read at least 50 ns after mbist_done rises, and it reads
-as 0 until the first run. The FAIL bits and mbist_fail are a result only while
-mbist_done is 1. After a stopped run they hold what the compares found before
-the stop, and a stop in the cycle of an element's first read also sets them
-for macros without a fault, because the compare of the read that was not made
-still takes place. A new run clears them.
+status loop, so a read returns its value of at most about 50 ns before. It is
+read at least 50 ns after mbist_done rises, and DONE is polled only from 50 ns
+after a start, because until then it can still show the DONE of the run
+before. MBIST_STATUS reads as 0 until the first run. During a run DONE is 0
+and the FAIL bits show the faults found so far. A whole run's result stays in
+MBIST_STATUS and on the pins until the next start or core reset.
 
 =====  ============================================  =================  ==========================
 bit    macro                                         cell               wrapper instance
@@ -327,10 +336,159 @@ bit    macro                                         cell               wrapper 
 21     template RAM                                  fakeregfile_64x64  u_memories.u_tpl_sram
 =====  ============================================  =================  ==========================
 
+Stopped runs
+~~~~~~~~~~~~
+
+A run issues one operation a cycle. With the edge that first samples
+mbist_start at 1 counted as edge 0, step k of March C- is issued in cycle k,
+between edges k and k + 1, and the macros perform it at edge k + 1. Cycles 1
+to 256 write any(w0). Each of the four elements of two operations takes 512
+cycles and begins with its first read, in cycles 257, 769, 1,281 and 1,793,
+so the cycle in which an element begins is the cycle of its first read, with
+no cycle between two elements. any(r0) reads from cycle 2,305 to the run's
+last read in cycle 2,560. A read that differs from the expected word sets its
+FAIL bit at the second edge after the one that performs it, mbist_fail follows
+one edge later, and mbist_done rises at edge 2,564.
+
+mbist_en at 0 in a cycle S before mbist_done has risen stops the run. The
+operation of cycle S is neither made nor compared, every read made before
+cycle S is compared as in a whole run, and the controller is idle from edge
+S + 1. The run does not go on when mbist_en returns to 1, also after a single
+cycle at 0, and mbist_done stays 0. The table gives the state once the last
+compare has arrived, from edge S + 3 on the pins and 50 ns later in
+MBIST_STATUS. mbist_fail and MBIST_STATUS[31] are the OR of the FAIL bits, as
+in a whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - mbist_en at 0 in cycle S
+     - not made
+     - FAIL bit, macro without a fault
+     - FAIL bit, macro with a fault found before S
+     - DONE and mbist_done
+   * - an element's first read, where the element begins (257, 769, 1,281,
+       1,793, 2,305)
+     - that read
+     - 0
+     - 1
+     - 0
+   * - a read in mid-element
+     - that read
+     - 0
+     - 1
+     - 0
+   * - an element's last write (256, 768, 1,280, 1,792, 2,304)
+     - that write
+     - 0
+     - 1
+     - 0
+   * - the last read of the run (2,560)
+     - that read
+     - 0
+     - 1
+     - 0
+   * - after the last read (2,561 to 2,563)
+     - nothing
+     - 0
+     - 1
+     - 0
+   * - from 2,564 on, after mbist_done has risen
+     - nothing, the run is whole
+     - 0
+     - 1
+     - 1
+
+A fault that a stopped run has not reached leaves its FAIL bit at 0, so after
+a stop the FAIL bits name faults found and are no pass. Only DONE at 1 marks a
+whole run, and mbist_en must therefore stay 1 until mbist_done rises. A new
+run needs a change of mbist_start from 0 to 1 while mbist_en is 1, which may
+come in the first cycle after mbist_en has returned to 1. It clears the FAIL
+bits and runs whole, in 2,565 cycles.
+
+Release 1.0 behaves as the design review states in R31. It compares the read
+of cycle S, which is not made, against the macro's held output, which holds
+the last word that the previous element read or wrote. A stop in an element's
+first read therefore sets the FAIL bits of macros without a fault:
+MBIST_STATUS reads 0x803F_FFFF after a stop in cycle 769 or 2,305 and
+0x801F_FFFF in cycle 1,281 or 1,793, where the template RAM idles at word 255,
+with mbist_fail 1. A stop in cycle 257 does the same when an earlier stopped
+run has left ones in word 255 (0x801F_FFFF). In release 1.0 the FAIL bits and
+mbist_fail are a result only while DONE is 1. Release 1.1 sends no compare for
+a read issued with mbist_en at 0.
+
+Resets and mode changes during a run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the outcome of each change and of three accesses in the first
+cycle after it ends: a read of MBIST_STATUS, a candidate list and a new run
+(a change of mbist_start from 0 to 1). For a core reset that cycle is the
+first core_clk cycle after the core has left reset, and for a cfg reset the
+first cfg_clk cycle after the register port has left reset, each two edges of
+its clock after the reset pin rises. For a change of mbist_en it is the first
+core_clk cycle after the edge that samples the new level. In each case
+mbist_en is 1 in that cycle and stays 1 until the new run has ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - change during a run
+     - the run
+     - MBIST_STATUS read
+     - candidate list
+     - new run
+   * - core_rst_n low, mbist_en held at 1
+     - Ends at the first core_clk edge of the reset. From that edge the FAIL
+       bits, DONE, mbist_done and mbist_fail are 0, and the macros stay with
+       the idle controller.
+     - The value captured before the reset or 0, until the first status
+       transfer after the reset, at most about 50 ns after the core has left
+       reset. Then 0 until the next run.
+     - Not taken while mbist_en is 1. Taken at the first edge that samples
+       mbist_en at 0, once the core is configured again, and handled as any
+       list after a core reset (Resets).
+     - Starts and runs whole.
+   * - cfg_rst_n low
+     - Goes on and ends as a whole run. The pins are not affected.
+     - 0 until the first status transfer after the reset, at most about
+       50 ns after the register port has left reset. Then the run's state,
+       and its result after mbist_done rises.
+     - Not taken while mbist_en is 1. Taken at the first edge that samples
+       mbist_en at 0, with the configuration that the core keeps.
+     - Ignored, because the run is still in progress. That run ends after
+       its own 2,565 cycles.
+   * - mbist_en raised while a CU is scored (no run yet)
+     - A run started then ends as a run alone, because the collars give the
+       macros to the controller at once and no functional port reaches them
+       until mbist_en falls. The CU in progress and every list already
+       accepted are scored on with whatever the macros return, and each
+       returns its own 22 modes in an unspecified order.
+     - The value before the change (the last run's DONE and FAIL bits), or
+       0 once a new start has reached the register.
+     - Not taken while mbist_en is 1. Taken at the first edge that samples
+       mbist_en at 0. The stored samples are lost as in any run, so the
+       next picture starts with a CU at (0, 0) or PIC_START.
+     - Starts and runs whole.
+   * - mbist_en at 0 for one or more cycles, then 1 again
+     - Stopped as in Stopped runs, and does not go on. While mbist_en is 0,
+       rec_ready and cand_ready may rise, and a beat or a list taken then is
+       scored or written as in the row above once mbist_en rises.
+     - The stopped run's state: DONE 0, and FAIL bits for the faults found
+       before the stop only.
+     - Not taken while mbist_en is 1. Taken at the first edge that samples
+       mbist_en at 0.
+     - Starts and runs whole.
+
+In release 1.0 a change of mbist_en to 0 in an element's first read sets the
+FAIL bits of macros without a fault, as in Stopped runs.
+
 Memory test results
 ~~~~~~~~~~~~~~~~~~~
 
-Every row but the last was simulated in the closure run of commit 3835221,
+The first table holds the results of release 1.0. Every row but the last was
+simulated in the closure run of commit 3835221,
 on the RTL by the testbench (tb/imr_tb.sv, the +test and plusargs given, each
 listed in design.json) and on the routed netlist of the closure layout by
 ``make check-mbist-rows``, which runs tests/netlist_tb.sv once for each row
@@ -409,9 +567,72 @@ whole run took 2,565 cycles.
      - ``+test=mbist_abort +stop_cycle=769`` (first read of up(r1, w0)),
        ``1281`` (down(r0, w1)) and ``2305`` (any(r0)): DONE 0 with
        MBIST_STATUS 0x803F_FFFF, 0x801F_FFFF and 0x803F_FFFF and mbist_fail
-       1, as described above. The run reports these as faults, and is not
-       in design.json. The picture and the next whole run pass.
+       1, as described in Stopped runs. The run reports these as faults,
+       and is not in design.json. The picture and the next whole run pass.
      - On the release layout, the same plusargs: the same readings.
 
-A core reset or a cfg reset during a run, and mbist_en raised while a CU is
-in progress, were not simulated.
+The rows below were simulated for release 1.1 on its patched copy, by the
+RTL runs of commit a3a0096 (the tests named, each in the bench run of
+design.json of release 1.1 that the row gives) and by ``make
+check-mbist-eco-rows``, which runs tests/netlist_tb.sv once for each of its
+rows. Every RTL run passed, also with the index checks bound in. The ECO
+layout's routed netlist is not yet built, and its column is filled in by the
+ECO run. runs/mbist_stop_modes.rst records the runs, with the same rows on the
+patched synthesized netlist and on the 1.0 RTL and routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - case
+     - RTL of release 1.1
+     - routed netlist of the ECO layout
+   * - a stop in each kind of cycle
+     - mbist_stop in ``+test=mbist_macros,mbist_stop +fault_each_ns=1000
+       +fault_turn_ns=3000``: stops in cycles 257, 769, 1,281, 1,793 and
+       2,305 (each element's first read), 1,025 and 2,400 (reads in
+       mid-element), 256, 768 and 1,792 (last writes), 2,560 (last read),
+       2,563 and 2,564, and one cycle of mbist_en at 0 in cycle 1,281
+       followed by 3,000 cycles at 1. MBIST_STATUS reads 0x0000_0000 with
+       mbist_done and mbist_fail 0 after every stop but the one in cycle
+       2,564, which reads 0x4000_0000 with mbist_done 1, and the run after
+       each stop takes 2,565 cycles and reads 0x4000_0000.
+     - Filled in by the ECO run (row mbist_stop).
+   * - a stop after a fault is found
+     - mbist_stop_fault in ``+test=mbist,mbist_stop_fault +fault=3
+       +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000``: a stop in
+       cycle 769 reads 0x8000_0008 with mbist_fail 1, the stuck bit of macro 3
+       alone, then a stop in cycle 257 reads 0x0000_0000, and the whole run
+       after them reads 0xC03F_FFFF.
+     - Filled in by the ECO run (row mbist_stop_fault, with ``+fault=3`` from
+       the start, whose whole run reads 0xC000_0008).
+   * - core reset in mid-run
+     - mbist_core_reset in ``+test=core_reset,mbist_core_reset``: core_rst_n
+       low from cycle 1,000 of a run. The first read after the reset gives
+       0x0000_0000, the run started in the first cycle takes 2,565 cycles
+       and reads 0x4000_0000, the list waits and returns its input order with
+       LOST, and a 128 x 128 picture then returns as the model.
+     - Filled in by the ECO run (row mbist_core_reset, with a list at (0, 0)
+       and a 128 x 160 picture).
+   * - cfg reset in mid-run
+     - mbist_cfg_reset in ``+test=cfg_reset,cfg_copy_reset,mbist_cfg_reset``:
+       cfg_rst_n low in cycle 1,000 of a run. The first read gives
+       0x0000_0000, the start in the first cycle is ignored and the run ends
+       after its own 2,565 cycles with 0x4000_0000, and the list at (0, 0)
+       and a 128 x 128 picture return as the model.
+     - Filled in by the ECO run (row mbist_cfg_reset).
+   * - mbist_en raised while a CU is scored
+     - mbist_during_cu in ``+test=registers,mbist_restart,mbist_abort,mbist_first_cu,mbist_during_cu,mbist_reenable``:
+       mbist_en rises 100 cycles after a 16x16 CU is taken, with a second
+       list queued. The first read gives 0x4000_0000, the run started in the
+       first cycle takes 2,565 cycles and reads 0x4000_0000, both lists
+       return their own modes in another order than the model's, and the
+       list at (0, 0) and a 128 x 128 picture return as the model.
+     - Filled in by the ECO run (row mbist_during_cu).
+   * - mbist_en at 0 and back at 1 in mid-run
+     - mbist_reenable in the same run: one cycle at 0 in cycle 769 and 50
+       cycles from cycle 1,301. The first read gives 0x0000_0000 each time,
+       mbist_fail stays 0, the run started in the first cycle takes 2,565
+       cycles and reads 0x4000_0000, and the list at (0, 0) is taken at the
+       first edge that samples mbist_en at 0.
+     - Filled in by the ECO run (row mbist_reenable).
