@@ -307,6 +307,7 @@ check-eco:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-diff || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory check-mbist-eco-rows CHECKS_BUILD=$(ECO_BUILD) SIM_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # the rebuilt layout of release 1.0 against the release's digests
