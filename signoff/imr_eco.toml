@@ -13,6 +13,29 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a functional ECO in place: two gates in free sites, with only the five nets that they touch routed again, below M7"
 
+# what the patch needs: one AND2 ahead of each of the two registers whose next
+# state gains mbist_en, no gate that dies, and five nets (the two old D nets,
+# the two new ones and the copy of mbist_en that feeds both gates)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/imr_func.sdc"]
