@@ -315,4 +315,14 @@ check-eco:
 check-1.0-layout: $(BUILD)/final.gds
 	python3 tests/layout_digest.py $(BUILD)/final.def $(BUILD)/final.gds eco/release_1.0.digest
 
+# picture of the ECO's corner of the routed layout: cells, the two new gates
+# and the five touched nets, 25 x 20 um around the memory test controller
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(ECO_BUILD)/eco_corner.png \
+	  PICTURE_RESOLUTION=0.02 PICTURE_AREA="40 185 65 205" PICTURE_INSTS="$$(sed -n 's/^cell added \([^ ]*\) .*/\1/p' $(ECO_CHANGES))" \
+	  PICTURE_NETS="$$(sed -n 's/^pin [a-z]* .* \([^ ]*\)$$/\1/p' $(ECO_CHANGES) | sort -u)" \
+	  openroad -no_init -no_splash -exit eco/picture.tcl
+	convert $(ECO_BUILD)/eco_corner.png -resize 50% -colors 32 $(ECO_BUILD)/eco_corner_small.png
+
 include tools/eco.mk
