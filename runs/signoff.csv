@@ -19,3 +19,23 @@ imr,setup_slack_ns,0.009674
 imr,synth_cells,87073
 imr,timed_endpoints,100845
 imr,wire_length_um,1.21955e+06
+imr_eco,bench_ctu_end_ready_low_cycles,90
+imr_eco,bench_cu16_interval_cycles,192
+imr_eco,bench_cycles,86714
+imr_eco,bench_latency16_cycles,229
+imr_eco,bench_mbist_cycles,2565
+imr_eco,bench_workload_cycles_per_cu,190
+imr_eco,bench_workload_scoring_pct,78
+imr_eco,cell_area_um2,14992.4
+imr_eco,core_area_um2,55330.5
+imr_eco,die_area_um2,56058.9
+imr_eco,excepted_endpoints,416
+imr_eco,exceptions,16
+imr_eco,hold_slack_ns,0.009019
+imr_eco,max_delays_ns,6
+imr_eco,period_ns,1
+imr_eco,power_mw,152.32
+imr_eco,setup_slack_ns,0.009674
+imr_eco,synth_cells,87262
+imr_eco,timed_endpoints,100841
+imr_eco,wire_length_um,1.21956e+06
