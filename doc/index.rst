@@ -7,6 +7,9 @@ by cost. It is one flat block in ASAP7 at 1.0 GHz, with 22 SRAM macros on a
 die of 193.32 x 289.98 um. In the closure run of commit 3835221 it had 87,073
 standard cells after synthesis (86,753 without buffers and ties) and 102,914
 in the routed layout with the clock tree and the repair buffers.
+Release 1.1 is that layout with one functional ECO to the memory test (two
+AND2 cells and five nets, doc/integration.rst, Release 1.1); its patched RTL
+synthesizes to 87,262 cells, and its layout holds 102,916.
 
 .. toctree::
    :maxdepth: 2

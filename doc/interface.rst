@@ -575,10 +575,11 @@ The rows below were simulated for release 1.1 on its patched copy, by the
 RTL runs of commit a3a0096 (the tests named, each in the bench run of
 design.json of release 1.1 that the row gives) and by ``make
 check-mbist-eco-rows``, which runs tests/netlist_tb.sv once for each of its
-rows. Every RTL run passed, also with the index checks bound in. The ECO
-layout's routed netlist is not yet built, and its column is filled in by the
-ECO run. runs/mbist_stop_modes.rst records the runs, with the same rows on the
-patched synthesized netlist and on the 1.0 RTL and routed netlist.
+rows. Every RTL run passed, also with the index checks bound in. The column of
+the ECO layout's routed netlist comes from ``make check-mbist-eco-rows`` in
+the release run of commit 5f17cb8 (runs/release_1.1.rst), in which all six
+rows passed. runs/mbist_stop_modes.rst records the runs, with the same rows
+on the patched synthesized netlist and on the 1.0 RTL and routed netlist.
 
 .. list-table::
    :header-rows: 1
@@ -597,30 +598,42 @@ patched synthesized netlist and on the 1.0 RTL and routed netlist.
        mbist_done and mbist_fail 0 after every stop but the one in cycle
        2,564, which reads 0x4000_0000 with mbist_done 1, and the run after
        each stop takes 2,565 cycles and reads 0x4000_0000.
-     - Filled in by the ECO run (row mbist_stop).
+     - Row mbist_stop: the same 13 stops and the cycle of mbist_en at 0 in
+       cycle 1,281. MBIST_STATUS reads 0x0000_0000 with mbist_done and
+       mbist_fail 0 after each but the stop in cycle 2,564, which reads
+       0x4000_0000 with mbist_done 1, and each run after a stop takes 2,565
+       cycles and reads 0x4000_0000.
    * - a stop after a fault is found
      - mbist_stop_fault in ``+test=mbist,mbist_stop_fault +fault=3
        +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000``: a stop in
        cycle 769 reads 0x8000_0008 with mbist_fail 1, the stuck bit of macro 3
        alone, then a stop in cycle 257 reads 0x0000_0000, and the whole run
        after them reads 0xC03F_FFFF.
-     - Filled in by the ECO run (row mbist_stop_fault, with ``+fault=3`` from
-       the start, whose whole run reads 0xC000_0008).
+     - Row mbist_stop_fault, with bit 3 of word 70 of macro 3 stuck at 1
+       from the start: a stop in cycle 769 reads 0x8000_0008 with
+       mbist_fail 1, a stop in cycle 257 then reads 0x0000_0000, and the
+       whole run reads 0xC000_0008.
    * - core reset in mid-run
      - mbist_core_reset in ``+test=core_reset,mbist_core_reset``: core_rst_n
        low from cycle 1,000 of a run. The first read after the reset gives
        0x0000_0000, the run started in the first cycle takes 2,565 cycles
        and reads 0x4000_0000, the list waits and returns its input order with
        LOST, and a 128 x 128 picture then returns as the model.
-     - Filled in by the ECO run (row mbist_core_reset, with a list at (0, 0)
-       and a 128 x 160 picture).
+     - Row mbist_core_reset: core_rst_n low from cycle 1,000 of a run for 12
+       cycles. The first read gives 0x0000_0000, the run started in the first
+       cycle takes 2,565 cycles and reads 0x4000_0000, the list at (0, 0)
+       offered in that cycle is taken after the run, and a picture of 4 CUs
+       returns as the model.
    * - cfg reset in mid-run
      - mbist_cfg_reset in ``+test=cfg_reset,cfg_copy_reset,mbist_cfg_reset``:
        cfg_rst_n low in cycle 1,000 of a run. The first read gives
        0x0000_0000, the start in the first cycle is ignored and the run ends
        after its own 2,565 cycles with 0x4000_0000, and the list at (0, 0)
        and a 128 x 128 picture return as the model.
-     - Filled in by the ECO run (row mbist_cfg_reset).
+     - Row mbist_cfg_reset: cfg_rst_n low in cycle 1,000 of a run. The first
+       read gives 0x0000_0000, the start in the first cycle is ignored and the
+       run ends after its own 2,565 cycles with 0x4000_0000, and the list at
+       (0, 0) and a picture of 4 CUs return as the model.
    * - mbist_en raised while a CU is scored
      - mbist_during_cu in ``+test=registers,mbist_restart,mbist_abort,mbist_first_cu,mbist_during_cu,mbist_reenable``:
        mbist_en rises 100 cycles after a 16x16 CU is taken, with a second
@@ -628,11 +641,20 @@ patched synthesized netlist and on the 1.0 RTL and routed netlist.
        first cycle takes 2,565 cycles and reads 0x4000_0000, both lists
        return their own modes in another order than the model's, and the
        list at (0, 0) and a 128 x 128 picture return as the model.
-     - Filled in by the ECO run (row mbist_during_cu).
+     - Row mbist_during_cu: mbist_en rises 100 cycles after a 16x16 CU is
+       taken, with a second list queued. The first read gives 0x4000_0000,
+       the run started in the first cycle takes 2,565 cycles and reads
+       0x4000_0000, the queued list returns during the run in another order
+       than the model's, and the list at (0, 0) and a picture of 4 CUs
+       return as the model.
    * - mbist_en at 0 and back at 1 in mid-run
      - mbist_reenable in the same run: one cycle at 0 in cycle 769 and 50
        cycles from cycle 1,301. The first read gives 0x0000_0000 each time,
        mbist_fail stays 0, the run started in the first cycle takes 2,565
        cycles and reads 0x4000_0000, and the list at (0, 0) is taken at the
        first edge that samples mbist_en at 0.
-     - Filled in by the ECO run (row mbist_reenable).
+     - Row mbist_reenable: one cycle at 0 in cycle 769 and 50 cycles from
+       cycle 1,301. The first read gives 0x0000_0000 each time, mbist_fail
+       stays 0, each run started in the first cycle takes 2,565 cycles and
+       reads 0x4000_0000, and the list at (0, 0) offered in that cycle
+       returns as the model after it.

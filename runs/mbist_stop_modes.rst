@@ -71,13 +71,27 @@ in the same three rows::
 The six rows of release 1.0 (``make check-mbist-rows``) still passed on that
 netlist with the edited netlist bench, in 1.5, 16.8, 2.7, 1.7, 2.6 and 2.4 s.
 
+On the routed netlist of the ECO layout, in the release run of commit
+5f17cb8 (``make check-eco`` inside ``make signoff``), all six rows passed,
+with the same readings as on the patched synthesized netlist, and the six
+rows of release 1.0 passed there too::
+
+  row mbist_stop: PASS in 14.8 s
+  row mbist_stop_fault: PASS in 1.4 s
+  row mbist_core_reset: PASS in 2.7 s
+  row mbist_cfg_reset: PASS in 2.5 s
+  row mbist_during_cu: PASS in 2.0 s
+  row mbist_reenable: PASS in 3.0 s
+  PASS mbist eco rows: 6 of 6 on .../build/eco/flow/results/asap7/imr/base/6_final.v
+  PASS mbist rows: 6 of 6 on build/eco/flow/results/asap7/imr/base/6_final.v
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - case
      - release 1.0, RTL and netlist
-     - release 1.1, RTL and synthesized netlist
+     - release 1.1, RTL, synthesized and ECO netlist
    * - stop in cycle 769, up(r1, w0)
      - 0x803F_FFFF, mbist_fail 1
      - 0x0000_0000
@@ -159,8 +173,7 @@ synthesized netlist. The stop tests fail on the 1.0 RTL above.
 Not run
 -------
 
-The routed netlist of the ECO layout is not built yet, and its rows are left
-to the ECO run. A level of mbist_start held across a core reset started a
+A level of mbist_start held across a core reset started a
 run, with mbist_done 2,566 cycles after the core left reset, in a scratch run
 only. A list offered
 while mbist_en dips (R38), a core reset that falls in a status transfer, and

@@ -35,6 +35,9 @@ r15 (reset fixes)             routed        -3.7      -0.007    +9.2     285 trk
 r15, sign-off slack           routed        +9.7      0         +9.0     n/a       n/a   34,413      102,914
 closure (3835221), sign-off   routed        +9.7      0         +9.0     285 trk   pass  34,413      102,914
 release 1.0 (4bb91b0, v1.0)   routed        +9.7      0         +9.0     285 trk   pass  34,413      102,914
+synth (1.1, patched RTL)      synthesis     -252      -23.2     not run  n/a       n/a   31,480      87,262
+ECO 1.1 (bc22e54), sign-off   routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
+release 1.1 (5f17cb8)         routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
@@ -43,3 +46,9 @@ at SS, hold the worse of SS and FF) unless they name sign-off. Overflow is the
 last global route's, which detailed routing then cleared. Cells count every
 instance but fill, decap and tap cells, so routed counts include the clock
 tree, repair and hold buffers.
+
+The release 1.1 rows: the patched RTL synthesized as in the recorded run of
+commit bc22e54 (worst slack -252.4 ps), the ECO layout's recorded sign-off
+in that run (runs/eco_1.1.rst), and the release run (runs/release_1.1.rst).
+The ECO stage routed five nets incrementally, so it has no overflow figure of
+its own; its area adds two AND2 cells to release 1.0's.

@@ -1,0 +1,168 @@
+ECO of release 1.1
+==================
+
+Release 1.1 fixes design review R31 and R32 as a functional ECO on the routed
+layout of release 1.0. The controller's read pipeline sends a compare strobe
+for every read that it issues, also in a cycle in which mbist_en is already 0
+and the collars have given the macros back to the functional ports. The fix,
+eco/mbist_stop_rtl.patch, gates the first stage of that pipeline with
+mbist_en, so a read that the macros did not receive is never compared.
+
+Where to fix
+------------
+
+A read reaches the macros exactly in the cycles in which the controller
+issues it with mbist_en at 1, so gating the pipeline's first stage is the
+whole condition. In the controller that is one more input to the next state
+of two registers (read_d1, read_tpl_d1), which the routed netlist already
+loads from private AND2 gates. In the collars the same condition would need
+mbist_en delayed by two cycles beside each compare: two more registers on
+the scan chains and one gate in each of the 22 collars. The controller was
+chosen, and its change is proved register by register against the patched
+RTL.
+
+The ECO stage
+-------------
+
+``make eco`` copies the routed database of release 1.0 (6_final.odb and its
+constraints) into build/eco and runs eco/eco.tcl, stage by stage:
+
+1. Load the database and open an incremental global routing session.
+2. Apply the netlist edit of eco/mbist_stop_edit.tcl: an AND2x2 (RVT) ahead
+   of each D pin, fed by the register's old D net and by the copy of
+   mbist_en with a load nearest to the register (net7463, behind the port's
+   input buffer and five tree buffers).
+3. Place each gate in the run of filler sites nearest to its register, in its
+   row or the rows next to it. Only the filler under the gate is removed, and
+   no other cell moves.
+4. Destroy the wires of the five touched nets, keep them below M7, close the
+   incremental session and run the detailed router.
+5. Fill the sites left free, connect the supplies and check the placement.
+
+The flow's final report and GDS steps then write the ECO database, DEF,
+netlist, SPEF and GDS, as for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - result
+   * - cells added
+     - eco_mbist_stop_read at (52.704, 198.450), 0.27 um from read_d1;
+       eco_mbist_stop_read_tpl at (51.300, 192.510), 0.27 um from read_tpl_d1
+   * - cells removed or moved
+     - none; one DECAPx6 filler under each gate was removed, and four filler
+       and decap cells fill what was left of the two gaps
+   * - nets routed again
+     - _059188_ and _057621_ (the old D nets, now ending on the gates),
+       eco_mbist_stop_read_d and eco_mbist_stop_read_tpl_d (new), net7463
+       (two more loads); all on M1 to M6, as net7463 was before
+   * - router
+     - incremental global route 2.0 s, detailed route 2.0 s wall, 0
+       violations at the first attempt; no pin-access failure on any other
+       net. The whole ECO stage, final report and GDS took 34 s.
+   * - other nets
+     - untouched: the routed DEFs differ in these five nets only
+       (``make eco-diff``)
+
+Cells and nets that the patch needs: each of the two registers gains
+mbist_en in its next state, and each is loaded by a gate that loads nothing
+else, so one AND2 ahead of each register is the smallest change. No gate
+loses its last load, so none is removed. The two old D nets, the two new
+nets and the copy of mbist_en that gains both gates make five nets. These
+are the goals of signoff/imr_eco.toml: cells_moved 0, cells_resized 0,
+cells_added at most 2, cells_removed 0, nets_rerouted at most 5.
+
+Proof of the change
+-------------------
+
+* Equivalence: ``make eco-equiv`` proved the routed netlist of the ECO
+  equal to the patched RTL (EQUIVALENT, exit 0, 51 s), with scan held off as
+  for release 1.0. The same job on the routed netlist of release 1.0
+  against the patched RTL found no proof and ended INCONCLUSIVE (exit 2)
+  after 40 minutes. Its diagnosis named 1,039 registers without a partner
+  and the logic of cand_ready, not the read pipeline. make counts that exit
+  as a failure, so the check fails on the unchanged netlist, though without
+  a counterexample that points at the change.
+* Change list: ``make eco-diff`` (tests/eco_diff.py) reads both routed DEFs
+  and requires that every cell and pin that differs is in
+  eco/mbist_stop_changes.txt, that every listed change is made, that no
+  start cell moved and that no net with unchanged pins was routed again. It
+  passed, and it failed with 10 listed changes not made when given the 1.0
+  layout as the ECO.
+* Sign-off's frozen check compares the ECO layout with the routed DEF of
+  release 1.0: ports, pins, pin order, outline, clock tree and placement,
+  and the wires, vias and fill on V6, M7, V7, M8, V8 and M9.
+
+Timing before and after
+-----------------------
+
+Sign-off's worst slack in ps, release 1.0 from the closure run of commit
+3835221 and the ECO from the recorded sign-off run of commit bc22e54; the
+release run of commit 5f17cb8 gave the same figures. Setup is the worse of
+register and output setup, hold the worse of register and output hold:
+
+======  ======  ===========  ===========  ==========  ==========
+mode    corner  setup, 1.0   setup, ECO   hold, 1.0   hold, ECO
+======  ======  ===========  ===========  ==========  ==========
+func    SS      +9.7         +9.7         +28.6       +26.1
+func    TT      +193.0       +193.0       +17.0       +17.0
+func    FF      +256.0       +256.0       +9.0        +9.0
+mbist   SS      +9.7         +9.7         +28.6       +26.1
+mbist   TT      +193.0       +193.0       +17.0       +17.0
+mbist   FF      +256.0       +256.0       +9.0        +9.0
+shift   SS      +162.4       +162.4       +28.6       +26.1
+shift   TT      +259.2       +259.2       +17.0       +17.0
+shift   FF      +312.9       +312.9       +9.0        +9.0
+======  ======  ===========  ===========  ==========  ==========
+
+The hold change at SS is on scan_in[4] into a lane's s3_fraction[0]. Port
+budgets count from the mean clock arrival at the registers on port paths,
+which fell from 321.2 to 318.7 ps. The two read-pipeline registers now lie
+behind the port mbist_en, and that is the likely cause. No path of the
+block changed otherwise.
+
+The changed endpoints themselves, in the mbist mode on sign-off's
+parasitics (ps):
+
+=====================  ============  ============  ==========  ==========
+endpoint               setup SS 1.0  setup SS ECO  hold FF 1.0 hold FF ECO
+=====================  ============  ============  ==========  ==========
+read_d1/D              +552.1        +523.4        +43.7       +56.4
+read_tpl_d1/D          +553.9        +525.0        +67.0       +79.8
+=====================  ============  ============  ==========  ==========
+
+In the func and shift modes mbist_en is held at 0, so both gates give a
+constant and the endpoints are not timed.
+
+Sign-off of the ECO layout
+--------------------------
+
+The recorded run of commit bc22e54 (``make signoff`` on a clean checkout)
+gave ``SIGNOFF PASS imr_eco: 29 passed; not applicable: antenna, rebuilt,
+levels, faults, record`` and wrote the imr_eco rows of runs/signoff.csv. The
+release run of commit 5f17cb8 (runs/release_1.1.rst) gave, among its lines::
+
+  PASS  frozen       12 of 12 items passed, 321 s
+  PASS  equiv        6 of 6 items passed, 931 s
+  PASS  slack        63 of 63 items passed, 961 s
+  PASS  drc          3 of 3 items passed, 1966 s
+  PASS  routing      5 of 5 items passed, 1982 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS imr_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The frozen check read ports, pins, pin_order, outline, clock_tree and
+placement, and the layers V6, M7, V7, M8, V8 and M9, with 0 changes in each
+against the routed DEF of release 1.0 that the same run rebuilt; the keep
+list has no except. Its figures: cells_added 2, cells_removed 0,
+cells_resized 0, cells_moved 0, nets_rerouted 5, each within its goal.
+
+Not checked
+-----------
+
+* Crosstalk on the five rerouted nets, as for the rest of the block.
+* The ECO netlist's scan chains are those of release 1.0, since the gates
+  are not on them; ``make check-scan`` traces and shifts them again on the
+  ECO layout.

@@ -15,82 +15,119 @@ template RAM at its east side, the store's two macro columns and the line
 buffer's three columns in the east band. runs/release_routed_small.png shows
 the same layout routed.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. It is signed off: `make signoff` on
-a clean checkout of commit 3835221, whose RTL, constraints, flow and sign-off
-configuration are those of the release, gave `SIGNOFF PASS imr: 27 passed`,
-and every own check and the check of the hand-off views passed on the same
-layout (runs/signoff_closure.rst). The lock check had no locked files beside
-that checkout. The release run, `make signoff SIGNOFF_MODE=--release` on a
-clean checkout of the tagged commit 4bb91b0, gave `SIGNOFF PASS imr: 29
-passed` with the lock and record checks, the same routed DEF byte for byte
-and the same figures, and every own check passed again
-(runs/release_1.0.rst).
+**Release 1.1** is commit 5f17cb8. It is release 1.0's routed layout with
+one functional ECO: the memory test no longer compares a read that the macros
+did not receive when mbist_en falls in mid-run (design review R31 and R32;
+doc/interface.rst, Stopped runs). Two AND2 gates were placed in free sites
+beside the controller's read pipeline registers and five nets were routed
+again on M1 to M6; no cell moved and nothing else of the layout changed
+(runs/eco_1.1.rst, doc/integration.rst, Release 1.1). `make signoff
+SIGNOFF_MODE=--release` on a clean checkout of commit 5f17cb8 rebuilt the
+1.0 layout, found its routed DEF byte for byte and its GDS but for time
+stamps equal to release 1.0's, applied the ECO and gave `SIGNOFF PASS
+imr_eco: 30 passed` with the lock, frozen, goals and record checks; every
+own check, the ECO's change and equivalence checks, the floorplan check and
+the hand-off check passed (runs/release_1.1.rst). runs/signoff.csv holds the
+figures of the recorded sign-off run of commit bc22e54, whose RTL, patches,
+ECO scripts and sign-off configuration are those of the release and whose
+figures the release run matched.
+
+**Release 1.0** is commit 4bb91b0. `make signoff-1.0` signs it off with its
+own configuration, signoff/imr.toml. A clean checkout of commit 3835221,
+whose RTL, constraints, flow and sign-off configuration are those of the
+release, gave `SIGNOFF PASS imr: 27 passed`, with every own check and the
+hand-off check (runs/signoff_closure.rst); the release run on a clean
+checkout of commit 4bb91b0 gave `SIGNOFF PASS imr: 29 passed` with the lock
+and record checks and the same routed DEF byte for byte (runs/release_1.0.rst).
+rtl/, tb/, constraints/, flow/ and signoff/imr.toml are still release 1.0's;
+release 1.1's RTL and bench are the patches in eco/, applied to a copy in the
+build folder.
 
 The hand-off (`make handoff`, described in doc/integration.rst) holds the
 GDS, the LEF abstract with the M8 and M9 supply straps as pins, Liberty at SS
-and FF, the routed netlist, SPEF of each corner and the SDC of each mode. The
+and FF, the routed netlist, SPEF of each corner and the SDC of each mode,
+written from the ECO layout; `make handoff-1.0` writes release 1.0's. The
 register map with the memory test's results on the RTL and the routed
-netlist is in doc/interface.rst.
+netlists is in doc/interface.rst.
 
 ## Targets and results
 
-Every figure comes from the closure run of commit 3835221 unless the last
-column names another. The macros have typical-only views and no layout, so
-macro paths, power and IR drop are estimates, and power and IR drop are
-conservative because the macros' power is counted about twice
+The table gives release 1.1, from the recorded sign-off run of commit bc22e54
+(runs/eco_1.1.rst), whose figures the release run of commit 5f17cb8
+repeated. Where release 1.0 differs, its figure from the closure run of
+commit 3835221 stands beside it; every other figure is the same in both
+releases, and figures that name a run of the ECO layout's own checks come
+from the same run of commit bc22e54. The macros have typical-only views and
+no layout, so macro paths, power and IR drop are estimates, and power and IR
+drop are conservative because the macros' power is counted about twice
 (runs/power.rst).
 
 | target | specification | measured | from |
 |---|---|---|---|
 | core_clk at SS, routed | 1.0 GHz, setup slack at least 0 | +9.7 ps in func and mbist, +162.4 ps in shift | sign-off slack |
-| hold, SS, TT and FF, routed | at least 0 | +9.0 ps (FF, a scan shift link) | sign-off slack |
+| hold, SS, TT and FF, routed | at least 0 | +9.0 ps (FF, a scan shift link); at SS +26.1 ps in 1.1, +28.6 ps in 1.0 | sign-off slack |
 | setup slack on macro paths, func SS | at least 30 ps | 223.3 ps | make check-macro-margin |
-| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 87,073 after synthesis (86,753 without buffers and ties); 102,914 placed with the tree and repair buffers | sign-off size, runs/cells.rst |
+| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 1.1: 87,262 after synthesis of the patched RTL, 102,916 in the layout with the tree and repair buffers; 1.0: 87,073 (86,753 without buffers and ties) and 102,914 | sign-off size, runs/cells.rst |
 | LANES | 4 to 6, nearest 50,000 cells | 4 (a fifth lane adds about 7,250 cells) | runs/synth_lanes4.rst |
 | outline | frozen at RTL freeze, 56,000 to 56,120 um2 | 193.32 x 289.98 um (56,059 um2) | sign-off goals |
 | utilization, routed | at most 70% | 62.2% of the core in cells and macros | make check-floorplan |
 | static IR drop | at most 3% per rail | VDD 1.72%, VSS 2.11% (estimate) | sign-off ir |
 | M9 straps | within the design rule manual (2 um) | two 2 um straps under each bump column | runs/ir_grid.rst |
-| power, workload at TT | recorded | 152.3 mW, 117.3 mW of it in the macros (conservative estimate) | sign-off power, runs/power.rst |
+| power, workload at TT | recorded | 152.3 mW, 117.3 mW of it in the macros (conservative estimate; 1.1 and 1.0 both 152.32 mW) | sign-off power, runs/power.rst |
 | clock tree, core_clk | reported | insertion 358 to 411 ps at SS, register skew 35.9 ps | make check-clock-tree |
 | latency, 16x16 CU | at most 240 cycles | 229, also at a CTU's top-left corner | bench latency16 |
 | interval, independent 16x16 CUs | at most 192 cycles | 192 | bench stream16 |
 | rec_ready low at a CTU's end | 84 to 98 cycles by the CTU's place, with no list in progress | at most 93 | every bench run |
-| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist, each macro's stuck bit on its own FAIL bit | bench mbist, make check-mbist-rows |
+| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist, each macro's stuck bit on its own FAIL bit; in 1.1 no FAIL bit of a good macro after a stop in any cycle | bench mbist, make check-mbist-rows, check-mbist-eco-rows |
 | SLVT share | at most 25% | 0% | make check-vt |
 | scan | 16 chains within 5% | 16 chains of 983 to 984 flops, 1 lockup latch; shift simulated through all | make check-scan |
 | capture hold between the trees | reported | +57.2 ps at FF | make check-capture-hold |
 | coverage | 90% lines and branches | 99.50% lines, 99.07% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 control | 86.7% (26) and 95% (19) | sign-off mutants, runs/mutants.rst |
-| routing | M1 to M7, no violation | M2 to M7, 0 router violations, DRC pass | sign-off routing, drc |
+| routing | M1 to M7, no violation | M2 to M7, 0 router violations, DRC pass; the ECO's five nets on M1 to M6 | sign-off routing, drc |
 | LVS | clean | pass (wires traced to pins; the kit has no LVS deck) | sign-off lvs |
+| ECO of 1.1 | cells and nets the patch needs, no cell moved, the rest of 1.0 kept | 2 cells added, 0 moved, resized or removed, 5 nets routed again; the frozen layers, outline, pins, clock tree and placement equal to 1.0's | sign-off frozen and goals, make eco-diff |
 
 ## Closed and open
 
-Closed: the specification (doc/) with the design review R1 to R31, the
+Closed: the specification (doc/) with the design review R1 to R38, the
 reference model and the self-checking bench (twelve runs, with index checks
 of the seven reads that synthesis flags in `make check-index`), the RTL,
 frozen at 4bdc5c1 with three later changes, each named in its commit (R20,
 R23, R24), constraints for func, mbist and shift and a mode of their own for
 the layout flow, synthesis, the layout to GDS with scan, clock tree and the
 supply grid, the hand-off views, the whole sign-off and the project's own
-checks.
+checks (release 1.0); the ECO flow, the memory test fix and the cases of a
+stop in every kind of cycle and of resets and mbist_en changes around a run,
+on the patched RTL and the ECO netlist, and the sign-off of the ECO layout
+(release 1.1).
 
 Open and known weak:
 
-- The cell count is 87,073 against the estimate of 50,000, with LANES at its
-  lowest value. Nothing was cut to reach the estimate.
+- The cell count is 87,262 (release 1.0: 87,073) against the estimate of
+  50,000, with LANES at its lowest value. Nothing was cut to reach the
+  estimate.
 - Setup (+9.7 ps) and hold (+9.0 ps) slack are positive but thin. The worst
   setup path, in u_flatpred, has a capture clock 49 ps earlier than its
   launch clock.
 - Four mutants of all logic and one of control survive, and each was shown
   equivalent by reasoning and runs (runs/mutants.rst). The writer's copy-end
   phase protects samples that no CU reads (mutant 21), and stays.
-- A stop of the memory test (mbist_en low) in the cycle of an element's first
-  read sets FAIL bits of good macros. The interface chapter states that the
-  FAIL bits are a result only while mbist_done is 1 (R31).
+- The ECO's equivalence check was seen to fail on a bad input only as an
+  inconclusive result: release 1.0's routed netlist against the patched RTL
+  ended without a proof and without a counterexample after 40 minutes
+  (runs/eco_1.1.rst). make counts that as a failure.
+- A run of the memory test does not go on after mbist_en returns to 1, and
+  DONE stays 0 if mbist_en falls after the last read but before mbist_done
+  rises (R33, R34); a core reset during a run keeps the old MBIST_STATUS in
+  the register port until the next status transfer, and a transfer that the
+  reset cuts may mix old and new bits in silicon, which no simulation shows
+  (R35). The interface chapter states each; none is changed in the RTL.
+- A list offered while mbist_en dips for a few cycles, a core reset that
+  falls in a status transfer and sign-off's gate-level bench runs were not
+  simulated (runs/mbist_stop_modes.rst, R38).
 - The index checks act only on the RTL, not in gate-level or mutant runs, and
   no run reaches edge banks 3 and 4 or entry 36 of top_even
   (runs/array_bounds.rst).
@@ -109,14 +146,24 @@ Not run or not judged:
 - Sign-off's DRC samples 116 of the die's 580 windows, and the macros are
   black boxes in DRC and LVS. The kit has no LVS deck, so LVS traces wires to
   pins without extracting devices.
-- Sign-off's RTL-to-netlist comparison of the routed netlist rests for 749
-  of 49,504 compare points on 20,000 random cycles. CI proves the placed
-  netlist, with its scan chains, equal to the RTL.
+- Sign-off's RTL-to-netlist comparison of the routed netlist rests for 750
+  of 49,504 compare points (749 in release 1.0) on 20,000 random cycles.
+  `make check-eco` proves the ECO's routed netlist equal to the patched RTL,
+  and CI proves release 1.0's placed netlist, with its scan chains, equal to
+  the RTL.
 - Glitch power, and power in the mbist and shift modes.
 - Timing of the block inside a chip, flat with the chip's own paths.
 - Abutment at the east edge, which the core and the line-buffer column reach
   (doc/integration.rst).
 - Antenna rules: the kit has none.
+- Sign-off uses one set of RC rules for both the slow and the fast corner,
+  so wire resistance and capacitance do not vary with the corner.
+- Sign-off's DRC leaves markers in 16 rules that the kit's own stock blocks
+  break too unjudged: 121,274 on release 1.0's layout and 121,280 in the
+  release run of 1.1 (runs/release_1.1.rst). They are not counted as
+  violations and were not examined one by one.
+- Crosstalk on the five nets that the ECO routed again, as for the rest of
+  the block.
 
 ## Using it
 
@@ -128,14 +175,18 @@ for the small pictures, ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the flow through placement with its checks, the early sign-off of the placed design and the equivalence of its netlist |
-| `make signoff` | from a clean checkout: synthesis, the layout to GDS in build/imr, the whole sign-off with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks, the floorplan check and the hand-off views |
-| `make synth`, `make place`, `make gds` | one stage and those before it, in build/imr or the BUILD given |
+| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the flow through placement with its checks, the early sign-off of the placed design and the equivalence of its netlist |
+| `make signoff` | release 1.1 from a clean checkout: synthesis and the layout of release 1.0 to GDS in build/imr, its check against release 1.0's digests, the patches, the patched synthesis and the ECO in build/eco, the whole sign-off of signoff/imr_eco.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on the ECO layout, the ECO's change list and equivalence, the floorplan check and the hand-off views |
+| `make signoff-1.0` | release 1.0 alone: the whole sign-off of signoff/imr.toml, the own checks, the floorplan check and release 1.0's hand-off views in build/imr. Not beside `make signoff`: each needs most of the machine's memory |
+| `make synth`, `make place`, `make gds` | one stage of release 1.0 and those before it, in build/imr or the BUILD given |
+| `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the RTL and bench in build/eco/src, its synthesis, and the ECO stage on the routed 1.0 database (eco/eco.tcl) to GDS in build/eco |
+| `make eco-diff`, `make check-eco`, `make check-1.0-layout` | the ECO layout against its change list; that, the equivalence of the ECO netlist with the patched RTL and the memory test rows of 1.1 on it; the rebuilt 1.0 layout against the release's digests |
+| `make eco-picture` | the ECO's corner of the routed layout (runs/eco_1.1_corner.png) |
 | `make routed-report` | the flow's own setup, hold and electrical figures of the routed layout in each mode |
-| `make handoff`, `make check-handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and each mode's SDC in build/imr/handoff, and their check against the routed DEF |
-| `make checks` | the project's own checks of targets that sign-off does not measure |
-| `make check-index` | every bench run again with the index checks bound into the writer and the loader |
-| `make doc-tables DOC_RUN=...` | the generated tables of the integration notes, from a routed build |
+| `make handoff`, `make handoff-1.0`, `make check-handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and each mode's SDC of release 1.1 in build/eco/handoff (of release 1.0 in build/imr/handoff), and their check against the routed DEF |
+| `make checks` | the project's own checks of targets that sign-off does not measure, on build/imr or the CHECKS_BUILD given |
+| `make check-index` | every bench run again with the index checks bound into the writer and the loader (`INDEX_DESIGN=eco/design.json` for the patched copy) |
+| `make doc-tables DOC_RUN=...` | the generated tables of the integration notes, from a routed build (build/eco or the DOC_BUILD given) |
 | `make placed-report picture routed-picture` | placed timing, M6 use, congestion and pictures |
 
 build/ may be a link to a folder outside the checkout. doc/index.rst lists
