@@ -66,6 +66,12 @@ netlist, SPEF and GDS, as for release 1.0.
      - untouched: the routed DEFs differ in these five nets only
        (``make eco-diff``)
 
+runs/eco_1.1_corner.png shows the 25 x 20 um around the two gates (``make
+eco-picture`` on the ECO layout of the release run of commit 5f17cb8): the
+cells, the two new gates and the five touched nets in yellow.
+
+.. image:: eco_1.1_corner.png
+
 Cells and nets that the patch needs: each of the two registers gains
 mbist_en in its next state, and each is loaded by a gate that loads nothing
 else, so one AND2 ahead of each register is the smallest change. No gate
