@@ -310,6 +310,12 @@ check-eco:
 	$(MAKE) --no-print-directory check-mbist-eco-rows CHECKS_BUILD=$(ECO_BUILD) SIM_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
+# a report of how the views of release 1.1 differ from those of release 1.0;
+# run make handoff and make handoff-1.0 first
+.PHONY: views-diff
+views-diff:
+	python3 tests/views_diff.py $(ECO_BUILD)/handoff $(BUILD)/handoff
+
 # the rebuilt layout of release 1.0 against the release's digests
 .PHONY: check-1.0-layout
 check-1.0-layout: $(BUILD)/final.gds

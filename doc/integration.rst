@@ -4,10 +4,83 @@ Integration
 The unit is delivered as one hard block, imr (cell imr_top), signed off on
 its own in ASAP7. Each decode core places one instance in R0, with its west
 edge towards the reconstruction block and its north edge towards the syntax
-parser. This chapter describes release 1.0 of the block. Its figures come
-from the closure run of commit 3835221 (runs/signoff_closure.rst) unless they
-name another run, and the tables that say so are generated from that run's
-routed DEF and reports by ``make doc-tables``.
+parser. This chapter describes release 1.1 of the block, which is the
+routed layout of release 1.0 with one functional ECO (Release 1.1, below).
+The boundary of the two releases is the same. Figures come from the closure
+run of commit 3835221 (runs/signoff_closure.rst), which signed off release
+1.0, unless they name another run, and the tables that say so are generated
+from that run's routed DEF and reports by ``make doc-tables``.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the memory test so that a stopped run compares no read
+that the macros did not receive (interface chapter, Stopped runs). The
+change was made on the routed database of release 1.0 by ``make eco``, and
+no other part of the layout was placed or routed again:
+
+* Two AND2 cells were added beside the memory test controller's read
+  pipeline registers, at (52.7, 198.5) and (51.3, 192.5) um, each in sites
+  that filler and decap cells held.
+* Five nets near the controller were routed again on M1 to M6. Every other
+  wire, every via and every shape on M7 to M9 is that of release 1.0.
+* No cell moved. The outline, the pins and their order, the clock tree and
+  the supply grid are those of release 1.0, as sign-off's frozen check
+  confirms against the 1.0 layout.
+
+The views of release 1.1 are written by ``make handoff`` from the ECO
+database into build/eco/handoff/ (``make handoff-1.0`` writes those of
+release 1.0 into build/imr/handoff/). Against release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - release 1.1 against release 1.0
+   * - LEF abstract
+     - the same byte for byte: outline, pins, supply pins and obstructions
+   * - SDC of func, mbist and shift
+     - the same byte for byte
+   * - netlist
+     - two AND2x2 cells (eco_mbist_stop_read, eco_mbist_stop_read_tpl) and
+       their two output nets added, and the D pins of read_d1 and
+       read_tpl_d1 moved onto them; nothing else
+   * - Liberty, SS and FF
+     - the same pins and the same 2,498 tables; 23 tables at SS and 21 at
+       FF differ, by at most 0.13 ps (the setup of rec_valid at SS) and
+       otherwise 0.04 ps or less
+   * - SPEF, SS and FF
+     - the two new nets added, and the parasitics of 842 nets differ; that
+       these are the touched nets and neighbours whose coupling changed was
+       not checked net by net
+   * - GDS
+     - 165,156,048 bytes against 165,154,386: the two cells, the fill
+       around them and the five nets' wires
+
+``make views-diff`` (tests/views_diff.py) reads both sets of views and gives
+these figures; they come from the release run of commit 5f17cb8 and ``make
+signoff-1.0`` on the same build, so both sets of parasitics are sign-off's
+extraction. The ports, their timing budgets and the supply pins are
+unchanged, so a chip that integrates release 1.0 takes release 1.1 with new
+views and no change of its own floorplan or constraints.
+
+ECO flow
+~~~~~~~~
+
+``make signoff`` rebuilds the layout of release 1.0 from the frozen RTL,
+constraints and flow, checks it against the release's digests, and then
+applies the ECO: eco/eco.tcl loads a copy of the 1.0 database, applies the
+netlist edit (eco/mbist_stop_edit.tcl), places each new cell in the free
+sites nearest to its load, destroys the wires of the touched nets only,
+routes them with the incremental global router and the detailed router, and
+fills the sites left free. The flow's final report and GDS steps then write
+the ECO database, DEF, netlist, SPEF and GDS into build/eco. The RTL and the
+testbench of release 1.1 are release 1.0's with the patches of eco/, which
+``make eco-src`` applies to a copy in build/eco/src. A later change is made
+the same way, with a patch, a netlist edit and its change list
+(eco/mbist_stop_changes.txt, which ``make eco-diff`` holds the ECO layout
+to). runs/eco_1.1.rst records the ECO.
 
 Outline
 -------

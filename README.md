@@ -35,7 +35,10 @@ ECO scripts and sign-off configuration are those of the release and whose
 figures the release run matched.
 
 **Release 1.0** is commit 4bb91b0. `make signoff-1.0` signs it off with its
-own configuration, signoff/imr.toml. A clean checkout of commit 3835221,
+own configuration, signoff/imr.toml: on the 1.0 layout that the release run
+of 1.1 rebuilt, `make signoff-1.0 SIGNOFF_MODE=--release` gave `SIGNOFF PASS
+imr: 29 passed` with every own check and the hand-off check
+(runs/release_1.1.rst). A clean checkout of commit 3835221,
 whose RTL, constraints, flow and sign-off configuration are those of the
 release, gave `SIGNOFF PASS imr: 27 passed`, with every own check and the
 hand-off check (runs/signoff_closure.rst); the release run on a clean
@@ -181,6 +184,7 @@ for the small pictures, ImageMagick.
 | `make synth`, `make place`, `make gds` | one stage of release 1.0 and those before it, in build/imr or the BUILD given |
 | `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the RTL and bench in build/eco/src, its synthesis, and the ECO stage on the routed 1.0 database (eco/eco.tcl) to GDS in build/eco |
 | `make eco-diff`, `make check-eco`, `make check-1.0-layout` | the ECO layout against its change list; that, the equivalence of the ECO netlist with the patched RTL and the memory test rows of 1.1 on it; the rebuilt 1.0 layout against the release's digests |
+| `make views-diff` | a report of how the views of build/eco/handoff differ from those of build/imr/handoff (tests/views_diff.py; not a check) |
 | `make eco-picture` | the ECO's corner of the routed layout (runs/eco_1.1_corner.png) |
 | `make routed-report` | the flow's own setup, hold and electrical figures of the routed layout in each mode |
 | `make handoff`, `make handoff-1.0`, `make check-handoff` | GDS, LEF, SS and FF Liberty, netlist, SPEF and each mode's SDC of release 1.1 in build/eco/handoff (of release 1.0 in build/imr/handoff), and their check against the routed DEF |
