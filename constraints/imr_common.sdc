@@ -1,11 +1,17 @@
 # times in ps and loads in fF, the units of the kit's Liberty
 
 # clocks
+# The functional core period is 1000 ps, or the speed grade's when its set
+# gives imr_core_period. The bounds on the crossings and on core_rst_n follow
+# it in every mode.
+if {![info exists imr_core_period]} {
+  set imr_core_period 1000
+}
 if {$imr_mode in {shift capture}} {
   set core_period 10000
   set cfg_period 10000
 } else {
-  set core_period 1000
+  set core_period $imr_core_period
   set cfg_period 5000
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -119,7 +125,7 @@ set_output_delay {*}$core_edge -min 0 $test_outputs
 
 # resets
 # core_rst_n asserts asynchronously into its synchronizer and the core handshake outputs, so it is bounded to one core period
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $imr_core_period -from [get_ports core_rst_n]
 # cfg_rst_n likewise into its synchronizer and cfg_ack, bounded to one cfg_clk period
 set_max_delay -ignore_clock_latency 5000 -from [get_ports cfg_rst_n]
 # reset assertion is asynchronous and its release passes two flops, so it has no hold check
@@ -128,9 +134,9 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 # crossings between core_clk and cfg_clk
 if {$imr_mode ni {shift capture}} {
   # the clocks are asynchronous, and every path from cfg_clk ends in a synchronizer or in a word held under a synchronized request, so it is bounded to one core period
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  set_max_delay -ignore_clock_latency $imr_core_period -from [get_clocks cfg_clk] -to [get_clocks core_clk]
   # the same holds for synchronized acknowledges and status words towards cfg_clk
-  set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+  set_max_delay -ignore_clock_latency $imr_core_period -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 }
 if {$imr_mode in {func mbist}} {
   # a bounded crossing has no hold relation between the two clocks

@@ -1,0 +1,3 @@
+set imr_core_period 909
+set imr_mode capture
+source [file join [file dirname [info script]] imr_common.sdc]
