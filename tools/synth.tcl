@@ -37,7 +37,11 @@ set_design_rules -same_polarity
 set_reset_inputs {core_rst_n cfg_rst_n}
 
 read_rtl -top imr_top $sources
-read_sdc -read_dir /opt/signoff constraints/imr_func.sdc
+set sdc constraints/imr_func.sdc
+if {[info exists ::env(IMR_SYNTH_SDC)] && $::env(IMR_SYNTH_SDC) ne ""} {
+  set sdc $::env(IMR_SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $reports/stages
 
