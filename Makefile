@@ -1,4 +1,12 @@
 BUILD ?= build/imr
+# the level that a run builds: release 1.0 unless the grade's targets give the grade's files
+FLOW_CONFIG ?= flow/config.mk
+SDC_SET ?= imr
+DESIGN_JSON ?= design.json
+FLOW_EXTRA ?=
+SYNTH_VTS ?=
+EQUIV_VTS ?=
+CORE_PERIOD_PS ?= 1000
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 export LAYOUT_BUILD := $(abspath $(BUILD))
@@ -21,7 +29,7 @@ include tools/checks.mk
 
 # The stages below are judged by their inputs' content, so the flow's own make
 # is told to take its copy of the netlist as up to date.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(WORK) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: all floorplan place cts route gds ci-flow ci-checks placed-report picture routed-picture check-floorplan FORCE
@@ -34,7 +42,7 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/config.mk flow/rc.tcl tools/flow.mk
+FLOW_COMMON := $(sort $(FLOW_CONFIG) flow/config.mk flow/rc.tcl tools/flow.mk $(FLOW_EXTRA))
 $(eval $(call stamp,netlist,$(NETLIST) $(wildcard constraints/*.sdc) $(FLOW_COMMON)))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON)))
 $(eval $(call stamp,place,flow/pins.tcl flow/scan_stitch.tcl $(FLOW_COMMON)))
@@ -44,7 +52,7 @@ $(eval $(call stamp,cts,flow/cts_setup.tcl flow/cts_repair.tcl $(wildcard constr
 # the flow reads the layout constraints through one absolute path, since it copies the file it is given
 $(BUILD)/flow.sdc: FORCE
 	@mkdir -p $(BUILD)
-	@echo "source $(CURDIR)/constraints/imr_flow.sdc" > $@.new
+	@echo "source $(CURDIR)/constraints/$(SDC_SET)_flow.sdc" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages, each from the saved database of the one before
@@ -95,7 +103,7 @@ ci-flow: ci-checks check-floorplan
 
 ci-checks: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
-	  CHECK_ODB=$< FLOW_SDC=$(CURDIR)/constraints/imr_func.sdc LAYOUT_SDC=$(CURDIR)/constraints/imr_flow.sdc
+	  CHECK_ODB=$< FLOW_SDC=$(CURDIR)/constraints/$(SDC_SET)_func.sdc LAYOUT_SDC=$(CURDIR)/constraints/$(SDC_SET)_flow.sdc
 
 # floorplan and scan targets on the placed design
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.odb.def
@@ -106,9 +114,11 @@ check-floorplan: $(CHECK_DEF)
 # placed timing at the slow corner in functional mode, and a first global route
 placed-report: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/placed_report.tcl RUN_LOG_NAME_STEM=placed_report \
-	  REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/imr_func.sdc REPORT_DIR=$(LAYOUT_BUILD)/placed_report
+	  REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/$(SDC_SET)_func.sdc REPORT_DIR=$(LAYOUT_BUILD)/placed_report
 	python3 flow/congestion_map.py $(LAYOUT_BUILD)/placed_report/congestion.rpt $(LAYOUT_BUILD)/placed_report/macros.txt \
 	  $(word 3,$(DIE)) $(word 4,$(DIE)) $(LAYOUT_BUILD)/placed_report/congestion.png
+	python3 flow/ends_by_unit.py $(LAYOUT_BUILD)/placed_report/setup_near.rpt \
+	  | tee $(LAYOUT_BUILD)/placed_report/ends_by_unit.txt
 
 # picture of the placed design
 # Cells narrower than a pixel are left out of the picture, so 0.27 um a pixel
@@ -128,8 +138,8 @@ routed-picture: $(BUILD)/final.gds
 # bench of release 1.1 on its patched RTL, the flow through placement with its
 # checks, the early sign-off on the placed design and the equivalence of the
 # placed netlist; the last line counts the steps
-CI_STEPS := ci-function check-index ci-eco ci-flow place ci-early equiv-placed
-.PHONY: ci ci-function ci-early ci-eco
+CI_STEPS := ci-function check-index ci-eco ci-grade grade-ci-flow grade-place grade-ci-early grade-equiv-placed
+.PHONY: ci ci-function ci-early ci-eco ci-grade
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
@@ -145,8 +155,14 @@ ci-function:
 ci-eco: $(ECO_SRC)/applied $(ECO_BUILD)/src_bench/applied
 	signoff run signoff/imr_eco.toml --only design,bench --out $(BUILD)/signoff-eco-function
 
+SIGNOFF_CONFIG ?= signoff/imr.toml
 ci-early: $(RESULTS)/3_place.odb.def
-	signoff run signoff/imr.toml --early $< --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
+
+# release 2.0: the bench and the index checks on the grade's RTL
+ci-grade: $(GRADE_SRC)/applied
+	signoff run signoff/imr_1g1.toml --only design,bench --out $(BUILD)/signoff-grade-function
+	$(MAKE) --no-print-directory check-index INDEX_DESIGN=grade/design.json CHECKS_OUT=$(GRADE_BUILD)/checks
 
 # routed timing in each mode, on the flow's own extraction
 ROUTED_MODES := func mbist shift
@@ -154,8 +170,13 @@ ROUTED_MODES := func mbist shift
 routed-report: $(RESULTS)/6_final.odb
 	for mode in $(ROUTED_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/routed_report.tcl RUN_LOG_NAME_STEM=routed_report_$$mode \
-	    REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/imr_$$mode.sdc REPORT_DIR=$(LAYOUT_BUILD)/routed_report/$$mode || exit 1; \
+	    REPORT_ODB=$< REPORT_SDC=$(CURDIR)/constraints/$(SDC_SET)_$$mode.sdc REPORT_DIR=$(LAYOUT_BUILD)/routed_report/$$mode || exit 1; \
 	done
+	for mode in $(ROUTED_MODES); do \
+	  python3 flow/ends_by_unit.py $(LAYOUT_BUILD)/routed_report/$$mode/setup_near.rpt \
+	    > $(LAYOUT_BUILD)/routed_report/$$mode/ends_by_unit.txt || exit 1; \
+	done
+	cat $(LAYOUT_BUILD)/routed_report/func/ends_by_unit.txt
 	head -n 2 $(LAYOUT_BUILD)/routed_report/*/setup.rpt $(LAYOUT_BUILD)/routed_report/*/hold.rpt $(LAYOUT_BUILD)/routed_report/*/ends.rpt
 
 # hand-off views of a routed database: release 1.1's (build/eco) unless
@@ -167,7 +188,7 @@ HANDOFF_BUILD ?= $(ECO_BUILD)
 HANDOFF_RESULTS := $(abspath $(HANDOFF_BUILD))/flow/results/asap7/imr/base
 HANDOFF := $(abspath $(HANDOFF_BUILD))/handoff
 SIGNOFF_SPEF := $(abspath $(HANDOFF_BUILD))/signoff/parasitics
-HANDOFF_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+HANDOFF_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(HANDOFF_BUILD))/flow run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HANDOFF_DIR=$(HANDOFF) \
   HANDOFF_ODB=$(HANDOFF_RESULTS)/6_final.odb
 .PHONY: handoff handoff-1.0 check-handoff
@@ -186,11 +207,11 @@ handoff: $(HANDOFF_BUILD)/final.gds
 	  fi; \
 	done
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ss CORNERS=slow HANDOFF_VIEW=imr_ss.lib \
-	  HANDOFF_SPEF=$(HANDOFF)/imr_ss.spef HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
+	  HANDOFF_SPEF=$(HANDOFF)/imr_ss.spef HANDOFF_SDC=$(CURDIR)/constraints/$(SDC_SET)_func.sdc
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_ff CORNERS=fast HANDOFF_VIEW=imr_ff.lib \
-	  HANDOFF_SPEF=$(HANDOFF)/imr_ff.spef HANDOFF_SDC=$(CURDIR)/constraints/imr_func.sdc
+	  HANDOFF_SPEF=$(HANDOFF)/imr_ff.spef HANDOFF_SDC=$(CURDIR)/constraints/$(SDC_SET)_func.sdc
 	for mode in func mbist shift; do \
-	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=$(CURDIR)/constraints/imr_$$mode.sdc || exit 1; \
+	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_$$mode HANDOFF_VIEW=sdc HANDOFF_SDC=$(CURDIR)/constraints/$(SDC_SET)_$$mode.sdc || exit 1; \
 	done
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_lef HANDOFF_VIEW=imr.lef
 	$(MAKE) --no-print-directory check-handoff HANDOFF_BUILD=$(HANDOFF_BUILD)
@@ -201,7 +222,7 @@ handoff-1.0:
 
 # each view read back against the routed DEF
 check-handoff:
-	python3 tests/check_handoff.py $(HANDOFF_BUILD)/final.def $(HANDOFF) > $(HANDOFF_BUILD)/check_handoff.log 2>&1; \
+	python3 tests/check_handoff.py $(HANDOFF_BUILD)/final.def $(HANDOFF) $(SDC_SET) $(CORE_PERIOD_PS) > $(HANDOFF_BUILD)/check_handoff.log 2>&1; \
 	  status=$$?; cat $(HANDOFF_BUILD)/check_handoff.log; exit $$status
 
 # tables of the integration notes, from the routed DEF and the clock tree check
@@ -211,16 +232,33 @@ DOC_BUILD ?= $(ECO_BUILD)
 doc-tables:
 	python3 doc/tables.py --def $(DOC_BUILD)/final.def --checks $(DOC_BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
 
-# The whole sign-off of release 1.1 (make signoff) rebuilds the layout of
-# release 1.0, applies the ECO, runs signoff/imr_eco.toml and then the
-# project's own checks on the ECO layout. make signoff-1.0 signs off release
-# 1.0 alone with signoff/imr.toml. Each needs most of the machine's memory, so
-# they run one after the other. Every step runs, and any failure fails.
+# make signoff builds and signs off release 2.0, the 1.1 GHz grade: the layout
+# of release 1.0, which the grade's frozen check starts from, and its check
+# against the release's digests, the grade's layout, the whole sign-off of
+# signoff/imr_1g1.toml, the project's own checks, the memory test rows of
+# release 1.1 and the proof of the routed netlist, the floorplan check and
+# the hand-off views. make signoff-1.1 signs off release 1.1 (the ECO layout
+# with signoff/imr_eco.toml) and make signoff-1.0 release 1.0 alone. Each
+# needs most of the machine's memory, so they run one after the other. Every
+# step runs, and any failure fails.
 # A release run (SIGNOFF_MODE=--release) records nothing, so that its figures
 # are held to those of runs/signoff.csv.
 SIGNOFF_MODE ?= --record
-.PHONY: signoff signoff-1.0
-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+.PHONY: signoff signoff-1.1 signoff-1.0
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory check-1.0-layout || status=1; \
+	$(MAKE) --no-print-directory grade-gds grade-synth || status=1; \
+	signoff run signoff/imr_1g1.toml -j 8 $(SIGNOFF_MODE) --out $(GRADE_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory grade-check-mbist-eco-rows SIM_NETLIST=$(GRADE_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
+	$(MAKE) --no-print-directory grade-equiv-routed || status=1; \
+	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(GRADE_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory grade-handoff HANDOFF_BUILD=$(GRADE_BUILD) || status=1; \
+	exit $$status
+
+signoff-1.1: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	@status=0; \
 	signoff run signoff/imr_eco.toml -j 8 $(SIGNOFF_MODE) --out $(ECO_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory checks CHECKS_BUILD=$(ECO_BUILD) || status=1; \
@@ -332,3 +370,27 @@ eco-picture: $(ECO_BUILD)/final.gds
 	convert $(ECO_BUILD)/eco_corner.png -resize 50% -colors 32 $(ECO_BUILD)/eco_corner_small.png
 
 include tools/eco.mk
+
+# Release 2.0, the 1.1 GHz grade: release 1.1's RTL and bench with the
+# grade's own RTL patches in a copy under build/1g1/src, built by the stages
+# above with the grade's flow configuration and constraints (make grade-gds,
+# grade-place and so on).
+GRADE_BUILD := build/1g1
+GRADE_SRC := $(GRADE_BUILD)/src
+GRADE_RTL_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_SOURCES := $(wildcard rtl/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(GRADE_RTL_PATCHES)
+GRADE_FLOW_FILES :=
+GRADE_VARS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1g1.mk SDC_SET=imr_1g1 DESIGN_JSON=grade/design.json \
+  FLOW_EXTRA="$(GRADE_FLOW_FILES)" EQUIV_VTS="LVT RVT SLVT" CORE_PERIOD_PS=909 SIGNOFF_CONFIG=signoff/imr_1g1.toml
+
+.PHONY: grade-src
+grade-src: $(GRADE_SRC)/applied
+
+$(GRADE_SRC)/applied: $(GRADE_SOURCES)
+	$(call eco_copy,$(GRADE_SRC),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(GRADE_RTL_PATCHES))
+	sha256sum $(GRADE_SOURCES) > $@
+
+$(GRADE_SRC)/rtl/%.sv $(GRADE_SRC)/tb/%.sv: $(GRADE_SRC)/applied ;
+
+grade-%: $(GRADE_SRC)/applied
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*

@@ -16,6 +16,9 @@ report_checks -path_delay max -corner slow -group_path_count 20 -format end > $o
 report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 3 -fields {fanout capacitance} -digits 1 > $out/setup_paths.rpt
 report_worst_slack -min > $out/hold_slack.rpt
 
+# setup ends within 150 ps, for the counts by unit
+report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 150 -format end > $out/setup_near.rpt
+
 # first global route
 source $::env(FASTROUTE_TCL)
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -allow_congestion -verbose

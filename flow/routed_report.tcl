@@ -20,6 +20,7 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scene $corner -group_path_count 20 -format end > $out/hold_$corner.rpt
 }
 report_checks -path_delay min -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $out/hold_paths.rpt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 150 -format end > $out/setup_near.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 # end counts

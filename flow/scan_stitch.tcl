@@ -202,6 +202,27 @@ foreach unit $ordered {
   }
 }
 
+# The grade's last chain starts and ends on core_clk flops, because a
+# cfg_clk flop next to a scan port would make a crossing out of the port's
+# core_clk budget. Its flops of the other domain go after its first core_clk
+# flop, with that flop's synchronizer stages, and each domain keeps its order.
+if {[info exists ::env(SCAN_END_DOMAIN)]} {
+  set own {}
+  set other {}
+  foreach flop $chain {
+    if {[clock_domain $flop] eq $::env(SCAN_END_DOMAIN)} {
+      lappend own $flop
+    } else {
+      lappend other $flop
+    }
+  }
+  set first 1
+  while {$first < [llength $own] && ([info exists first_stage([lindex $own $first-1])] || [info exists follows([lindex $own $first])])} {
+    incr first
+  }
+  set chain [concat [lrange $own 0 $first-1] $other [lrange $own $first end]]
+}
+
 # the last chain has no cut to move, so a lone first stage at its end trades places with a plain flop of its domain
 set last [expr {[llength $chain] - 1}]
 if {[info exists first_stage([lindex $chain end])]} {

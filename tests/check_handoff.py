@@ -53,9 +53,14 @@ def rect_text(rect):
 
 
 # routed DEF: die, signal pins and the supply straps on M8 and M9
+# the constraint set and its functional core period: release 1.0's unless given
 def_path, handoff = sys.argv[1], sys.argv[2]
-views = ["imr.gds", "imr.lef", "imr_ss.lib", "imr_ff.lib", "imr.v", "imr_ss.spef", "imr_ff.spef", "spef.txt",
-         "imr_func.sdc", "imr_mbist.sdc", "imr_shift.sdc"]
+sdc_set = sys.argv[3] if len(sys.argv) > 3 else "imr"
+if len(sys.argv) > 4:
+    for mode in ("func", "mbist"):
+        MODES[mode]["core_clk"] = int(sys.argv[4])
+views = ["imr.gds", "imr.lef", "imr_ss.lib", "imr_ff.lib", "imr.v", "imr_ss.spef", "imr_ff.spef", "spef.txt"] + \
+    ["%s_%s.sdc" % (sdc_set, mode) for mode in MODES]
 missing = [view for view in views if not os.path.isfile(os.path.join(handoff, view))]
 if missing or not os.path.isfile(def_path):
     print("FAIL handoff views: missing %s" % ", ".join(missing + ([def_path] if not os.path.isfile(def_path) else [])))
@@ -262,7 +267,7 @@ for line in open(os.path.join(handoff, "spef.txt")):
 
 # constraints: each mode's clocks and held pins
 for mode, expected in MODES.items():
-    path = os.path.join(handoff, "imr_%s.sdc" % mode)
+    path = os.path.join(handoff, "%s_%s.sdc" % (sdc_set, mode))
     text = open(path).read()
     found = {}
     for clock in ("core_clk", "cfg_clk"):
@@ -273,7 +278,7 @@ for mode, expected in MODES.items():
         found[port] = int(match.group(1)) if match else None
     print("read %s: %s" % (path, ", ".join("%s %s" % item for item in found.items())))
     if found != expected:
-        fail("imr_%s.sdc does not hold the mode's clocks and pins" % mode)
+        fail("%s_%s.sdc does not hold the mode's clocks and pins" % (sdc_set, mode))
 
 
 # layout: the top cell, and the macros as the empty cells that the chip fills

@@ -25,7 +25,7 @@ MARGIN_DEF ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def $(CHECKS_RESULTS)
 CLOCK_DEF ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_RESULTS)/4_cts.odb.def)
 SCAN_INPUT ?= $(firstword $(wildcard $(CHECKS_BUILD)/final.def) $(CHECKS_BUILD)/placed.v)
 SIM_NETLIST ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.v) $(CHECKS_BUILD)/synth.v)
-CAPTURE_SDC ?= constraints/imr_capture.sdc
+CAPTURE_SDC ?= constraints/$(SDC_SET)_capture.sdc
 
 # parasitics: a routed layout is read with the sign-off run's SPEF, an earlier one is estimated from placement
 CHECKS_SPEF := $(CHECKS_BUILD)/signoff/parasitics
@@ -35,7 +35,7 @@ CLOCK_SPEF_FF ?= $(if $(wildcard $(CHECKS_BUILD)/final.def),$(wildcard $(CHECKS_
 
 CHECKS_OPENROAD := openroad -no_init -no_splash -exit
 CHECKS_TIMING_ENV := PLATFORM_DIR=$(CHECKS_KIT) CHECK_LEFS="$(CHECKS_LEFS)" \
-  CHECK_SDC=constraints/imr_func.sdc CHECK_RC=flow/rc.tcl
+  CHECK_SDC=constraints/$(SDC_SET)_func.sdc CHECK_RC=flow/rc.tcl
 
 .PHONY: checks check-vt check-macro-margin check-clock-tree check-capture-hold check-scan-chains
 

@@ -1,0 +1,95 @@
+{
+  "top": "imr_top",
+  "files": [
+    "build/1g1/src/rtl/imr_pkg.sv",
+    "build/1g1/src/rtl/imr_sync.sv",
+    "build/1g1/src/rtl/imr_rst_sync.sv",
+    "build/1g1/src/rtl/imr_icg.sv",
+    "build/1g1/src/rtl/imr_sram_lb.sv",
+    "build/1g1/src/rtl/imr_sram_store.sv",
+    "build/1g1/src/rtl/imr_sram_tpl.sv",
+    "build/1g1/src/rtl/imr_collar_sp.sv",
+    "build/1g1/src/rtl/imr_collar_rf.sv",
+    "build/1g1/src/rtl/imr_mbist.sv",
+    "build/1g1/src/rtl/imr_memories.sv",
+    "build/1g1/src/rtl/imr_regs.sv",
+    "build/1g1/src/rtl/imr_writer.sv",
+    "build/1g1/src/rtl/imr_loader.sv",
+    "build/1g1/src/rtl/imr_flatpred.sv",
+    "build/1g1/src/rtl/imr_lane.sv",
+    "build/1g1/src/rtl/imr_sorter.sv",
+    "build/1g1/src/rtl/imr_seq.sv",
+    "build/1g1/src/rtl/imr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "imr_tb",
+    "files": [
+      "model/imr_model_pkg.sv",
+      "build/1g1/src/tb/imr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency16,stream16",
+      "+test=edges",
+      "+test=narrow",
+      "+test=ctu_row",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=core_reset,mbist_core_reset",
+      "+test=cfg_reset,cfg_copy_reset,mbist_cfg_reset",
+      "+test=registers,mbist_restart,mbist_abort,mbist_first_cu,mbist_during_cu,mbist_reenable",
+      "+test=mbist,mbist_stop_fault +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
+      "+test=mbist_macros,mbist_stop +fault_each_ns=1000 +fault_turn_ns=3000"
+    ]
+  },
+  "spec": "doc/function.rst",
+  "model": "model/imr_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config_1g1.mk",
+    "sdc": [
+      "constraints/imr_1g1_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
