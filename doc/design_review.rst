@@ -14,7 +14,9 @@ of the first signed-off layout and its records, and from the tests written
 for them. R24 and R31 were found by bench probes during that work. R32 to R38
 come from the memory test cases of release 1.1: a stop in every kind of cycle
 of a run, and resets and changes of mbist_en around a run, each simulated on
-the patched copy and on release 1.0.
+the patched copy and on release 1.0. G1 to G4 come from a review of the plan
+of release 2.0, the 1.1 GHz grade, made with the requirements, the grade's
+limits, the bench and the grade's plan.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -413,3 +415,43 @@ finding. Results are recorded in runs/.
      - None in the RTL. The interface chapter states it with the outcome of
        R37.
      - mbist_reenable (no list is offered in the window)
+   * - G1
+     - An open-items row of ``*`` would open every level, not only the grade.
+       A row for release 1.0's setup slack in func at SS would then pass the
+       lock check, and release 1.0's sign-off would end open with exit 0, so
+       make signoff-1.0 would still pass.
+     - high
+     - The open-items list admits only the grade's items (``imr_1g1*``).
+       Releases 1.0 and 1.1 may list only rows for faults of the sign-off
+       command itself.
+     - sign-off lock check; make signoff-1.0 and make signoff-1.1 in the
+       release 2.0 run
+   * - G2
+     - The bounds on the clock crossings and on core_rst_n are 1,000 ps with
+       the reason of one core period. Kept at 909 ps periods, they would be
+       1.1 periods. Bound at the period, the path from u_regs.copy_height4
+       on cfg_clk to scan_out[15] falls from +28.0 ps to about -63 ps.
+     - medium
+     - The grade's constraints come from release 1.0's with the core period
+       as their only input, and the bounds follow it. The last scan chain
+       starts on its cfg_clk flops and ends on a core_clk flop, so no cfg_clk
+       flop drives a scan output.
+     - sign-off slack of the grade in func and mbist; runs/grade_1g1.rst
+   * - G3
+     - The bench bounds rec_ready low at a CTU's end by 84, 92, 95 or 98
+       cycles. The writer's copy issues a store read only after the previous
+       read's last select, so a register added in that loop costs a cycle per
+       read: 89 to 90 cycles in CTU 0 and 97 to 99 in an inner CTU.
+     - medium
+     - The CTU-end bound is kept with interval, latency and memory test
+       cycles by any retiming of the grade. The copy's read loop is not
+       retimed.
+     - every run of the bench on the grade's RTL
+   * - G4
+     - A pin check of the project's own would repeat a check that sign-off
+       makes.
+     - low
+     - The grade's sign-off configuration holds a frozen table against
+       release 1.0's routed layout: ports, pins, pin order and outline, and
+       the M8, V8 and M9 layers.
+     - sign-off frozen check in the grade's run
