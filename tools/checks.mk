@@ -81,6 +81,8 @@ INDEX_SOURCES = $(wildcard tb/models/*.sv) \
   $(shell python3 -c 'import json; d = json.load(open("$(INDEX_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
   tb/imr_index_check.sv
 INDEX_EXTRA ?=
+# the bench's time precision, fine enough for half of the grade's 0.909 ns period
+INDEX_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("$(INDEX_DESIGN)"))["bench"].get("timescale", "1ns/1ps"))')
 
 .PHONY: check-index
 
@@ -94,7 +96,7 @@ check-index:
 	@status=0; while read -r run; do \
 	  name=$$(echo "$$run" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g'); \
 	  log=$(CHECKS_OUT)/index/$$name.log; \
-	  poppy sim --timescale 1ns/1ps $(INDEX_SOURCES) $(INDEX_EXTRA) --top imr_tb $$run $(CHECKS_PLUSARGS) \
+	  poppy sim --timescale $(INDEX_TIMESCALE) $(INDEX_SOURCES) $(INDEX_EXTRA) --top imr_tb $$run $(CHECKS_PLUSARGS) \
 	    < /dev/null > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^ERROR\|BENCH FAIL' $$log; then \
 	    echo "index checks held in run $$name"; \

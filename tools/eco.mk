@@ -15,3 +15,10 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/applied tools/synth.tcl tools/kit.tcl constrain
 .PHONY: eco-equiv
 eco-equiv: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	EQUIV_BUILD=$(ECO_BUILD) tclsh tools/equiv.tcl $(ECO_RESULTS)/6_final.v eco $(ECO_RTL_FILES)
+
+# the same proof on a copy of the ECO netlist with one gate input on a wrong net
+# (tests/cases/eco_wrong_net.tcl), which passes only when that is refuted with a counterexample
+.PHONY: eco-equiv-bad
+eco-equiv-bad: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	tclsh tests/cases/eco_wrong_net.tcl $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/eco_wrong_net.v
+	EQUIV_BUILD=$(ECO_BUILD) EQUIV_EXPECT=refuted tclsh tools/equiv.tcl $(ECO_BUILD)/eco_wrong_net.v eco_wrong_net $(ECO_RTL_FILES)

@@ -1,6 +1,7 @@
 #!/usr/bin/env tclsh
 # tclsh tools/equiv.tcl NETLIST NAME [SOURCES..], from the repository's root.
-# Exits 0 only when eqcheck proves NETLIST equal to the RTL.
+# Exits 0 only when eqcheck proves NETLIST equal to the RTL, or with
+# EQUIV_EXPECT=refuted only when eqcheck refutes it with a counterexample.
 package require json
 
 set netlist [file normalize [lindex $argv 0]]
@@ -76,9 +77,15 @@ puts $job "threads: 4"
 puts $job "budget_wall_s: 3600"
 puts $job "report_json: '$work/report.json'"
 puts $job "log_file: '$work/eqcheck.log'"
+set refute [expr {[info exists ::env(EQUIV_EXPECT)] && $::env(EQUIV_EXPECT) eq "refuted"}]
+if {$refute} {
+  puts $job "trace_vcd: '$work/difference.vcd'"
+}
 close $job
 
+# clear the last run's report, which the refutation check would otherwise read
 cd $build
+file delete $work/report.json $work/eqcheck.log $work/difference.vcd
 set status [catch {exec eqcheck --config $work/job.yaml >@ stdout 2>@ stderr} message options]
 set code 0
 if {$status} {
@@ -89,4 +96,33 @@ if {$status} {
   }
   puts stderr "eqcheck exit $code: $message"
 }
-exit $code
+if {!$refute} {
+  exit $code
+}
+
+# a refutation needs the non-equivalent verdict, its exit code and a difference
+# The report is read rather than exit 1 alone, because a crash or a failed reference also ends with exit 1.
+set report {}
+if {[file exists $work/report.json]} {
+  set channel [open $work/report.json]
+  set report [json::json2dict [read $channel]]
+  close $channel
+}
+set verdict none
+if {[dict exists $report verdict]} {
+  set verdict [dict get $report verdict]
+}
+set differences {}
+if {[dict exists $report comparison differences]} {
+  set differences [dict get $report comparison differences]
+}
+foreach difference $differences {
+  puts "difference at [dict get $difference candidate] in frame [dict get $difference frames]"
+}
+if {$code == 1 && $verdict eq "NOT-EQUIVALENT" && [dict get $report exit_code] == 1
+    && [dict get $report comparison difference_kind] eq "refuted" && [llength $differences]} {
+  puts "refuted as expected: $verdict, exit $code, waves in $build/$work/difference.vcd"
+  exit 0
+}
+puts stderr "expected a refutation, got $verdict with exit $code"
+exit 1
