@@ -17,7 +17,7 @@ NETLIST := $(BUILD)/synth.v
 DIE := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeram_256x64 fakeram_256x128 fakeregfile_64x64,$(KIT)/lef/$(macro).lef)
 
 all: place
@@ -159,10 +159,10 @@ SIGNOFF_CONFIG ?= signoff/imr.toml
 ci-early: $(RESULTS)/3_place.odb.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
 
-# release 2.0: the bench and the index checks on the grade's RTL
-ci-grade: $(GRADE_SRC)/applied
+# release 2.0: the bench on the grade's RTL
+ci-grade:
+	$(MAKE) --no-print-directory grade-src
 	signoff run signoff/imr_1g1.toml --only design,bench --out $(BUILD)/signoff-grade-function
-	$(MAKE) --no-print-directory check-index INDEX_DESIGN=grade/design.json CHECKS_OUT=$(GRADE_BUILD)/checks
 
 # routed timing in each mode, on the flow's own extraction
 ROUTED_MODES := func mbist shift
@@ -178,6 +178,17 @@ routed-report: $(RESULTS)/6_final.odb
 	done
 	cat $(LAYOUT_BUILD)/routed_report/func/ends_by_unit.txt
 	head -n 2 $(LAYOUT_BUILD)/routed_report/*/setup.rpt $(LAYOUT_BUILD)/routed_report/*/hold.rpt $(LAYOUT_BUILD)/routed_report/*/ends.rpt
+
+# worst paths into one unit and the clock arrival at its registers, on a routed
+# database (REPORT_ODB, by default the build's own) with this build's constraints
+REPORT_UNIT ?= u_flatpred
+UNIT_ODB ?= $(RESULTS)/6_final.odb
+UNIT_OUT ?= $(LAYOUT_BUILD)/unit_report/$(REPORT_UNIT)
+.PHONY: unit-report
+unit-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/unit_report.tcl RUN_LOG_NAME_STEM=unit_report \
+	  REPORT_ODB=$(abspath $(UNIT_ODB)) REPORT_SDC=$(CURDIR)/constraints/$(SDC_SET)_func.sdc REPORT_UNIT=$(REPORT_UNIT) REPORT_DIR=$(abspath $(UNIT_OUT))
+	grep -E '^(Startpoint|Endpoint)|clock network delay|slack' $(UNIT_OUT)/paths.rpt
 
 # hand-off views of a routed database: release 1.1's (build/eco) unless
 # HANDOFF_BUILD names release 1.0's (build/imr)

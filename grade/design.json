@@ -56,19 +56,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency16,stream16",
-      "+test=edges",
-      "+test=narrow",
-      "+test=ctu_row",
-      "+test=malformed",
-      "+test=backpressure",
-      "+test=core_reset,mbist_core_reset",
-      "+test=cfg_reset,cfg_copy_reset,mbist_cfg_reset",
-      "+test=registers,mbist_restart,mbist_abort,mbist_first_cu,mbist_during_cu,mbist_reenable",
-      "+test=mbist,mbist_stop_fault +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
-      "+test=mbist_macros,mbist_stop +fault_each_ns=1000 +fault_turn_ns=3000"
-    ]
+      "+period_ns=0.90625 +test=workload",
+      "+period_ns=0.90625 +test=latency16,stream16",
+      "+period_ns=0.90625 +test=edges",
+      "+period_ns=0.90625 +test=narrow",
+      "+period_ns=0.90625 +test=ctu_row",
+      "+period_ns=0.90625 +test=malformed",
+      "+period_ns=0.90625 +test=backpressure",
+      "+period_ns=0.90625 +test=core_reset,mbist_core_reset",
+      "+period_ns=0.90625 +test=cfg_reset,cfg_copy_reset,mbist_cfg_reset",
+      "+period_ns=0.90625 +test=registers,mbist_restart,mbist_abort,mbist_first_cu,mbist_during_cu,mbist_reenable",
+      "+period_ns=0.90625 +test=mbist,mbist_stop_fault +fault=3 +fault_ns=15000 +fault_ones_ns=20000 +fault_zeros_ns=25000",
+      "+period_ns=0.90625 +test=mbist_macros,mbist_stop +fault_each_ns=906 +fault_turn_ns=2719"
+    ],
+    "timescale": "1ns/1fs"
   },
   "spec": "doc/function.rst",
   "model": "model/imr_model_pkg.sv",
