@@ -390,12 +390,16 @@ GRADE_BUILD := build/1g1
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_RTL_PATCHES := $(sort $(wildcard grade/*.patch))
 GRADE_SOURCES := $(wildcard rtl/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(GRADE_RTL_PATCHES)
-GRADE_FLOW_FILES :=
+GRADE_FLOW_FILES := flow/pins_frozen.tcl flow/release_1.0_pins.def
 GRADE_VARS := BUILD=$(GRADE_BUILD) FLOW_CONFIG=flow/config_1g1.mk SDC_SET=imr_1g1 DESIGN_JSON=grade/design.json \
   FLOW_EXTRA="$(GRADE_FLOW_FILES)" EQUIV_VTS="LVT RVT SLVT" CORE_PERIOD_PS=909 SIGNOFF_CONFIG=signoff/imr_1g1.toml
 
-.PHONY: grade-src
+.PHONY: grade-src frozen-pins
 grade-src: $(GRADE_SRC)/applied
+
+# release 1.0's signal pins, which the grade's floorplan places as they are
+frozen-pins: $(BUILD)/final.gds
+	python3 flow/frozen_pins.py $(BUILD)/final.def flow/release_1.0_pins.def
 
 $(GRADE_SRC)/applied: $(GRADE_SOURCES)
 	$(call eco_copy,$(GRADE_SRC),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(GRADE_RTL_PATCHES))

@@ -8,3 +8,8 @@ export ASAP7_USE_VT = RVT LVT SLVT
 
 # placement
 export SCAN_END_DOMAIN = core_clk
+
+# pins: release 1.0's, taken from its routed layout at the floorplan
+# The flow's pin placer is then skipped.
+export FOOTPRINT_TCL = $(IMR_FLOW)/pins_frozen.tcl
+export FROZEN_PINS_DEF = $(IMR_FLOW)/release_1.0_pins.def

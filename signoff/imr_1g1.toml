@@ -66,13 +66,6 @@ modes = ["shift"]
 reason = "in shift the tester holds both resets inactive and test_mode bypasses the reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "a chain may end on a cfg_clk flop of the register port; its scan output carries data only in shift, where both clocks are the tester's clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.copy_req", "u_regs.copy_ack", "u_regs.core_configured", "u_regs.status_req", "u_regs.status_ack"]
 reason = "request and acknowledge of the configuration copy and of the status loop, and the core's call for a full copy, each through imr_sync"
