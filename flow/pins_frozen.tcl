@@ -36,7 +36,7 @@ foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $pins] {
   }
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
-  $bpin setPlacementStatus PLACED
+  $bpin setPlacementStatus FIRM
   incr placed
 }
 
