@@ -5,11 +5,55 @@ The unit is delivered as one hard block, imr (cell imr_top), signed off on
 its own in ASAP7. Each decode core places one instance in R0, with its west
 edge towards the reconstruction block and its north edge towards the syntax
 parser. This chapter describes release 1.1 of the block, which is the
-routed layout of release 1.0 with one functional ECO (Release 1.1, below).
+routed layout of release 1.0 with one functional ECO (Release 1.1, below),
+and release 2.0, the 1.1 GHz grade, with the same boundary (Release 2.0,
+below).
 The boundary of the two releases is the same. Figures come from the closure
 run of commit 3835221 (runs/signoff_closure.rst), which signed off release
 1.0, unless they name another run, and the tables that say so are generated
 from that run's routed DEF and reports by ``make doc-tables``.
+
+Release 2.0, the 1.1 GHz grade
+------------------------------
+
+Release 2.0 is a speed grade of release 1.1 for the chip's faster part,
+with core_clk at 0.909 ns (1.1 GHz) in func and mbist. It has release 1.1's
+function, register map and memory test, and it replaces the 1.0 GHz block in
+place. Its layout was built anew from release 1.1's RTL at the new period
+(runs/grade_1g1.rst), so every cell, wire and the clock tree differ, while
+the boundary is release 1.0's.
+
+An integrator of the grade keeps:
+
+* the outline (193.32 x 289.98 um), the 633 signal pins with their layers,
+  shapes, places and order, and the VDD and VSS straps on M8 and M9, which
+  sign-off's frozen check holds to release 1.0's routed layout, so the LEF
+  abstract is the same;
+* the port budgets in ns (400 ps west, 500 ps north, 2.75 ns on the
+  register port, 550 ps on the test pins), the port loads and drivers, the
+  clock pins, the resets and their rules, and cfg_clk at 200 MHz;
+* the register map, the memory test and its cycle count, and the scan pins
+  with 16 chains.
+
+An integrator of the grade changes:
+
+* the timing models: imr_ss.lib and imr_ff.lib of the grade's hand-off
+  (``make grade-handoff``, build/1g1/handoff/), written with core_clk at
+  0.909 ns;
+* the block's constraints: constraints/imr_1g1_func.sdc,
+  imr_1g1_mbist.sdc and imr_1g1_shift.sdc, which are release 1.0's with
+  core_clk at 909 ps in func and mbist. The bounds on the paths between the
+  clocks and on core_rst_n follow the period (909 ps). Shift stays at
+  100 MHz;
+* the power budget: {POWER};
+* the scan patterns of chain 15, which now starts and ends on core_clk flops
+  and crosses to the cfg_clk flops and back through two lockup latches
+  (Scan, below);
+* the GDS, netlist and SPEF, which are the grade's own.
+
+The grade uses SLVT cells on its critical paths, {SLVT} of the standard
+cells, within the specification's 25%. Its leakage at SS is counted in the
+power figure above.
 
 Release 1.1
 -----------
@@ -360,7 +404,10 @@ every clock gate. The chains shift at up to 100 MHz with both clock pins on
 the tester clock.
 
 Chain 15 is the only chain that passes from one clock domain to the other,
-through the block's one lockup latch (DLLx1_ASAP7_75t_R). Where the chip joins
+through the block's one lockup latch (DLLx1_ASAP7_75t_R). In release 2.0
+chain 15 starts on one core_clk flop, passes to the cfg_clk flops and back
+to the core_clk flops through two lockup latches, and ends on a core_clk
+flop, so that no scan port meets a cfg_clk flop (design review G2). Where the chip joins
 a chain of this block to a chain on another clock, it adds a lockup latch
 there.
 

@@ -91,6 +91,42 @@ Proof of the change
   and the logic of cand_ready, not the read pipeline. make counts that exit
   as a failure, so the check fails on the unchanged netlist, though without
   a counterexample that points at the change.
+* Refutation: ``make eco-equiv-bad`` runs the same job on a copy of the ECO
+  netlist in which the old-D input of eco_mbist_stop_read is taken from the D
+  net of the controller's start_in register (_058920_) in place of _059188_.
+  tests/cases/eco_wrong_net.tcl writes the copy and stops if that pin is not
+  found exactly once. The equivalence check refuted the copy with a
+  counterexample (NOT-EQUIVALENT, exit 1) after 426 s on four threads, and
+  the whole target took 7 min 8 s. The good netlist was proved again in the
+  same build folder (EQUIVALENT, exit 0, 65 s).
+
+  The failing compare point is the port mbist_fail in frame 20, at 0 in the
+  RTL and at 1 in the copy. A frame is half a clock period, and both clocks
+  tick together. In the waves, core_rst_n and cfg_rst_n are held low for
+  four rising edges (frames 0 to 7), mbist_en is high from frame 3 except in
+  frame 14, and mbist_start is high in frames 9 to 14 and in frame 17. In
+  the RTL start_in rises in frame 13, and the low mbist_en blocks the start
+  at the next edge, so the controller never runs and no compare strobe is
+  sent. In the copy the same pulse passes through the wrong gate input into
+  read_d1 and read_d2 (the check strobe), and the free macro outputs let a
+  collar set its fail flag, which reaches mbist_fail through fail_any::
+
+    eco_mbist_stop_read/A: _059188_ replaced by _058920_, the D net of u_memories.u_mbist.start_in$_SDFF_PP0_
+    Found difference for PO: mbist_fail (index 0)
+    diagnosis: suspect: _124062_ (NAND2xp33_ASAP7_75t_L) net _049366_
+    diagnosis: 1039 registers have no partner
+    Verdict: NOT-EQUIVALENT (exit 1)
+    difference at mbist_fail in frame 20
+    refuted as expected: NOT-EQUIVALENT, exit 1
+
+  The report marks the witness as incomplete. Its port values are the input
+  sequence above, but the internal values in the waves
+  (build/eco/equiv/eco_wrong_net/difference.vcd) are not a consistent
+  simulation, and the waves were not replayed in the simulator. The
+  diagnosis suspects the logic of cand_ready, as in the inconclusive run on
+  release 1.0's netlist, so it does not point at the changed gate. An
+  INCONCLUSIVE verdict, a proof or a crash fails the target, because it
+  requires the verdict, exit 1 and a difference in the report.
 * Change list: ``make eco-diff`` (tests/eco_diff.py) reads both routed DEFs
   and requires that every cell and pin that differs is in
   eco/mbist_stop_changes.txt, that every listed change is made, that no
