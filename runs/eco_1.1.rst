@@ -137,6 +137,127 @@ Proof of the change
   release 1.0: ports, pins, pin order, outline, clock tree and placement,
   and the wires, vias and fill on V6, M7, V7, M8, V8 and M9.
 
+Parasitics against release 1.0
+------------------------------
+
+Sign-off's extraction of the ECO layout holds the two new nets and 842 nets
+whose parasitics differ from those of release 1.0. Three of them are the
+nets routed again (_059188_, _057621_ and net7463). The other 839 lie beside
+the wires that the ECO changed. The copy of mbist_en, net7463, feeds 16 loads
+over 43 um of the logic region, from (24.4, 192.6) to (67.5, 207.2) um, and
+the router replaced 108 of its 185 wire and via shapes on M1 to M6. The
+neighbourhood of the ECO is therefore that whole span and not only the
+25 x 20 um around the two gates.
+
+Both layouts were extracted with ``signoff run --only parasitics`` and
+compared with tests/spef_compare.py. The script maps each net through the
+name map and compares its total and ground capacitance, its coupling to
+every other net and its resistors. With both routed DEFs it measures the
+least distance in plan from the net's wires and vias to the wires of the
+five nets in either layout. The kit's extraction rules give lateral
+coupling out to 0.24 um of spacing on M1 to M7, and the extractor grounds a
+coupling capacitor below 0.1 fF. A net counts as within coupling distance
+when one of its wires comes within 0.3 um of a wire of the five nets on the
+same or a next metal layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - nets whose parasitics differ, SS and FF alike
+     - 842
+   * - the three nets routed again
+     - 3
+   * - others within 0.3 um on the same or a next layer
+     - 788
+   * - others that cross over or under those wires two or more layers away
+       (within 0.08 um in plan), and lie 0.34 to 5.7 um away on the same or
+       a next layer
+     - 50
+   * - others farther away on every layer (_021608_, 1.89 um)
+     - 1
+   * - others sharing a 0.57 um gcell with the five nets
+     - 838
+   * - others with a coupling capacitor to one of the five nets
+     - 188
+   * - others whose values are equal and only the order or numbering of the
+       entries differs
+     - 22
+
+Least distance in plan from each of the 839 other nets to the wires of the
+five nets:
+
+==============  ==========  ==================  =========
+distance (um)   same layer  same or next layer  any layer
+==============  ==========  ==================  =========
+0 to 0.3        303         788                 838
+0.3 to 1        237         20                  0
+1 to 5          218         27                  1
+5 to 20         80          4                   0
+over 20         1           0                   0
+==============  ==========  ==================  =========
+
+The median least distance is 0.55 um on the same layer and 0 on any layer.
+Measured against the changed wires alone, 831 of the 839 lie within 0.3 um
+in plan. Seven of the other eight are among the 22 nets whose values are
+equal, and each lies on or beside a stretch of net7463 that the router laid
+again in the same place, whose nodes were numbered afresh (_028797_ keeps
+its two coupling capacitors to net7463, now on nodes 192 and 198 in place
+of 98 and 104). The eighth is _021608_. In the other direction, 1,118 nets
+have a wire within 0.3 um in plan of a changed wire, and 831 of them differ.
+
+The changes are small away from the rerouted nets. Net7463 went from 9.782
+to 11.386 fF, _059188_ from 0.402 to 0.380 fF and _057621_ from 0.0948 to
+0.0947 fF, and the two new nets carry 0.020 and 0.035 fF. Among the others
+the median change of total capacitance is 0.0007 fF (0.01%), the largest is
+0.32 fF (net5697, 4.56 fF), and 7 nets change by more than 0.1 fF.
+Sign-off's wire capacitance of the block went from 218.0251 to 218.0275 pF.
+
+_021608_ lies on M1 to M4, 1.89 um from the new M5 and M6 wires of net7463.
+Its total grew by 0.0001 fF through the ground capacitance of two nodes. The
+cause was not determined, because how far the extractor's context window
+reaches beyond its coupling tables was not examined.
+
+Extraction repeats exactly. The release 1.0 layout was extracted twice by
+the same command, from the same database (the exported final.odb is the
+same byte for byte, and build/imr/final.def matches
+eco/release_1.0.digest). The two SPEF files differ only in their ``*DATE``
+line, and the script finds no differing net at SS or at FF. The SS and FF
+files of each run are the same byte for byte, as one set of RC rules serves
+both corners. The 842 nets are therefore the ECO's own effect and not noise
+of the extraction.
+
+Runs, each started alone with at least 22 GB of memory free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - command
+     - result
+   * - ``signoff run signoff/imr.toml --only parasitics --out build/spef_study/imr_a -j 2``
+     - PASS parasitics, 3 of 3, 2,545 s
+   * - ``signoff run signoff/imr_eco.toml --only parasitics --out build/spef_study/eco_a -j 2``
+     - PASS parasitics, 3 of 3, 2,755 s
+   * - ``signoff run signoff/imr.toml --only parasitics --out build/spef_study/imr_b -j 2``
+     - PASS parasitics, 3 of 3, 2,856 s
+   * - ``python3 tests/spef_compare.py build/spef_study/imr_a/parasitics/SS.spef build/spef_study/eco_a/parasitics/SS.spef --def build/imr/final.def --def build/eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef``
+     - 842 nets differ, 199 s
+   * - ``tests/spef_compare.py`` on the FF files of imr_a and eco_a
+     - 842 nets differ, 68 s
+   * - ``tests/spef_compare.py`` on the SS and FF files of imr_a and imr_b
+     - 0 nets differ, 54 and 68 s
+   * - ``tests/spef_compare.py`` on an SS file cut off after 400,000 lines
+     - ``ERROR cannot read SPEF: truncated.spef: the last net is not closed by *END``, exit 2
+
+The first run of imr_b was ended from outside by SIGTERM after 133 s,
+during extraction, and was started again. The extraction of the ECO layout
+was run once and not repeated. The slack check was not run on these
+parasitics, so the slack of the ECO stands as recorded above, and crosstalk
+on the changed nets and their neighbours remains unchecked. Distances are
+taken between routed wires and vias only, without pin shapes inside the
+cells.
+
 Timing before and after
 -----------------------
 
