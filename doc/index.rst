@@ -10,6 +10,8 @@ in the routed layout with the clock tree and the repair buffers.
 Release 1.1 is that layout with one functional ECO to the memory test (two
 AND2 cells and five nets, doc/integration.rst, Release 1.1); its patched RTL
 synthesizes to 87,262 cells, and its layout holds 102,916.
+Release 2.0 is a 1.1 GHz grade of release 1.1 in the same outline and pins
+(doc/integration.rst, Release 2.0; runs/grade_1g1.rst).
 
 .. toctree::
    :maxdepth: 2

@@ -45,13 +45,16 @@ An integrator of the grade changes:
   core_clk at 909 ps in func and mbist. The bounds on the paths between the
   clocks and on core_rst_n follow the period (909 ps). Shift stays at
   100 MHz;
-* the power budget: {POWER};
+* the power budget: sign-off's estimate of the workload at TT is 167.5 mW
+  (128.9 mW in the macros at the grade's 2.2, 3.85 and 1.32 mW, 3.0 mW of
+  leakage), against 152.3 mW for release 1.1, and the static drop on the
+  block's M9 straps is 1.88% on VDD and 2.33% on VSS;
 * the scan patterns of chain 15, which now starts and ends on core_clk flops
   and crosses to the cfg_clk flops and back through two lockup latches
   (Scan, below);
 * the GDS, netlist and SPEF, which are the grade's own.
 
-The grade uses SLVT cells on its critical paths, {SLVT} of the standard
+The grade uses SLVT cells on its critical paths, 9.9% (10,002 of 101,380) in the signed layout of the standard
 cells, within the specification's 25%. Its leakage at SS is counted in the
 power figure above.
 

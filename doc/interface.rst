@@ -571,6 +571,12 @@ whole run took 2,565 cycles.
        and is not in design.json. The picture and the next whole run pass.
      - On the release layout, the same plusargs: the same readings.
 
+The twelve netlist rows of both tables were run again on the routed netlist
+of release 2.0, the 1.1 GHz grade, by ``make grade-check-mbist-rows`` and
+``make grade-check-mbist-eco-rows`` in its recorded sign-off run
+(runs/release_2.0.rst). All twelve passed with the readings of the ECO
+layout's column, each whole run in 2,565 cycles.
+
 The rows below were simulated for release 1.1 on its patched copy, by the
 RTL runs of commit a3a0096 (the tests named, each in the bench run of
 design.json of release 1.1 that the row gives) and by ``make

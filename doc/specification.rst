@@ -91,6 +91,14 @@ bounded by a maximum delay of one core_clk period, without clock latency, and
 has no hold check. No crossing is cut by a clock group or a false path on
 setup.
 
+The 1.1 GHz grade (release 2.0) runs core_clk at 0.909 ns in func and mbist
+and keeps every other figure of this section. Its constraints are the same
+set with the core period as their one input, so its crossing bounds and the
+bound on core_rst_n are 909 ps. Its limits are signoff/imr_1g1.limits.toml,
+whose macro powers are those of the Power grid section scaled by 1.1. The
+grade keeps the outline, the pins in their places and order and the M8 and
+M9 grid of release 1.0, and may use SLVT cells up to 25% of the cells.
+
 Resets
 ------
 

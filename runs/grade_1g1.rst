@@ -166,7 +166,8 @@ u_sorter         0        0        2
 all              0      131      978
 ==========  ======  =======  =======
 
-This layout is the grade's. Its sign-off is in runs/release_2.0.rst.
+This layout is the grade's. Sign-off's own extraction read +8.3 ps setup
+and +9.1 ps hold on it, and its frozen check passed (runs/release_2.0.rst).
 
 The flat predictor before and after
 -----------------------------------

@@ -19,6 +19,26 @@ imr,setup_slack_ns,0.009674
 imr,synth_cells,87073
 imr,timed_endpoints,100845
 imr,wire_length_um,1.21955e+06
+imr_1g1,bench_ctu_end_ready_low_cycles,90
+imr_1g1,bench_cu16_interval_cycles,192
+imr_1g1,bench_cycles,86722
+imr_1g1,bench_latency16_cycles,229
+imr_1g1,bench_mbist_cycles,2565
+imr_1g1,bench_workload_cycles_per_cu,190
+imr_1g1,bench_workload_scoring_pct,78
+imr_1g1,cell_area_um2,14738.4
+imr_1g1,core_area_um2,55330.5
+imr_1g1,die_area_um2,56058.9
+imr_1g1,excepted_endpoints,416
+imr_1g1,exceptions,16
+imr_1g1,hold_slack_ns,0.009108
+imr_1g1,max_delays_ns,5.909
+imr_1g1,period_ns,0.909
+imr_1g1,power_mw,167.505
+imr_1g1,setup_slack_ns,0.008323
+imr_1g1,synth_cells,87235
+imr_1g1,timed_endpoints,100844
+imr_1g1,wire_length_um,1.24354e+06
 imr_eco,bench_ctu_end_ready_low_cycles,90
 imr_eco,bench_cu16_interval_cycles,192
 imr_eco,bench_cycles,86714

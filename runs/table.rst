@@ -38,6 +38,14 @@ release 1.0 (4bb91b0, v1.0)   routed        +9.7      0         +9.0     285 trk
 synth (1.1, patched RTL)      synthesis     -252      -23.2     not run  n/a       n/a   31,480      87,262
 ECO 1.1 (bc22e54), sign-off   routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
 release 1.1 (5f17cb8)         routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
+grade synth (0.909 ns)        synthesis     -437      n/a       not run  n/a       n/a   n/a         87,235
+grade trial                   routed        -34.7     -1.49     -1.3     455 trk   0     34,552      105,157
+grade 2 (SLVT)                routed        -37.1     -0.04     +9.4     686 trk   0     34,357      103,588
+grade 3 (chain 15 ends)       routed        +22.1     0         +9.5     514 trk   0     34,231      102,118
+grade 3, sign-off slack       routed        +37.9     0         +11.0    n/a       n/a   34,231      102,118
+grade 4 (1.0 pins, placed)    routed        +19.7     0         +9.0     n/a       0     n/a         102,175
+grade 5 (1.0 pins, firm)      routed        +10.9     0         +6.0     492 trk   0     34,159      101,402
+grade 5, sign-off (f21b1e2)   routed        +8.3      0         +9.1     n/a       pass  34,159      101,380
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
@@ -52,3 +60,8 @@ commit bc22e54 (worst slack -252.4 ps), the ECO layout's recorded sign-off
 in that run (runs/eco_1.1.rst), and the release run (runs/release_1.1.rst).
 The ECO stage routed five nets incrementally, so it has no overflow figure of
 its own; its area adds two AND2 cells to release 1.0's.
+
+The grade rows are the 1.1 GHz grade of release 2.0 (runs/grade_1g1.rst),
+each a whole run from synthesis at 0.909 ns to GDS in build/1g1 with the
+flow's extraction at 0.909 ns. The row of attempt 4 lost its area and
+overflow figures when attempt 5 was built in the same folder.

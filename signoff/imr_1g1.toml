@@ -84,7 +84,7 @@ reason = "status words, held still while status_req is high and taken on cfg_clk
 # lies over a pair of 2 um M9 straps centred 1.6 um either side of it (VDD at x = 25 + 50k,
 # VSS at x = 50 + 50k), and each bump's pad feeds both straps at three points 6 um apart
 [power]
-workload = "test=workload"
+workload = "period_ns=0.90625,test=workload"
 sources.VDD = [
   ["M9", 23.4, 19.0], ["M9", 23.4, 25.0], ["M9", 23.4, 31.0], ["M9", 26.6, 19.0], ["M9", 26.6, 25.0], ["M9", 26.6, 31.0],
   ["M9", 23.4, 69.0], ["M9", 23.4, 75.0], ["M9", 23.4, 81.0], ["M9", 26.6, 69.0], ["M9", 26.6, 75.0], ["M9", 26.6, 81.0],

@@ -1,0 +1,103 @@
+Release 2.0, the 1.1 GHz grade: sign-off
+========================================
+
+``make signoff`` ran in the working tree at the content of commit f21b1e2,
+whose RTL, constraints, flow, sign-off configuration and bench are those of
+the release record: the layout of release 1.0 and its check against the
+release's digests, the grade's layout (attempt 5 of runs/grade_1g1.rst),
+``signoff run signoff/imr_1g1.toml --record``, the project's own checks on
+the grade's layout, the memory test rows of release 1.1, the proof of the
+routed netlist, the floorplan check and the grade's hand-off views. The
+sign-off took 79 minutes beside other runs. Its verdict::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 748 s
+  OPEN  bench        13 of 16 items passed, 1077 s
+  PASS  equiv        6 of 6 items passed, 1109 s
+  PASS  crossings    9 of 9 items passed, 1276 s
+  PASS  lvs          7 of 7 items passed, 1660 s
+  ERROR coverage     1 of 2 items passed, 1791 s
+  PASS  slack        63 of 63 items passed, 2307 s
+  OPEN  mutants      0 of 1 items passed, 2492 s
+  OPEN  gatesim      18 of 24 items passed, 3132 s
+  PASS  rtl          7 of 7 items passed, 3148 s
+  PASS  macros       15 of 15 items passed, 3239 s
+  PASS  routing      5 of 5 items passed, 3638 s
+  PASS  drc          3 of 3 items passed, 3918 s
+  PASS  sdc          30 of 30 items passed, 4706 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF FAIL imr_1g1 (not signed off): 23 passed; failed: coverage, power, ir; open: bench, mutants, gatesim
+
+The frozen check passed: ports, pins, pin order and outline, and every
+shape of M8, V8 and M9, equal those of release 1.0's routed layout. Setup
+slack is +8.3 ps (scan_in[5] into a loader flop's scan input, func and mbist
+at SS), hold slack +9.1 ps (a loader flop at FF), and every electrical item
+passes. The notes of the run: one set of RC rules serves both corners; DRC
+ran on 116 of 580 windows and left 122,762 markers in 15 rules that stock
+blocks break too unjudged; 744 of 49,503 compare points of the RTL check
+rest on 20,000 random cycles. runs/signoff.csv holds the run's figures.
+
+The open and failed items have two causes:
+
+* The three bench runs that call release_list fail on the bench's fault at
+  any period but 1.0 ns (runs/grade_1g1.rst, The bench at the grade's
+  period), on the RTL and on both netlists from every start (gatesim, 6 of
+  24). Mutants need every run to pass with no mutant on and drew none, and
+  coverage is taken only from passing runs. All four stand in tb/pending;
+  coverage was added to it after this run.
+* Power and IR drop could not run: the power workload named the run
+  ``test=workload``, and the grade's runs carry the period first. The
+  configuration now names ``period_ns=0.90625,test=workload``, and
+  ``signoff run signoff/imr_1g1.toml --only power,ir --record`` then
+  passed on the same layout and added power_mw to runs/signoff.csv::
+
+    PASS  power        4 of 4 items passed, 1528 s
+    PASS  ir           2 of 2 items passed, 1955 s
+    drop/VDD  1.8809 % (at most 3), 13.2 mV at u_memories.u_tpl_sram.u_macro (77.026, 144.864)
+    drop/VSS  2.3307 % (at most 3), 16.3 mV at u_memories.g_lb[14].u_sram.u_macro (184.94, 268.608)
+
+  Power in the workload at TT is 167.5 mW: 128.9 mW in the macros at the
+  grade's 2.2, 3.85 and 1.32 mW, 9.9 mW in the clock tree and 3.0 mW of
+  leakage. The macros' power is an estimate and counted about twice, as in
+  runs/power.rst, so power and drop are conservative.
+
+Own checks
+----------
+
+Every own check passed on the grade's layout, with the sign-off run's
+parasitics::
+
+  PASS vt mix: SLVT is 9.9% of the standard cells, at most 25%
+  PASS macro margin: worst setup slack into or out of a macro 106.5 ps, at least 30 ps
+  PASS clock tree at SS: both clocks reach every register and macro through a built tree
+  PASS clock tree at FF: both clocks reach every register and macro through a built tree
+  PASS cfg_clk to core_clk: 27 ends, worst hold slack 35.7 ps, 0 below 0   (FF)
+  PASS core_clk to cfg_clk: 65 ends, worst hold slack 111.7 ps, 0 below 0  (FF)
+  PASS scan chains: 16 chains, every scan flop on one, balanced within 5%, domains crossed through lockup latches
+  PASS scan shift: 16 chains, every bit out as shifted in
+  PASS netlist idle: 400 core cycles, no control output unknown after reset
+  PASS netlist mbist: 2758 core cycles, memory test in 2565 cycles, every FAIL bit 0
+  PASS mbist rows: 6 of 6 on build/1g1/flow/results/asap7/imr/base/6_final.v
+  PASS mbist eco rows: 6 of 6 on build/1g1/flow/results/asap7/imr/base/6_final.v
+  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
+  floorplan check: all passed
+  PASS handoff views: abstract, models, netlist, parasitics, constraints and layout agree with build/1g1/final.def
+
+The clock tree at SS reads 361.8 to 398.9 ps at the core_clk registers
+(skew 37.1 ps) and 378.7 to 405.0 ps at the macros. The chains hold 983 to
+984 flops, chain 15 crosses to the cfg_clk flops and back through two
+lockup latches, and chains 1, 5, 9 and 13 do not invert. Utilization is
+61.7%. The equivalence line is the proof of the routed netlist, with its
+scan chains and SLVT cells, against the grade's RTL (``make
+grade-equiv-routed``). The twelve memory test rows of releases 1.0 and 1.1
+ran on the routed netlist, each whole run in 2,565 cycles.
+
+The project's netlist bench (tests/netlist_tb.sv) runs mbist_core_reset,
+mbist_cfg_reset, mbist_during_cu and mbist_reenable on its own core clock
+and passed them all on the grade's netlist. These are the cases whose runs
+of the locked bench stand open.
+
+Releases 1.0 and 1.1
+--------------------
+
+The sign-off targets of releases 1.0 and 1.1 are recorded below.

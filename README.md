@@ -6,16 +6,40 @@ reference line beyond it, scores the prediction by 4x4 Hadamard SATD against
 the reconstructed template, and returns the modes stably sorted by cost. It
 is one flat block, `imr` (top module `imr_top`), in ASAP7 at 1.0 GHz, with 22
 SRAM macros: a 15-macro line buffer for the CTU row above, a 6-macro store for
-the current CTU, and a template RAM.
+the current CTU, and a template RAM. Release 2.0 is a 1.1 GHz speed grade of
+the same function in the same outline and pins.
 
-![placed layout](runs/release_placed_small.png)
+![placed layout](runs/grade_placed_small.png)
 
-The picture is the placed closure layout: the logic region to the west, the
-template RAM at its east side, the store's two macro columns and the line
-buffer's three columns in the east band. runs/release_routed_small.png shows
-the same layout routed.
+The picture is the placed layout of the 1.1 GHz grade: the logic region to
+the west, the template RAM at its east side, the store's two macro columns
+and the line buffer's three columns in the east band, as in every release.
+runs/grade_routed_small.png shows it routed, and
+runs/release_placed_small.png the placed layout of release 1.0.
 
 ## Releases
+
+**Release 2.0**, the 1.1 GHz grade, is commit f21b1e2. It is release 1.1's
+RTL and bench laid out anew with core_clk at 0.909 ns in func and mbist,
+in release 1.0's outline, with release 1.0's pins in their places and order
+and its M8 and M9 grid, so that it replaces the 1.0 GHz block in place
+(runs/grade_1g1.rst, doc/integration.rst, Release 2.0). **It is not signed
+off.** `make signoff` on the content of commit f21b1e2 gave `SIGNOFF FAIL
+imr_1g1: 23 passed; failed: coverage, power, ir; open: bench, mutants,
+gatesim`, and the power and IR checks, whose workload was misnamed in that
+run, passed in a recorded run of their own (runs/release_2.0.rst). Every
+check of the layout, timing, power and decks passes, with the frozen check
+against release 1.0's routed layout, and so does every own check. The open
+items are three bench runs that fail on a fault of the locked bench, with
+the gate simulation, mutants and coverage that need every run to pass
+(tb/pending). The bench's release_list expects
+mbist_en's fall at the edge after its call, which holds only when it is
+called on a core_clk edge, as it is at 1.0 ns. At every other period tried,
+0.875 to 1.25 ns, the design takes the waiting list at the first edge that
+samples mbist_en at 0, one edge after the bench's count, and every other
+check of those runs passes (runs/grade_1g1.rst, The bench at the grade's
+period). A release run of the grade was not made, because a release admits
+no open item.
 
 **Release 1.1** is commit 5f17cb8. It is release 1.0's routed layout with
 one functional ECO: the memory test no longer compares a read that the macros
@@ -44,20 +68,50 @@ release, gave `SIGNOFF PASS imr: 27 passed`, with every own check and the
 hand-off check (runs/signoff_closure.rst); the release run on a clean
 checkout of commit 4bb91b0 gave `SIGNOFF PASS imr: 29 passed` with the lock
 and record checks and the same routed DEF byte for byte (runs/release_1.0.rst).
-rtl/, tb/, constraints/, flow/ and signoff/imr.toml are still release 1.0's;
-release 1.1's RTL and bench are the patches in eco/, applied to a copy in the
-build folder.
+rtl/, tb/ and signoff/imr.toml are still release 1.0's, and constraints/
+and flow/ build release 1.0's layout byte for byte (make check-1.0-layout):
+the grade's constraints and flow settings are their own files, and the
+shared constraint source takes the core period as its input. Release 1.1's
+RTL and bench are the patches in eco/, applied to a copy in the build
+folder, and the grade builds from a copy of its own (grade/design.json).
 
 The hand-off (`make handoff`, described in doc/integration.rst) holds the
 GDS, the LEF abstract with the M8 and M9 supply straps as pins, Liberty at SS
 and FF, the routed netlist, SPEF of each corner and the SDC of each mode,
-written from the ECO layout; `make handoff-1.0` writes release 1.0's. The
+written from the ECO layout; `make handoff-1.0` writes release 1.0's, and
+`make grade-handoff` the grade's into build/1g1/handoff. The
 register map with the memory test's results on the RTL and the routed
 netlists is in doc/interface.rst.
 
 ## Targets and results
 
-The table gives release 1.1, from the recorded sign-off run of commit bc22e54
+The first table gives release 2.0 from the recorded sign-off run of commit
+f21b1e2 (runs/release_2.0.rst), with release 1.1's figure beside where it
+differs. Figures of the project's own checks come from the same run of
+`make signoff`.
+
+| target | specification | release 2.0 | release 1.1 |
+|---|---|---|---|
+| core_clk at SS, routed | 1.1 GHz (0.909 ns) in func and mbist, setup slack at least 0 | +8.3 ps in func and mbist (a scan input into a loader flop), +39.1 ps in shift at the flow's extraction | 1.0 GHz, +9.7 ps |
+| hold, SS, TT and FF, routed | at least 0 | +9.1 ps (FF, a loader flop) | +9.0 ps |
+| setup slack on macro paths, func SS | at least 30 ps | 106.5 ps | 223.3 ps |
+| outline, pins, M8 and M9 | release 1.0's | the same (sign-off frozen: ports, pins, pin order, outline, M8, V8, M9) | the same |
+| SLVT share | at most 25% | 9.9% (make check-vt) | 0% |
+| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 87,235 after synthesis, 101,380 in the layout | 87,262 and 102,916 |
+| utilization, routed | at most 70% | 61.7% (make check-floorplan) | 62.2% |
+| static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.33% (estimate) | 1.72% and 2.11% at 1.0 GHz power |
+| power, workload at TT | recorded | 167.5 mW, 128.9 mW of it in the macros and 3.0 mW of leakage (conservative estimate) | 152.3 mW |
+| clock tree, core_clk | reported | insertion 362 to 405 ps at SS, register skew 37.1 ps | insertion 358 to 411 ps, skew 35.9 ps |
+| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90 (bench runs that pass) | 229, 192, 93 |
+| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the grade's routed netlist | 2,565 |
+| scan | 16 chains within 5% | 16 chains of 983 to 984 flops, 2 lockup latches in chain 15; shift simulated through all | 983 to 984 flops, 1 lockup latch |
+| capture hold between the trees | reported | +35.7 ps at FF | +57.2 ps at FF |
+| bench, twelve runs | pass | 9 of 12; 3 open on the bench's fault (tb/pending) | 12 of 12 |
+| coverage | 90% lines and branches | not judged, since three runs fail (open) | 99.50%, 99.07% |
+| mutants | 85% of 30, 70% of 20 control | not drawn, since three runs fail (open) | 86.7% and 95% |
+| routing, DRC, LVS | M1 to M7, no violation, clean | 0 router violations, DRC and LVS pass | the same |
+
+The second table gives release 1.1, from the recorded sign-off run of commit bc22e54
 (runs/eco_1.1.rst), whose figures the release run of commit 5f17cb8
 repeated. Where release 1.0 differs, its figure from the closure run of
 commit 3835221 stands beside it; every other figure is the same in both
@@ -105,7 +159,11 @@ supply grid, the hand-off views, the whole sign-off and the project's own
 checks (release 1.0); the ECO flow, the memory test fix and the cases of a
 stop in every kind of cycle and of resets and mbist_en changes around a run,
 on the patched RTL and the ECO netlist, and the sign-off of the ECO layout
-(release 1.1).
+(release 1.1); the grade's constraints from the same source with the core
+period as their input, its layout in release 1.0's outline, pins and grid
+with SLVT twins on its critical paths and its last scan chain ending on
+core_clk flops, its sign-off but for the open items below, its own checks
+and hand-off views, and the design review G1 to G4 (release 2.0).
 
 Open and known weak:
 
@@ -118,10 +176,15 @@ Open and known weak:
 - Four mutants of all logic and one of control survive, and each was shown
   equivalent by reasoning and runs (runs/mutants.rst). The writer's copy-end
   phase protects samples that no CU reads (mutant 21), and stays.
-- The ECO's equivalence check was seen to fail on a bad input only as an
-  inconclusive result: release 1.0's routed netlist against the patched RTL
-  ended without a proof and without a counterexample after 40 minutes
-  (runs/eco_1.1.rst). make counts that as a failure.
+- Release 2.0 is not signed off. Three of the twelve bench runs fail on the
+  locked bench's release_list at the grade's period (and at every period but
+  1.0 ns), so the bench, the gate simulation and the mutants stand open in
+  tb/pending. The fix is in the bench, which is locked: release_list must
+  count the edge from the one at which its drive of mbist_en lands.
+- The grade's bench runs at 0.90625 ns with a 1 fs time precision, 0.3%
+  faster than the grade's 0.909 ns, because the bench's cycle count
+  miscounts edges at 0.909 ns (runs/grade_1g1.rst).
+- The grade's setup slack (+8.3 ps) and hold slack (+9.1 ps) are thin.
 - A run of the memory test does not go on after mbist_en returns to 1, and
   DONE stays 0 if mbist_en falls after the last read but before mbist_done
   rises (R33, R34); a core reset during a run keeps the old MBIST_STATUS in
@@ -139,7 +202,8 @@ Open and known weak:
 - The bound on rec_ready at a CTU's end adds 60 cycles for each list in
   progress, from a derived worst case, not a proof. Pictures of five CTUs or
   more in a row were not run.
-- signoff/pending is empty.
+- tb/pending holds the grade's five open items. Releases 1.0 and 1.1 have
+  none.
 
 Not run or not judged:
 
@@ -166,7 +230,11 @@ Not run or not judged:
   release run of 1.1 (runs/release_1.1.rst). They are not counted as
   violations and were not examined one by one.
 - Crosstalk on the five nets that the ECO routed again, as for the rest of
-  the block.
+  the block. Their 839 neighbours whose parasitics changed were measured
+  (runs/eco_1.1.rst, Parasitics against release 1.0), not timed again.
+- The grade's own index checks were run outside CI (`make grade-check-index
+  INDEX_DESIGN=grade/design.json`), and fail on the same three bench runs.
+- A release run of the grade, which admits no open item.
 
 ## Using it
 
@@ -178,9 +246,14 @@ for the small pictures, ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the flow through placement with its checks, the early sign-off of the placed design and the equivalence of its netlist |
-| `make signoff` | release 1.1 from a clean checkout: synthesis and the layout of release 1.0 to GDS in build/imr, its check against release 1.0's digests, the patches, the patched synthesis and the ECO in build/eco, the whole sign-off of signoff/imr_eco.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on the ECO layout, the ECO's change list and equivalence, the floorplan check and the hand-off views |
-| `make signoff-1.0` | release 1.0 alone: the whole sign-off of signoff/imr.toml, the own checks, the floorplan check and release 1.0's hand-off views in build/imr. Not beside `make signoff`: each needs most of the machine's memory |
+| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL, the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
+| `make signoff` | release 2.0 from a clean checkout: release 1.0's layout and its check against the release's digests, the grade's synthesis and layout to GDS in build/1g1, the whole sign-off of signoff/imr_1g1.toml with `--record`, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
+| `make grade-synth`, `grade-place`, `grade-gds`, `grade-handoff`, `grade-checks` and the like | any target of this table on the grade (build/1g1, grade/design.json, constraints/imr_1g1_*.sdc, flow/config_1g1.mk) |
+| `make unit-report` | the worst paths into one unit (REPORT_UNIT, u_flatpred by default) and the clock arrival at its registers, on a routed database |
+| `make frozen-pins` | flow/release_1.0_pins.def from release 1.0's routed DEF |
+| `make eco-equiv-bad` | the ECO's equivalence check on a netlist with one gate input on a wrong net, which must be refuted with a counterexample |
+| `make signoff-1.1` | release 1.1 from a clean checkout: synthesis and the layout of release 1.0 to GDS in build/imr, its check against release 1.0's digests, the patches, the patched synthesis and the ECO in build/eco, the whole sign-off of signoff/imr_eco.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on the ECO layout, the ECO's change list and equivalence, the floorplan check and the hand-off views |
+| `make signoff-1.0` | release 1.0 alone: the whole sign-off of signoff/imr.toml, the own checks, the floorplan check and release 1.0's hand-off views in build/imr. The three sign-off targets run one after the other, never side by side: each needs most of the machine's memory |
 | `make synth`, `make place`, `make gds` | one stage of release 1.0 and those before it, in build/imr or the BUILD given |
 | `make eco-src`, `make eco-synth`, `make eco` | the patched copy of the RTL and bench in build/eco/src, its synthesis, and the ECO stage on the routed 1.0 database (eco/eco.tcl) to GDS in build/eco |
 | `make eco-diff`, `make check-eco`, `make check-1.0-layout` | the ECO layout against its change list; that, the equivalence of the ECO netlist with the patched RTL and the memory test rows of 1.1 on it; the rebuilt 1.0 layout against the release's digests |
