@@ -19,7 +19,9 @@ runs/release_placed_small.png the placed layout of release 1.0.
 
 ## Releases
 
-**Release 2.0**, the 1.1 GHz grade, is commit f21b1e2. It is release 1.1's
+**Release 2.0**, the 1.1 GHz grade, is commit e0eb1c8, whose RTL, bench,
+constraints and flow are those of commit f21b1e2, on which its layout and
+sign-off ran; e0eb1c8 adds the power workload's name and the records. It is release 1.1's
 RTL and bench laid out anew with core_clk at 0.909 ns in func and mbist,
 in release 1.0's outline, with release 1.0's pins in their places and order
 and its M8 and M9 grid, so that it replaces the 1.0 GHz block in place
@@ -86,7 +88,8 @@ netlists is in doc/interface.rst.
 ## Targets and results
 
 The first table gives release 2.0 from the recorded sign-off run of commit
-f21b1e2 (runs/release_2.0.rst), with release 1.1's figure beside where it
+f21b1e2 and the recorded power and IR run of commit e0eb1c8's configuration
+(runs/release_2.0.rst), with release 1.1's figure beside where it
 differs. Figures of the project's own checks come from the same run of
 `make signoff`.
 
