@@ -100,4 +100,25 @@ of the locked bench stand open.
 Releases 1.0 and 1.1
 --------------------
 
-The sign-off targets of releases 1.0 and 1.1 are recorded below.
+Both were run on a clean clone in a build folder of its own, with an empty
+HOME and ``SIGNOFF_MODE=--release``, one after the other.
+
+``make signoff-1.0`` (clone of commit 25be2fd, whose release 1.0 inputs are
+those of the landing) built release 1.0's layout, and its sign-off passed
+every check that finished: lock, size, design, placement, structure,
+crossings, equiv, grid, lvs, bench 16 of 16, coverage, electrical,
+parasitics, slack and corners. The sign-off's main process was then killed
+by the kernel for lack of memory, 36 minutes in, because the grade's
+recorded sign-off had started beside it, so DRC, mutants, gate simulation,
+the timing audits and the record check gave no verdict. Every own check
+and the hand-off check passed after it (macro margin 223.3 ps, capture hold
++57.2 ps at FF, the six memory test rows, floorplan, hand-off views), all
+with release 1.0's figures. The run was not repeated.
+
+``make signoff-1.1`` (clone of commit f21b1e2, reusing that clone's release
+1.0 layout, whose digest check passed) gave ``SIGNOFF PASS imr_eco: 29
+passed`` with the frozen (12 of 12), goals and record (22 of 22) checks.
+Its own checks were still running when the session's work had to land: the
+Vt, macro margin (223.3 ps), clock tree and capture hold checks had passed,
+and the scan, memory test rows, ECO and hand-off checks gave no result
+here.
