@@ -45,7 +45,7 @@
    function automatic void report_mismatch(CuItem item, logic [153:0] got);
      int costs [CANDS];
      string line;
-@@ -2271,6 +2293,353 @@
+@@ -2271,6 +2293,355 @@
      $display("%0d lists of the picture as the model", sorted_count);
    endtask
  
@@ -216,6 +216,8 @@
 +    if (!cand_valid)
 +      fail("the waiting list is not offered");
 +    core_cb.mbist_en <= 1'b0;
++    // the drive lands at a core_clk edge plus the output skew: count from that edge
++    wait (mbist_en === 1'b0);
 +    fell = cycle() + 1;
 +    do
 +      @(core_cb);
@@ -399,7 +401,7 @@
    task automatic run_test(string name);
      case (name)
        "workload": test_workload();
-@@ -2290,6 +2659,12 @@
+@@ -2290,6 +2661,12 @@
        "mbist_restart": test_mbist_restart();
        "mbist_abort": test_mbist_abort();
        "mbist_first_cu": test_mbist_first_cu();
