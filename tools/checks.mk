@@ -105,3 +105,29 @@ check-index:
 	  fi; \
 	done < $(CHECKS_OUT)/index/runs.txt; \
 	exit $$status
+
+# The bench's release_list at any period (design review G5), in the simulator, 12 runs at once:
+# the three runs that call it pass at eight periods from 0.875 to 1.25 ns on the grade's RTL; a
+# scratch copy of that RTL with tests/cases/list_one_edge_late.patch, which takes the waiting list
+# one edge late, fails them at 1.0 and 0.90625 ns on release_list's message; and release 1.0's RTL
+# with release 1.1's bench still fails the three runs that hold the stop cases.
+RELEASE_LIST_OUT = $(CHECKS_OUT)/release_list
+RELEASE_LIST_JOBS ?= 12
+.PHONY: check-release-list
+check-release-list:
+	$(MAKE) --no-print-directory grade-src eco-src
+	rm -rf $(RELEASE_LIST_OUT) && mkdir -p $(RELEASE_LIST_OUT)
+	cp -r $(GRADE_SRC)/rtl $(RELEASE_LIST_OUT)/late_src.rtl
+	mkdir -p $(RELEASE_LIST_OUT)/late_src && mv $(RELEASE_LIST_OUT)/late_src.rtl $(RELEASE_LIST_OUT)/late_src/rtl
+	patch -p1 --no-backup-if-mismatch -s -d $(RELEASE_LIST_OUT)/late_src < tests/cases/list_one_edge_late.patch
+	python3 tests/release_list_runs.py grade/design.json eco/design.json $(RELEASE_LIST_OUT)/late_src $(RELEASE_LIST_OUT)
+	@status=0; \
+	for set in periods:1ns/1fs late:1ns/1fs stops:1ns/1ps; do \
+	  name=$${set%%:*}; \
+	  echo "== $$name"; \
+	  bash tools/bench_runs.sh $(RELEASE_LIST_OUT)/$$name $${set#*:} $(RELEASE_LIST_JOBS) \
+	    $(RELEASE_LIST_OUT)/$$name.src $(RELEASE_LIST_OUT)/$$name.runs || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS release_list checks: periods, late design and release 1.0 stops as expected"; \
+	else echo "FAIL release_list checks"; fi; \
+	exit $$status
