@@ -135,16 +135,18 @@ routed-picture: $(BUILD)/final.gds
 	convert $(BUILD)/routed.png -resize 50% -colors 16 $(BUILD)/routed_small.png
 
 # continuous integration: the bench, mutants and lock, the index checks, the
-# bench of release 1.1 on its patched RTL, the flow through placement with its
+# bench of release 1.1 on its patched RTL, the grade's bench, the release_list
+# check at eight periods with its bad design and release 1.0's stops, the flow through placement with its
 # checks, the early sign-off on the placed design and the equivalence of the
 # placed netlist; the last line counts the steps
-CI_STEPS := ci-function check-index ci-eco ci-grade grade-ci-flow grade-place grade-ci-early grade-equiv-placed
+CI_STEPS := ci-function check-index ci-eco ci-grade check-release-list grade-ci-flow grade-place grade-ci-early grade-equiv-placed
 .PHONY: ci ci-function ci-early ci-eco ci-grade
 ci:
 	@pass=0; fail=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "CI step $$step: PASS"; \
-	  else fail=$$((fail + 1)); echo "CI step $$step: FAIL"; fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "CI step $$step: PASS in $$(( $$(date +%s) - start )) s"; \
+	  else fail=$$((fail + 1)); echo "CI step $$step: FAIL in $$(( $$(date +%s) - start )) s"; fi; \
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
