@@ -16,7 +16,9 @@ come from the memory test cases of release 1.1: a stop in every kind of cycle
 of a run, and resets and changes of mbist_en around a run, each simulated on
 the patched copy and on release 1.0. G1 to G4 come from a review of the plan
 of release 2.0, the 1.1 GHz grade, made with the requirements, the grade's
-limits, the bench and the grade's plan.
+limits, the bench and the grade's plan. G5 was found in the grade's bench
+runs at its own period; that review had read the bench's waits at the new
+period as sound.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -455,3 +457,24 @@ finding. Results are recorded in runs/.
        release 1.0's routed layout: ports, pins, pin order and outline, and
        the M8, V8 and M9 layers.
      - sign-off frozen check in the grade's run
+   * - G5
+     - The bench patch's release_list drove mbist_en low through the clocking
+       block and counted its fall from the edge after the task's call. That is
+       the edge at which the drive lands only when the call falls on a
+       core_clk edge, as it does at 1.0 ns, where cfg_clk's edges are core
+       edges. At 0.90625 ns the runs with mbist_core_reset, mbist_cfg_reset
+       and mbist_reenable failed on that line alone ("the waiting list was
+       taken at edge 2"), while the design took the list at the first edge
+       that sampled mbist_en at 0. Gate simulation, mutants and coverage
+       could not be judged.
+     - high (blocked the grade's sign-off)
+     - In the bench patch only: release_list waits for the drive of mbist_en
+       to land and counts from that edge. The check is unchanged: the list
+       goes in at the first edge that samples mbist_en at 0, and any other
+       edge fails. No RTL change.
+     - make check-release-list: the three runs at eight periods from 0.875
+       to 1.25 ns; a scratch copy that takes the list one edge late fails
+       release_list at 1.0 and 0.90625 ns with its message; release 1.0's
+       stopped reads still fail on its RTL. The grade's bench, gate
+       simulation, mutants and coverage in its release run
+       (runs/grade_1g1.rst, The bench at the grade's period)

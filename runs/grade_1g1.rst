@@ -279,6 +279,47 @@ faults of that arithmetic and of the bench's timing, none of the RTL:
    other nine runs, and these three fail only on that line).
 
 The first two are settled in the grade's design file, which the lock does
-not cover. The third needs a change of the locked bench, so the three runs
-stand as open items of the grade in tb/pending, with the sign-off checks
-that need every run to pass.
+not cover. The third needed a change of the bench, which was locked at the
+time; the three runs stood as open items of the grade in tb/pending, with the
+sign-off checks that need every run to pass, until the fix below (design
+review G5).
+
+The fix of release_list
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch (eco/mbist_stop_tb.patch) now waits in release_list for the
+drive of mbist_en to land, 0.1 ns after a core_clk edge, and counts from that
+edge: ``fell`` is the first edge that samples mbist_en at 0, at any period.
+The check itself is unchanged. Two lines are added to the patched bench, and
+nothing else in the patch changes (the commit that made the change gives the
+patch's diff against release 1.1's copy).
+
+``make check-release-list`` (24 s on 12 simulator jobs; logs under
+build/imr/checks/release_list) runs three sets:
+
+* periods: the three runs that call release_list (core_reset,
+  mbist_core_reset; cfg_reset, cfg_copy_reset, mbist_cfg_reset; registers
+  to mbist_reenable) on the grade's RTL at 0.875, 0.90625, 0.9375, 0.96875,
+  1.0, 1.0625, 1.125 and 1.25 ns: 24 of 24 passed.
+* late: a scratch copy of the grade's RTL with
+  tests/cases/list_one_edge_late.patch, which keeps traffic off for one more
+  core_clk edge after mbist_en falls, so that the list goes in one edge late.
+  All three runs failed at 1.0 and at 0.90625 ns on release_list::
+
+    +period_ns=1.0 +test=core_reset,mbist_core_reset: BENCH FAIL the waiting list was taken at edge 2 after mbist_en fell (test core_reset,mbist_core_reset, cycle 43615, 43614500000)
+    +period_ns=0.90625 +test=core_reset,mbist_core_reset: BENCH FAIL the waiting list was taken at edge 2 after mbist_en fell (test core_reset,mbist_core_reset, cycle 43818, 39709609375)
+
+* stops: release 1.0's RTL with the fixed bench at 1.0 ns. The three runs
+  that hold the stop cases still fail as runs/mbist_stop_modes.rst gives
+  them::
+
+    BENCH FAIL MBIST_STATUS reads 803fffff after a stop at cycle 769 (up(r1, w0), read of word 0), expected 80000008
+    BENCH FAIL mbist_done 0 and mbist_fail 1 5 cycles after a stop at cycle 769 (up(r1, w0), read of word 0)
+    BENCH FAIL mbist_fail high in the run started in the first cycle after mbist_en rose again
+
+With release 1.1's bench patch in place of the fixed one, the same command
+failed: 21 of the 24 period runs (all but the three at 1.0 ns) with "taken at
+edge 2", and the late copy at 0.90625 ns with "taken at edge 3", since the
+old count starts one edge early there. The bench reports a failure with
+exit status 0, so the check judges each run by its BENCH PASS and BENCH FAIL
+lines.
