@@ -323,3 +323,24 @@ edge 2", and the late copy at 0.90625 ns with "taken at edge 3", since the
 old count starts one edge early there. The bench reports a failure with
 exit status 0, so the check judges each run by its BENCH PASS and BENCH FAIL
 lines.
+
+Sign-off's bench, coverage, gate simulation and mutants on the fixed bench
+(``signoff run signoff/imr_1g1.toml --only
+lock,design,bench,mutants,coverage,gatesim -j 8 --record``, commit 2cd4c1e
+with tb/pending empty; 28 minutes; the gate simulation on the grade's
+synthesized netlist of the earlier attempt 5 build, from the same RTL)::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  design       14 of 14 items passed, 93 s
+  PASS  bench        16 of 16 items passed, 430 s
+  PASS  coverage     3 of 3 items passed, 458 s
+  PASS  gatesim      24 of 24 items passed, 1446 s
+  PASS  mutants      2 of 2 items passed, 1672 s
+  N/A   record       7 figures were written to runs/signoff.csv, not compared
+
+The seven bench figures it wrote equal those already in runs/signoff.csv.
+The mutants that survive are those of releases 1.0 and 1.1 (1, 11, 20 and 21
+of all logic, 90 of control), each shown equivalent in runs/mutants.rst. The
+run notes that the twelve runs took 54 s in all, over the 40 s that keeps
+gate simulation and mutants quick.
+
