@@ -58,6 +58,57 @@ The grade uses SLVT cells on its critical paths, 9.9% (10,002 of 101,380) in the
 cells, within the specification's 25%. Its leakage at SS is counted in the
 power figure above.
 
+The grade's sign-off figures, from its release run on a clean checkout of
+commit 5ea4d5c (runs/release_2.0.rst, ``SIGNOFF PASS imr_1g1``), against
+release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.0
+     - release 1.1
+   * - core_clk in func and mbist
+     - 0.909 ns
+     - 1.0 ns
+   * - setup slack at SS, worst path
+     - +8.3 ps (scan_in[5] into a loader flop's scan input)
+     - +9.7 ps
+   * - hold slack, worst corner
+     - +9.1 ps (a loader flop, FF)
+     - +9.0 ps
+   * - setup slack on macro paths, func SS
+     - 106.5 ps
+     - 223.3 ps
+   * - clock tree at SS, core_clk registers
+     - 361.8 to 398.9 ps, skew 37.1 ps
+     - 358 to 411 ps insertion, skew 35.9 ps
+   * - clock tree at SS, macro clock pins
+     - 378.7 to 405.0 ps
+     - see Clocks, below
+   * - capture hold between the clocks, FF
+     - +35.7 ps (cfg_clk to core_clk), +111.7 ps (core_clk to cfg_clk)
+     - +57.2 ps (worst of both)
+   * - power, workload at TT
+     - 167.5 mW (macros 128.9, clock tree 9.9, leakage 3.0)
+     - 152.3 mW
+   * - static drop on the M9 straps
+     - VDD 1.88%, VSS 2.33%
+     - VDD 1.72%, VSS 2.11%
+   * - standard cells in the layout, SLVT share
+     - 101,380, 9.9%
+     - 102,916, 0%
+   * - utilization
+     - 61.7%
+     - 62.2%
+
+Power and drop are conservative estimates, as for release 1.1: the macros
+have typical-only views and their power is counted about twice
+(runs/power.rst). The grade's bench runs at 0.90625 ns, 0.3% faster than
+its clock, because the bench's cycle count needs a period whose edges it
+divides exactly (runs/grade_1g1.rst).
+
 Release 1.1
 -----------
 

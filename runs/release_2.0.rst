@@ -1,6 +1,115 @@
 Release 2.0, the 1.1 GHz grade: sign-off
 ========================================
 
+Release run
+-----------
+
+``make signoff SIGNOFF_MODE=--release`` ran on a clean checkout of commit
+5ea4d5c (the bench fix of design review G5, tb/pending empty), in a build
+folder of its own, with an empty HOME and nothing else running beside it. It
+built release 1.0's layout (6 minutes), found it equal to the one that
+eco/release_1.0.digest records, synthesized and laid out the grade to GDS
+(8 minutes; the routed DEF is byte for byte that of attempt 5, built from
+commit f21b1e2), ran ``signoff run signoff/imr_1g1.toml --release`` (90
+minutes), and then the project's own checks, the memory test rows of
+release 1.1, the proof of the routed netlist, the floorplan check and the
+hand-off check. Its verdict::
+
+  PASS  placement    4 of 4 items passed, 129 s
+  PASS  size         2 of 2 items passed, 130 s
+  PASS  structure    7 of 7 items passed, 176 s
+  PASS  grid         7 of 7 items passed, 215 s
+  PASS  design       14 of 14 items passed, 219 s
+  PASS  frozen       7 of 7 items passed, 669 s
+  PASS  lvs          7 of 7 items passed, 999 s
+  PASS  equiv        6 of 6 items passed, 1054 s
+  PASS  crossings    9 of 9 items passed, 1319 s
+  PASS  parasitics   3 of 3 items passed, 3010 s
+  PASS  electrical   19 of 19 items passed, 3010 s
+  PASS  power        4 of 4 items passed, 3024 s
+  PASS  slack        63 of 63 items passed, 3031 s
+  PASS  corners      14 of 14 items passed, 3042 s
+  PASS  coverage     3 of 3 items passed, 3703 s
+  PASS  rtl          7 of 7 items passed, 3761 s
+  PASS  bench        16 of 16 items passed, 4172 s
+  PASS  macros       15 of 15 items passed, 4315 s
+  PASS  ir           2 of 2 items passed, 4365 s
+  PASS  gatesim      24 of 24 items passed, 4462 s
+  PASS  routing      5 of 5 items passed, 4980 s
+  PASS  drc          3 of 3 items passed, 5187 s
+  PASS  exceptions   3 of 3 items passed, 5345 s
+  PASS  constrained  26 of 26 items passed, 5348 s
+  PASS  clocks       24 of 24 items passed, 5348 s
+  PASS  sdc          30 of 30 items passed, 5351 s
+  PASS  mutants      2 of 2 items passed, 5420 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS imr_1g1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Power and IR drop ran in the same whole run. The figures equal those of the
+recorded runs that wrote runs/signoff.csv (the record check held all 22
+within 2%): setup +8.3 ps (scan_in[5] into a loader flop's scan input, func
+at SS), hold +9.1 ps, power 167.5 mW on the workload at TT (128.9 mW in the
+macros, 9.9 mW in the clock tree, 3.0 mW of leakage), drop 1.88% on VDD
+(13.2 mV at the template RAM) and 2.33% on VSS (16.3 mV at line-buffer
+macro 14), coverage 99.50% of lines and 99.07% of branches, mutants 26 of
+30 in all logic and 19 of 20 in control, with the five survivors of
+runs/mutants.rst, and every bench run from every start in gate simulation.
+The frozen check found no change in ports, pins, pin order, outline, M8, V8
+or M9 against release 1.0's routed layout.
+
+The lock check was not applicable in the clean checkout, which has no
+locked copy beside it. In the working tree at the same commit ``signoff
+lock`` gave ``LOCK PASS`` (0 of 9 locked files missing or changed, 0
+pending rows not on the locked list), and the recorded run of the bench,
+coverage, gate simulation and mutants there passed its lock check (runs/
+grade_1g1.rst, The fix of release_list).
+
+The run's notes are those of the earlier run: one set of RC rules serves
+both corners; DRC ran on 116 of 580 windows and left 122,762 markers in 15
+rules that stock blocks break too, unjudged; 744 of 49,503 compare points of
+the RTL check rest on 20,000 random cycles; the macros' power and their
+paths are estimates from typical-only views; the twelve bench runs took 71 s
+in all, over the 40 s that keeps gate simulation and mutants quick.
+
+Own checks of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check passed on the grade's layout, with the sign-off run's
+parasitics, and the make command ended with exit 0 after 142 minutes::
+
+  PASS vt mix: SLVT is 9.9% of the standard cells, at most 25%
+  PASS macro margin: worst setup slack into or out of a macro 106.5 ps, at least 30 ps
+  PASS clock tree at SS: both clocks reach every register and macro through a built tree
+  PASS clock tree at FF: both clocks reach every register and macro through a built tree
+  PASS cfg_clk to core_clk: 27 ends, worst hold slack 141.9 ps, 0 below 0   (SS)
+  PASS core_clk to cfg_clk: 65 ends, worst hold slack 207.8 ps, 0 below 0   (SS)
+  PASS cfg_clk to core_clk: 27 ends, worst hold slack 35.7 ps, 0 below 0    (FF)
+  PASS core_clk to cfg_clk: 65 ends, worst hold slack 111.7 ps, 0 below 0   (FF)
+  PASS scan chains: 16 chains, every scan flop on one, balanced within 5%, domains crossed through lockup latches
+  PASS scan shift: 16 chains, every bit out as shifted in
+  PASS netlist idle: 400 core cycles, no control output unknown after reset
+  PASS netlist mbist: 2758 core cycles, memory test in 2565 cycles, every FAIL bit 0
+  PASS mbist rows: 6 of 6 on build/1g1/flow/results/asap7/imr/base/6_final.v
+  PASS mbist eco rows: 6 of 6 on build/1g1/flow/results/asap7/imr/base/6_final.v
+  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
+  floorplan check: all passed
+  PASS handoff views: abstract, models, netlist, parasitics, constraints and layout agree with build/1g1/final.def
+
+The clock tree at SS reaches the 15,582 core_clk registers in 361.8 to
+398.9 ps (skew 37.1 ps) and the 23 macro clock pins in 378.7 to 405.0 ps;
+cfg_clk's 156 registers in 198.9 to 205.6 ps. The chains hold 983 to 984
+flops (0.1% apart), and chain 15 crosses to the cfg_clk flops and back
+through two lockup latches. Utilization is 61.7% (cells 14,965 um2, macros
+19,195 um2). The equivalence line is ``make grade-equiv-routed``, the proof
+of the routed netlist, with its scan chains and SLVT cells, against the
+grade's RTL. The twelve memory test rows of releases 1.0 and 1.1 ran on the
+routed netlist, each whole run in 2,565 cycles; mbist_first_cu took its
+first list at edge 1 after mbist_en fell.
+
+Recorded run of commit f21b1e2, before the bench fix
+----------------------------------------------------
+
 ``make signoff`` ran in the working tree at the content of commit f21b1e2,
 whose RTL, constraints, flow, sign-off configuration and bench are those of
 the release record: the layout of release 1.0 and its check against the
@@ -61,8 +170,8 @@ The open and failed items have two causes:
   leakage. The macros' power is an estimate and counted about twice, as in
   runs/power.rst, so power and drop are conservative.
 
-Own checks
-----------
+Own checks of that run
+~~~~~~~~~~~~~~~~~~~~~~
 
 Every own check passed on the grade's layout, with the sign-off run's
 parasitics::
@@ -97,8 +206,8 @@ mbist_cfg_reset, mbist_during_cu and mbist_reenable on its own core clock
 and passed them all on the grade's netlist. These are the cases whose runs
 of the locked bench stand open.
 
-Releases 1.0 and 1.1
---------------------
+Releases 1.0 and 1.1 beside that run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both were run on a clean clone in a build folder of its own, with an empty
 HOME and ``SIGNOFF_MODE=--release``, one after the other.

@@ -46,6 +46,7 @@ grade 3, sign-off slack       routed        +37.9     0         +11.0    n/a    
 grade 4 (1.0 pins, placed)    routed        +19.7     0         +9.0     n/a       0     n/a         102,175
 grade 5 (1.0 pins, firm)      routed        +10.9     0         +6.0     492 trk   0     34,159      101,402
 grade 5, sign-off (f21b1e2)   routed        +8.3      0         +9.1     n/a       pass  34,159      101,380
+release 2.0 (5ea4d5c)         routed        +8.3      0         +9.1     n/a       pass  34,159      101,380
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
@@ -64,4 +65,7 @@ its own; its area adds two AND2 cells to release 1.0's.
 The grade rows are the 1.1 GHz grade of release 2.0 (runs/grade_1g1.rst),
 each a whole run from synthesis at 0.909 ns to GDS in build/1g1 with the
 flow's extraction at 0.909 ns. The row of attempt 4 lost its area and
-overflow figures when attempt 5 was built in the same folder.
+overflow figures when attempt 5 was built in the same folder. The release 2.0 row is the
+release run on a clean checkout of commit 5ea4d5c (runs/release_2.0.rst),
+whose routed DEF is byte for byte that of attempt 5; its figures are
+sign-off's.

@@ -19,29 +19,32 @@ runs/release_placed_small.png the placed layout of release 1.0.
 
 ## Releases
 
-**Release 2.0**, the 1.1 GHz grade, is commit e0eb1c8, whose RTL, bench,
-constraints and flow are those of commit f21b1e2, on which its layout and
-sign-off ran; e0eb1c8 adds the power workload's name and the records. It is release 1.1's
-RTL and bench laid out anew with core_clk at 0.909 ns in func and mbist,
-in release 1.0's outline, with release 1.0's pins in their places and order
-and its M8 and M9 grid, so that it replaces the 1.0 GHz block in place
-(runs/grade_1g1.rst, doc/integration.rst, Release 2.0). **It is not signed
-off.** `make signoff` on the content of commit f21b1e2 gave `SIGNOFF FAIL
-imr_1g1: 23 passed; failed: coverage, power, ir; open: bench, mutants,
-gatesim`, and the power and IR checks, whose workload was misnamed in that
-run, passed in a recorded run of their own (runs/release_2.0.rst). Every
-check of the layout, timing, power and decks passes, with the frozen check
-against release 1.0's routed layout, and so does every own check. The open
-items are three bench runs that fail on a fault of the locked bench, with
-the gate simulation, mutants and coverage that need every run to pass
-(tb/pending). The bench's release_list expects
-mbist_en's fall at the edge after its call, which holds only when it is
-called on a core_clk edge, as it is at 1.0 ns. At every other period tried,
-0.875 to 1.25 ns, the design takes the waiting list at the first edge that
-samples mbist_en at 0, one edge after the bench's count, and every other
-check of those runs passes (runs/grade_1g1.rst, The bench at the grade's
-period). A release run of the grade was not made, because a release admits
-no open item.
+**Release 2.0**, the 1.1 GHz grade, is commit 5ea4d5c, on a clean checkout
+of which its release run ran; the records of that run were added after it,
+and change nothing that the run reads. It is release 1.1's RTL and bench
+laid out anew with core_clk at 0.909 ns in func and mbist, in release 1.0's
+outline, with release 1.0's pins in their places and order and its M8 and
+M9 grid, so that it replaces the 1.0 GHz block in place (runs/grade_1g1.rst,
+doc/integration.rst, Release 2.0). `make signoff SIGNOFF_MODE=--release`
+rebuilt release 1.0's layout and found it equal to the release's digests,
+built the grade's layout (its routed DEF byte for byte that of commit
+f21b1e2's run), and gave `SIGNOFF PASS imr_1g1: 29 passed` with the frozen
+check against release 1.0's routed layout, power and IR drop, the bench,
+coverage, gate simulation, mutants and record; every own check, the twelve
+memory test rows on the routed netlist, the proof of the routed netlist, the
+floorplan check and the hand-off check passed (runs/release_2.0.rst). The
+lock check is not applicable in a clean checkout; `signoff lock` passed in
+the working tree at the same commit. Before the release, the bench patch's
+release_list counted mbist_en's fall from the wrong edge at any period but
+1.0 ns (design review G5); it now counts from the edge at which its drive
+lands, with its check unchanged, and `make check-release-list` shows it at
+eight periods, on a design that takes the list one edge late, and on
+release 1.0's stopped reads (runs/grade_1g1.rst, The bench at the grade's
+period). runs/signoff.csv holds the grade's figures from the recorded runs
+of the content of commit f21b1e2 (layout and timing), of its configuration
+with the workload named as in e0eb1c8 (power and IR) and of commit 5ea4d5c
+(bench, coverage, gate simulation and mutants), which the release run
+matched.
 
 **Release 1.1** is commit 5f17cb8. It is release 1.0's routed layout with
 one functional ECO: the memory test no longer compares a read that the macros
@@ -87,11 +90,10 @@ netlists is in doc/interface.rst.
 
 ## Targets and results
 
-The first table gives release 2.0 from the recorded sign-off run of commit
-f21b1e2 and the recorded power and IR run of commit e0eb1c8's configuration
-(runs/release_2.0.rst), with release 1.1's figure beside where it
-differs. Figures of the project's own checks come from the same run of
-`make signoff`.
+The first table gives release 2.0 from its release run on a clean checkout
+of commit 5ea4d5c (runs/release_2.0.rst), with release 1.1's figure beside
+where it differs. Figures of the project's own checks come from the same run
+of `make signoff`.
 
 | target | specification | release 2.0 | release 1.1 |
 |---|---|---|---|
@@ -105,13 +107,13 @@ differs. Figures of the project's own checks come from the same run of
 | static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.33% (estimate) | 1.72% and 2.11% at 1.0 GHz power |
 | power, workload at TT | recorded | 167.5 mW, 128.9 mW of it in the macros and 3.0 mW of leakage (conservative estimate) | 152.3 mW |
 | clock tree, core_clk | reported | insertion 362 to 405 ps at SS, register skew 37.1 ps | insertion 358 to 411 ps, skew 35.9 ps |
-| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90 (bench runs that pass) | 229, 192, 93 |
+| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90 | 229, 192, 93 |
 | MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the grade's routed netlist | 2,565 |
 | scan | 16 chains within 5% | 16 chains of 983 to 984 flops, 2 lockup latches in chain 15; shift simulated through all | 983 to 984 flops, 1 lockup latch |
 | capture hold between the trees | reported | +35.7 ps at FF | +57.2 ps at FF |
-| bench, twelve runs | pass | 9 of 12; 3 open on the bench's fault (tb/pending) | 12 of 12 |
-| coverage | 90% lines and branches | not judged, since three runs fail (open) | 99.50%, 99.07% |
-| mutants | 85% of 30, 70% of 20 control | not drawn, since three runs fail (open) | 86.7% and 95% |
+| bench, twelve runs | pass | 12 of 12 at 0.90625 ns (1 fs precision), and every run from every start on the synthesized netlist (gate simulation 24 of 24) | 12 of 12 at 1.0 ns |
+| coverage | 90% lines and branches | 99.50% lines, 99.07% branches | the same |
+| mutants | 85% of 30, 70% of 20 control | 86.7% (26) and 95% (19), the same five survivors | the same |
 | routing, DRC, LVS | M1 to M7, no violation, clean | 0 router violations, DRC and LVS pass | the same |
 
 The second table gives release 1.1, from the recorded sign-off run of commit bc22e54
@@ -165,8 +167,9 @@ on the patched RTL and the ECO netlist, and the sign-off of the ECO layout
 (release 1.1); the grade's constraints from the same source with the core
 period as their input, its layout in release 1.0's outline, pins and grid
 with SLVT twins on its critical paths and its last scan chain ending on
-core_clk flops, its sign-off but for the open items below, its own checks
-and hand-off views, and the design review G1 to G4 (release 2.0).
+core_clk flops, the bench's release_list fixed to count from the edge at
+which its drive lands, its release run with every own check and its hand-off
+views, and the design review G1 to G5 (release 2.0).
 
 Open and known weak:
 
@@ -179,11 +182,6 @@ Open and known weak:
 - Four mutants of all logic and one of control survive, and each was shown
   equivalent by reasoning and runs (runs/mutants.rst). The writer's copy-end
   phase protects samples that no CU reads (mutant 21), and stays.
-- Release 2.0 is not signed off. Three of the twelve bench runs fail on the
-  locked bench's release_list at the grade's period (and at every period but
-  1.0 ns), so the bench, the gate simulation and the mutants stand open in
-  tb/pending. The fix is in the bench, which is locked: release_list must
-  count the edge from the one at which its drive of mbist_en lands.
 - The grade's bench runs at 0.90625 ns with a 1 fs time precision, 0.3%
   faster than the grade's 0.909 ns, because the bench's cycle count
   miscounts edges at 0.909 ns (runs/grade_1g1.rst).
@@ -205,8 +203,7 @@ Open and known weak:
 - The bound on rec_ready at a CTU's end adds 60 cycles for each list in
   progress, from a derived worst case, not a proof. Pictures of five CTUs or
   more in a row were not run.
-- tb/pending holds the grade's five open items. Releases 1.0 and 1.1 have
-  none.
+- tb/pending is empty: no level has an open item.
 
 Not run or not judged:
 
@@ -235,9 +232,12 @@ Not run or not judged:
 - Crosstalk on the five nets that the ECO routed again, as for the rest of
   the block. Their 839 neighbours whose parasitics changed were measured
   (runs/eco_1.1.rst, Parasitics against release 1.0), not timed again.
-- The grade's own index checks were run outside CI (`make grade-check-index
-  INDEX_DESIGN=grade/design.json`), and fail on the same three bench runs.
-- A release run of the grade, which admits no open item.
+- The grade's own index checks run outside CI (`make grade-check-index
+  INDEX_DESIGN=grade/design.json`); they were not repeated with the fixed
+  bench.
+- The grade's twelve bench runs take 71 s in sign-off's simulator, over the
+  40 s that the sign-off names for quick gate simulation and mutants; the
+  runs were not shortened.
 
 ## Using it
 
