@@ -75,8 +75,9 @@ check-mbist-rows check-mbist-eco-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models
 
 # Every run of the testbench again, with the index checks of tb/imr_index_check.sv bound into the
 # writer and the loader. Sign-off's bench may not reach inside the design, so the checks run here.
-# INDEX_DESIGN=eco/design.json runs the patched copy of release 1.1 instead (make eco-src first).
-INDEX_DESIGN ?= design.json
+# INDEX_DESIGN=eco/design.json runs the patched copy of release 1.1 instead (make eco-src first);
+# it follows DESIGN_JSON, so make grade-check-index runs the grade's.
+INDEX_DESIGN ?= $(DESIGN_JSON)
 INDEX_SOURCES = $(wildcard tb/models/*.sv) \
   $(shell python3 -c 'import json; d = json.load(open("$(INDEX_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
   tb/imr_index_check.sv
