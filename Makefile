@@ -135,11 +135,11 @@ routed-picture: $(BUILD)/final.gds
 	convert $(BUILD)/routed.png -resize 50% -colors 16 $(BUILD)/routed_small.png
 
 # continuous integration: the bench, mutants and lock, the index checks, the
-# bench of release 1.1 on its patched RTL, the grade's bench, the release_list
+# bench of release 1.1 on its patched RTL, the grade's bench and index checks, the release_list
 # check at eight periods with its bad design and release 1.0's stops, the flow through placement with its
 # checks, the early sign-off on the placed design and the equivalence of the
 # placed netlist; the last line counts the steps
-CI_STEPS := ci-function check-index ci-eco ci-grade check-release-list grade-ci-flow grade-place grade-ci-early grade-equiv-placed
+CI_STEPS := ci-function check-index ci-eco ci-grade grade-check-index check-release-list grade-ci-flow grade-place grade-ci-early grade-equiv-placed
 .PHONY: ci ci-function ci-early ci-eco ci-grade
 ci:
 	@pass=0; fail=0; \

@@ -232,9 +232,6 @@ Not run or not judged:
 - Crosstalk on the five nets that the ECO routed again, as for the rest of
   the block. Their 839 neighbours whose parasitics changed were measured
   (runs/eco_1.1.rst, Parasitics against release 1.0), not timed again.
-- The grade's own index checks run outside CI (`make grade-check-index
-  INDEX_DESIGN=grade/design.json`); they were not repeated with the fixed
-  bench.
 - The grade's twelve bench runs take 71 s in sign-off's simulator, over the
   40 s that the sign-off names for quick gate simulation and mutants; the
   runs were not shortened.
@@ -249,7 +246,7 @@ for the small pictures, ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL, make check-release-list (design review G5), the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
+| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, make check-release-list (design review G5), the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
 | `make signoff` | release 2.0 from a clean checkout: release 1.0's layout and its check against the release's digests, the grade's synthesis and layout to GDS in build/1g1, the whole sign-off of signoff/imr_1g1.toml with `--record`, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
 | `make grade-synth`, `grade-place`, `grade-gds`, `grade-handoff`, `grade-checks` and the like | any target of this table on the grade (build/1g1, grade/design.json, constraints/imr_1g1_*.sdc, flow/config_1g1.mk) |
 | `make unit-report` | the worst paths into one unit (REPORT_UNIT, u_flatpred by default) and the clock arrival at its registers, on a routed database |
