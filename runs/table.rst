@@ -38,6 +38,7 @@ release 1.0 (4bb91b0, v1.0)   routed        +9.7      0         +9.0     285 trk
 synth (1.1, patched RTL)      synthesis     -252      -23.2     not run  n/a       n/a   31,480      87,262
 ECO 1.1 (bc22e54), sign-off   routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
 release 1.1 (5f17cb8)         routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
+release 1.1 (5ea4d5c, G5)     routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
 grade synth (0.909 ns)        synthesis     -437      n/a       not run  n/a       n/a   n/a         87,235
 grade trial                   routed        -34.7     -1.49     -1.3     455 trk   0     34,552      105,157
 grade 2 (SLVT)                routed        -37.1     -0.04     +9.4     686 trk   0     34,357      103,588
@@ -58,7 +59,9 @@ tree, repair and hold buffers.
 
 The release 1.1 rows: the patched RTL synthesized as in the recorded run of
 commit bc22e54 (worst slack -252.4 ps), the ECO layout's recorded sign-off
-in that run (runs/eco_1.1.rst), and the release run (runs/release_1.1.rst).
+in that run (runs/eco_1.1.rst), the release run (runs/release_1.1.rst), and
+the release run with the fixed bench patch of design review G5 on a clean
+clone of commit 5ea4d5c (the same figures).
 The ECO stage routed five nets incrementally, so it has no overflow figure of
 its own; its area adds two AND2 cells to release 1.0's.
 

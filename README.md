@@ -61,7 +61,13 @@ own check, the ECO's change and equivalence checks, the floorplan check and
 the hand-off check passed (runs/release_1.1.rst). runs/signoff.csv holds the
 figures of the recorded sign-off run of commit bc22e54, whose RTL, patches,
 ECO scripts and sign-off configuration are those of the release and whose
-figures the release run matched.
+figures the release run matched. The bench patch has changed since, in release_list
+alone (design review G5). On a clean clone of commit 5ea4d5c with that
+patch, `make signoff-1.1 SIGNOFF_MODE=--release` gave `SIGNOFF PASS imr_eco:
+30 passed` with the lock, frozen, record and every other check and the same
+figures, and every own check, the ECO's checks, the memory test rows of 1.0
+and 1.1, the floorplan check and the hand-off check passed, in 124 minutes
+(runs/release_1.1.rst, Release run with the fixed bench patch).
 
 **Release 1.0** is commit 4bb91b0. `make signoff-1.0` signs it off with its
 own configuration, signoff/imr.toml: on the 1.0 layout that the release run
@@ -72,7 +78,10 @@ whose RTL, constraints, flow and sign-off configuration are those of the
 release, gave `SIGNOFF PASS imr: 27 passed`, with every own check and the
 hand-off check (runs/signoff_closure.rst); the release run on a clean
 checkout of commit 4bb91b0 gave `SIGNOFF PASS imr: 29 passed` with the lock
-and record checks and the same routed DEF byte for byte (runs/release_1.0.rst).
+and record checks and the same routed DEF byte for byte (runs/release_1.0.rst). Release 1.0's bench has no patch, so the fix of G5 leaves it as it was;
+`make signoff-1.0` was not run whole again after the run of the last session
+that the kernel stopped for memory (runs/release_2.0.rst), and stays to be
+run on its own.
 rtl/, tb/ and signoff/imr.toml are still release 1.0's, and constraints/
 and flow/ build release 1.0's layout byte for byte (make check-1.0-layout):
 the grade's constraints and flow settings are their own files, and the
@@ -173,6 +182,17 @@ views, and the design review G1 to G5 (release 2.0).
 
 Open and known weak:
 
+- `make signoff-1.0` with the release bars has not run whole on the current
+  commit: its last whole run, in the session of release 2.0's first
+  sign-off, was stopped by the kernel for memory beside another sign-off
+  after every check that had finished had passed. Release 1.0's RTL, bench,
+  constraints and configuration are unchanged since its release run
+  (runs/release_1.0.rst), and both later release runs rebuilt its layout
+  equal to the release's digests.
+- `.ci/run` was last run whole by the landing of release 2.0's first
+  sign-off (1,950 s); its run on a clean clone of this commit, with the
+  two steps added here, is recorded in runs/release_2.0.rst if it ended
+  before this landing.
 - The cell count is 87,262 (release 1.0: 87,073) against the estimate of
   50,000, with LANES at its lowest value. Nothing was cut to reach the
   estimate.
