@@ -107,6 +107,29 @@ grade's RTL. The twelve memory test rows of releases 1.0 and 1.1 ran on the
 routed netlist, each whole run in 2,565 cycles; mbist_first_cu took its
 first list at edge 1 after mbist_en fell.
 
+CI
+~~
+
+``bash .ci/run`` ran on a clean clone of commit 574e22f (the content of the
+release with the grade's index checks and check-release-list added to CI)
+with an empty HOME, after the release runs and with nothing beside it. It
+passed in 1,829 s::
+
+  CI step ci-function: PASS in 829 s
+  CI step check-index: PASS in 18 s
+  CI step ci-eco: PASS in 172 s
+  CI step ci-grade: PASS in 191 s
+  CI step grade-check-index: PASS in 19 s
+  CI step check-release-list: PASS in 23 s
+  CI step grade-ci-flow: PASS in 119 s
+  CI step grade-place: PASS in 51 s
+  CI step grade-ci-early: PASS in 344 s
+  CI step grade-equiv-placed: PASS in 63 s
+  10 passed, 0 failed
+
+The mutants of release 1.0 in ci-function take 825 s, and bring CI over
+the 20 minutes that it aims at.
+
 Recorded run of commit f21b1e2, before the bench fix
 ----------------------------------------------------
 

@@ -189,10 +189,11 @@ Open and known weak:
   constraints and configuration are unchanged since its release run
   (runs/release_1.0.rst), and both later release runs rebuilt its layout
   equal to the release's digests.
-- `.ci/run` was last run whole by the landing of release 2.0's first
-  sign-off (1,950 s); its run on a clean clone of this commit, with the
-  two steps added here, is recorded in runs/release_2.0.rst if it ended
-  before this landing.
+- `.ci/run` on a clean clone of commit 574e22f with an empty HOME passed
+  all ten steps in 1,829 s (runs/release_2.0.rst, CI), over the 20 minutes
+  aimed at: the bench and mutants of release 1.0 (`make ci-function`) take
+  829 s of it, almost all in mutants. Giving that step more cores was not
+  tried.
 - The cell count is 87,262 (release 1.0: 87,073) against the estimate of
   50,000, with LANES at its lowest value. Nothing was cut to reach the
   estimate.
