@@ -150,21 +150,24 @@ ci:
 	done; \
 	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
 
+# CI's sign-off runs take a pinned core count, so that they repeat alike on
+# any machine; the mutants of ci-function are most of CI's time
+CI_JOBS ?= 12
 ci-function:
-	signoff run signoff/imr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/imr.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
 
 # release 1.1: the patches apply, and the bench passes on the patched RTL
 ci-eco: $(ECO_SRC)/applied $(ECO_BUILD)/src_bench/applied
-	signoff run signoff/imr_eco.toml --only design,bench --out $(BUILD)/signoff-eco-function
+	signoff run signoff/imr_eco.toml --only design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-eco-function
 
 SIGNOFF_CONFIG ?= signoff/imr.toml
 ci-early: $(RESULTS)/3_place.odb.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(CI_JOBS) --out $(BUILD)/signoff-early
 
 # release 2.0: the bench on the grade's RTL
 ci-grade:
 	$(MAKE) --no-print-directory grade-src
-	signoff run signoff/imr_1g1.toml --only design,bench --out $(BUILD)/signoff-grade-function
+	signoff run signoff/imr_1g1.toml --only design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-grade-function
 
 # routed timing in each mode, on the flow's own extraction
 ROUTED_MODES := func mbist shift
