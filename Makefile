@@ -1,4 +1,6 @@
 BUILD ?= build/imr
+# the machine's copy of the layout flow and the kit, where the environment names none
+export FLOW_HOME ?= /opt/orfs/flow
 # the level that a run builds: release 1.0 unless the grade's targets give the grade's files
 FLOW_CONFIG ?= flow/config.mk
 SDC_SET ?= imr
@@ -138,21 +140,20 @@ routed-picture: $(BUILD)/final.gds
 # bench of release 1.1 on its patched RTL, the grade's bench and index checks, the release_list
 # check at eight periods with its bad design and release 1.0's stops, the flow through placement with its
 # checks, the early sign-off on the placed design and the equivalence of the
-# placed netlist; the last line counts the steps
-CI_STEPS := ci-function check-index ci-eco ci-grade grade-check-index check-release-list grade-ci-flow grade-place grade-ci-early grade-equiv-placed
+# placed netlist; the last line counts the steps.
+# CI runs in two lanes side by side. The function step of release 1.0 is
+# mostly one single-threaded proof inside the mutants check (about 10 of its
+# 15 minutes), so the other steps, whose layout runs take 8 threads, run
+# beside it; each lane runs its steps one after the other.
+CI_FUNCTION_STEPS := ci-function
+CI_STEPS := check-index ci-eco ci-grade grade-check-index check-release-list grade-ci-flow grade-place grade-ci-early grade-equiv-placed
 .PHONY: ci ci-function ci-early ci-eco ci-grade
 ci:
-	@pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); echo "CI step $$step: PASS in $$(( $$(date +%s) - start )) s"; \
-	  else fail=$$((fail + 1)); echo "CI step $$step: FAIL in $$(( $$(date +%s) - start )) s"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; test $$fail -eq 0
+	@bash tests/ci_lanes.sh build/ci "$(CI_FUNCTION_STEPS)" "$(CI_STEPS)"
 
 # CI's sign-off runs take a pinned core count, so that they repeat alike on
-# any machine; the mutants of ci-function are most of CI's time
-CI_JOBS ?= 12
+# any machine
+CI_JOBS ?= 8
 ci-function:
 	signoff run signoff/imr.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(BUILD)/signoff-function
 
