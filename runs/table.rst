@@ -39,6 +39,7 @@ synth (1.1, patched RTL)      synthesis     -252      -23.2     not run  n/a    
 ECO 1.1 (bc22e54), sign-off   routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
 release 1.1 (5f17cb8)         routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
 release 1.1 (5ea4d5c, G5)     routed        +9.7      0         +9.0     n/a       pass  34,413      102,916
+release 1.0 (7d8a6ea)         routed        +9.7      0         +9.0     n/a       pass  34,413      102,914
 grade synth (0.909 ns)        synthesis     -437      n/a       not run  n/a       n/a   n/a         87,235
 grade trial                   routed        -34.7     -1.49     -1.3     455 trk   0     34,552      105,157
 grade 2 (SLVT)                routed        -37.1     -0.04     +9.4     686 trk   0     34,357      103,588
@@ -72,3 +73,6 @@ overflow figures when attempt 5 was built in the same folder. The release 2.0 ro
 release run on a clean checkout of commit 5ea4d5c (runs/release_2.0.rst),
 whose routed DEF is byte for byte that of attempt 5; its figures are
 sign-off's.
+The row "release 1.0 (7d8a6ea)" is release 1.0's whole release run on a
+clean clone of commit 7d8a6ea (runs/release_1.0.rst), with sign-off's
+figures, equal to the release's.

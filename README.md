@@ -78,10 +78,14 @@ whose RTL, constraints, flow and sign-off configuration are those of the
 release, gave `SIGNOFF PASS imr: 27 passed`, with every own check and the
 hand-off check (runs/signoff_closure.rst); the release run on a clean
 checkout of commit 4bb91b0 gave `SIGNOFF PASS imr: 29 passed` with the lock
-and record checks and the same routed DEF byte for byte (runs/release_1.0.rst). Release 1.0's bench has no patch, so the fix of G5 leaves it as it was;
-`make signoff-1.0` was not run whole again after the run of the last session
-that the kernel stopped for memory (runs/release_2.0.rst), and stays to be
-run on its own.
+and record checks and the same routed DEF byte for byte (runs/release_1.0.rst).
+Release 1.0's bench has no patch, so the fix of G5 leaves it as it was. On a
+clean clone of commit 7d8a6ea, alone, `make signoff-1.0
+SIGNOFF_MODE=--release` ran whole again in 98 minutes: `SIGNOFF PASS imr: 29
+passed` with lock 3 of 3 and record 22 of 22, every own check, the six memory
+test rows on the routed netlist, the floorplan check and the hand-off check,
+and its layout equal to the release's digests (runs/release_1.0.rst, Release
+run on commit 7d8a6ea).
 rtl/, tb/ and signoff/imr.toml are still release 1.0's, and constraints/
 and flow/ build release 1.0's layout byte for byte (make check-1.0-layout):
 the grade's constraints and flow settings are their own files, and the
@@ -182,13 +186,6 @@ views, and the design review G1 to G5 (release 2.0).
 
 Open and known weak:
 
-- `make signoff-1.0` with the release bars has not run whole on the current
-  commit: its last whole run, in the session of release 2.0's first
-  sign-off, was stopped by the kernel for memory beside another sign-off
-  after every check that had finished had passed. Release 1.0's RTL, bench,
-  constraints and configuration are unchanged since its release run
-  (runs/release_1.0.rst), and both later release runs rebuilt its layout
-  equal to the release's digests.
 - `.ci/run` on a clean clone of commit 574e22f with an empty HOME passed
   all ten steps in 1,829 s (runs/release_2.0.rst, CI), over the 20 minutes
   aimed at: the bench and mutants of release 1.0 (`make ci-function`) take
