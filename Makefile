@@ -141,15 +141,19 @@ routed-picture: $(BUILD)/final.gds
 # check at eight periods with its bad design and release 1.0's stops, the flow through placement with its
 # checks, the early sign-off on the placed design and the equivalence of the
 # placed netlist; the last line counts the steps.
-# CI runs in two lanes side by side. The function step of release 1.0 is
-# mostly one single-threaded proof inside the mutants check (about 10 of its
-# 15 minutes), so the other steps, whose layout runs take 8 threads, run
-# beside it; each lane runs its steps one after the other.
+# CI runs in three lanes side by side, each running its steps one after the
+# other: the function step of release 1.0, which is mostly one
+# single-threaded proof inside the mutants check (about 10 of its 15
+# minutes); the grade's flow through placement and its checks, at 8 threads;
+# and the bench and index checks of 1.1 and the grade. The patched copies
+# that several steps read are made first, so that no two lanes make them.
 CI_FUNCTION_STEPS := ci-function
-CI_STEPS := check-index ci-eco ci-grade grade-check-index check-release-list grade-ci-flow grade-place grade-ci-early grade-equiv-placed
+CI_FLOW_STEPS := grade-ci-flow grade-place grade-ci-early grade-equiv-placed
+CI_STEPS := check-index ci-eco ci-grade grade-check-index check-release-list
 .PHONY: ci ci-function ci-early ci-eco ci-grade
 ci:
-	@bash tests/ci_lanes.sh build/ci "$(CI_FUNCTION_STEPS)" "$(CI_STEPS)"
+	@$(MAKE) --no-print-directory grade-src eco-src
+	@bash tests/ci_lanes.sh build/ci "$(CI_FUNCTION_STEPS)" "$(CI_FLOW_STEPS)" "$(CI_STEPS)"
 
 # CI's sign-off runs take a pinned core count, so that they repeat alike on
 # any machine
