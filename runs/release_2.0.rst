@@ -130,6 +130,45 @@ passed in 1,829 s::
 The mutants of release 1.0 in ci-function take 825 s, and bring CI over
 the 20 minutes that it aims at.
 
+More cores do not shorten the mutants: with ``-j 12`` on a clean clone of
+commit ac4a57f, ci-function took 925 s (mutants 922 s). Its logs show why:
+the mutants check spends about 10 minutes of its time in one proof, from
+before the bench's first run to the first mutant's run, at a load of one to
+two cores; the mutants' own runs took about 3 minutes. The steps were
+therefore put in lanes side by side (tests/ci_lanes.sh): ci-function alone
+in the first; the grade's flow through placement, its early sign-off and
+its placed equivalence in the second; the index checks, the benches of 1.1
+and the grade and check-release-list in the third. The patched copies that
+several steps read are made once before the lanes start, so that no two
+lanes make them; each sign-off run in CI takes ``-j 8``, and FLOW_HOME
+defaults to the machine's flow.
+
+``bash .ci/run`` on a clean clone of commit 53e7fa7, under ``env -i`` with
+only PATH, LANG and an empty HOME set, passed in 905 s (15 min 6 s with the
+patched copies)::
+
+  CI step ci-function: PASS in 905 s (lane 1)
+  CI step grade-ci-flow: PASS in 142 s (lane 2)
+  CI step grade-place: PASS in 58 s (lane 2)
+  CI step grade-ci-early: PASS in 486 s (lane 2)
+  CI step grade-equiv-placed: PASS in 70 s (lane 2)
+  CI step check-index: PASS in 19 s (lane 3)
+  CI step ci-eco: PASS in 227 s (lane 3)
+  CI step ci-grade: PASS in 203 s (lane 3)
+  CI step grade-check-index: PASS in 16 s (lane 3)
+  CI step check-release-list: PASS in 23 s (lane 3)
+  10 passed, 0 failed, in 905 s
+
+(The script prints the steps lane by lane; they are listed here in that
+order.) The first lane sets CI's time. The grade's early sign-off took 486
+s here against 344 s alone at the default core count; it ends well inside
+the first lane. Before the lanes, the same empty environment stopped the
+grade's synthesis at once, since FLOW_HOME was unset (clean clone of
+ac4a57f); with two lanes (commit 6cb604c) CI passed in 1,222 s, the flow
+steps waiting behind the benches. The runner was seen to fail: with a lane
+whose middle step fails, it printed that step as FAIL, ran the rest, and
+ended with "3 passed, 1 failed" and exit status 1.
+
 Recorded run of commit f21b1e2, before the bench fix
 ----------------------------------------------------
 

@@ -182,15 +182,17 @@ period as their input, its layout in release 1.0's outline, pins and grid
 with SLVT twins on its critical paths and its last scan chain ending on
 core_clk flops, the bench's release_list fixed to count from the edge at
 which its drive lands, its release run with every own check and its hand-off
-views, and the design review G1 to G5 (release 2.0).
+views, and the design review G1 to G5 (release 2.0). Releases 2.0, 1.1 and 1.0 each ran
+whole at the release bars on a clean clone with the fixed bench patch, one
+at a time (runs/release_2.0.rst, runs/release_1.1.rst, runs/release_1.0.rst).
 
 Open and known weak:
 
-- `.ci/run` on a clean clone of commit 574e22f with an empty HOME passed
-  all ten steps in 1,829 s (runs/release_2.0.rst, CI), over the 20 minutes
-  aimed at: the bench and mutants of release 1.0 (`make ci-function`) take
-  829 s of it, almost all in mutants. Giving that step more cores was not
-  tried.
+- `.ci/run` on a clean clone of commit 53e7fa7, with only PATH, LANG and an
+  empty HOME set, passed all ten steps in 905 s, in three lanes side by side
+  (runs/release_2.0.rst, CI). The lane of release 1.0's bench and mutants
+  sets that time; about 10 minutes of it is one proof inside the mutants
+  check, which more cores do not shorten.
 - The cell count is 87,262 (release 1.0: 87,073) against the estimate of
   50,000, with LANES at its lowest value. Nothing was cut to reach the
   estimate.
@@ -264,7 +266,7 @@ for the small pictures, ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, make check-release-list (design review G5), the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
+| `make ci` | the test command, in three lanes side by side (tests/ci_lanes.sh, each lane's log in build/ci): the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, make check-release-list (design review G5), the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
 | `make signoff` | release 2.0 from a clean checkout: release 1.0's layout and its check against the release's digests, the grade's synthesis and layout to GDS in build/1g1, the whole sign-off of signoff/imr_1g1.toml with `--record`, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
 | `make grade-synth`, `grade-place`, `grade-gds`, `grade-handoff`, `grade-checks` and the like | any target of this table on the grade (build/1g1, grade/design.json, constraints/imr_1g1_*.sdc, flow/config_1g1.mk) |
 | `make unit-report` | the worst paths into one unit (REPORT_UNIT, u_flatpred by default) and the clock arrival at its registers, on a routed database |
