@@ -253,24 +253,43 @@ DOC_BUILD ?= $(ECO_BUILD)
 doc-tables:
 	python3 doc/tables.py --def $(DOC_BUILD)/final.def --checks $(DOC_BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
 
-# make signoff builds and signs off release 2.0, the 1.1 GHz grade: the layout
-# of release 1.0, which the grade's frozen check starts from, and its check
-# against the release's digests, the grade's layout, the whole sign-off of
-# signoff/imr_1g1.toml, the project's own checks, the memory test rows of
-# release 1.1 and the proof of the routed netlist, the floorplan check and
-# the hand-off views. make signoff-1.1 signs off release 1.1 (the ECO layout
-# with signoff/imr_eco.toml) and make signoff-1.0 release 1.0 alone. Each
-# needs most of the machine's memory, so they run one after the other. Every
-# step runs, and any failure fails.
+# make signoff builds and signs off release 2.1, release 2.0's layout with
+# spare cells: the layouts of release 1.0 and 2.0, each checked against its
+# release's digests (the grade's frozen check starts from release 1.0's), the
+# spare ECO on release 2.0's routed database to GDS, the whole sign-off of
+# signoff/imr_1g1_spare.toml, the project's own checks on the spare layout
+# with the memory test rows of 1.0 and 1.1, the proof of its routed netlist,
+# the spare check, the floorplan check and the hand-off views. make signoff-2.0
+# signs off release 2.0, make signoff-1.1 release 1.1 (the ECO layout with
+# signoff/imr_eco.toml) and make signoff-1.0 release 1.0 alone. Each needs
+# most of the machine's memory, so they run one after the other. Every step
+# runs, and any failure fails.
 # A release run (SIGNOFF_MODE=--release) records nothing, so that its figures
 # are held to those of runs/signoff.csv.
 SIGNOFF_MODE ?= --record
-.PHONY: signoff signoff-1.1 signoff-1.0
+.PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0 check-2.0-layout
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory check-1.0-layout || status=1; \
 	$(MAKE) --no-print-directory grade-gds grade-synth || status=1; \
+	$(MAKE) --no-print-directory check-2.0-layout || status=1; \
+	$(MAKE) --no-print-directory grade-spare-gds || status=1; \
+	signoff run signoff/imr_1g1_spare.toml -j 8 $(SIGNOFF_MODE) --out $(SPARE_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory grade-checks CHECKS_BUILD=$(SPARE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory grade-check-mbist-eco-rows CHECKS_BUILD=$(SPARE_BUILD) SIM_NETLIST=$(SPARE_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory grade-equiv-spare || status=1; \
+	$(MAKE) --no-print-directory grade-check-spares || status=1; \
+	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(SPARE_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory grade-handoff HANDOFF_BUILD=$(SPARE_BUILD) || status=1; \
+	exit $$status
+
+signoff-2.0:
+	@status=0; \
+	$(MAKE) --no-print-directory gds || status=1; \
+	$(MAKE) --no-print-directory check-1.0-layout || status=1; \
+	$(MAKE) --no-print-directory grade-gds grade-synth || status=1; \
+	$(MAKE) --no-print-directory check-2.0-layout || status=1; \
 	signoff run signoff/imr_1g1.toml -j 8 $(SIGNOFF_MODE) --out $(GRADE_BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	$(MAKE) --no-print-directory grade-check-mbist-eco-rows SIM_NETLIST=$(GRADE_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
@@ -278,6 +297,10 @@ signoff:
 	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(GRADE_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory grade-handoff HANDOFF_BUILD=$(GRADE_BUILD) || status=1; \
 	exit $$status
+
+# the rebuilt layout of release 2.0 against the release's digests
+check-2.0-layout:
+	python3 tests/layout_digest.py $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.gds eco/release_2.0.digest
 
 signoff-1.1: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	@status=0; \
@@ -419,3 +442,49 @@ $(GRADE_SRC)/rtl/%.sv $(GRADE_SRC)/tb/%.sv: $(GRADE_SRC)/applied ;
 
 grade-%: $(GRADE_SRC)/applied
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# Release 2.1: release 2.0's routed layout with spare cells added by the ECO
+# stage eco/spares.tcl, in a flow folder of its own. The stage derives the
+# plan of groups from the database and stops if it differs from the committed
+# list (make grade-spare-plan takes the last derived one). The targets run
+# with the grade's settings: make grade-spare-gds and so on.
+SPARE_BUILD := build/spare
+SPARE_WORK := $(abspath $(SPARE_BUILD))/flow
+SPARE_RESULTS := $(SPARE_WORK)/results/asap7/imr/base
+SPARE_PLAN := eco/spare_plan.tsv
+ORFS_SPARE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(SPARE_WORK)
+$(eval $(call stamp,spare,eco/spares.tcl $(wildcard $(SPARE_PLAN)) $(FLOW_COMMON)))
+
+.PHONY: spare-gds spare-plan
+
+$(SPARE_RESULTS)/eco_start.odb: $(BUILD)/final.gds
+	mkdir -p $(SPARE_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(SPARE_RESULTS)/eco_start.sdc
+	cp $(RESULTS)/6_final.odb $@
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_RESULTS)/eco_start.odb $(STAMPS)/spare.sum
+	$(ORFS_SPARE) run RUN_SCRIPT=$(CURDIR)/eco/spares.tcl RUN_LOG_NAME_STEM=spares \
+	  SPARE_PLAN=$(CURDIR)/$(SPARE_PLAN) SPARE_PLAN_OUT=$(abspath $(SPARE_BUILD))/spare_plan.tsv \
+	  SPARE_START_SPEF=$(abspath $(RESULTS))/6_final.spef
+
+$(SPARE_BUILD)/final.gds: $(SPARE_RESULTS)/6_1_fill.odb
+	$(ORFS_SPARE) do-6_report do-gds
+	cp $(SPARE_RESULTS)/6_final.def $(SPARE_BUILD)/final.def
+	cp $(SPARE_RESULTS)/6_final.gds $@
+
+spare-gds: $(SPARE_BUILD)/final.gds
+
+# clock arrival and slack by clock tree leaf on a routed database with its
+# own extraction (REPORT_BUILD, the spare layout by default), for comparing
+# the layout before and after the spares
+REPORT_BUILD ?= $(SPARE_BUILD)
+.PHONY: leaf-arrivals
+leaf-arrivals:
+	mkdir -p $(REPORT_BUILD)/reports
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+	  WORK_HOME=$(abspath $(REPORT_BUILD))/flow run RUN_SCRIPT=$(CURDIR)/flow/leaf_arrivals.tcl RUN_LOG_NAME_STEM=leaf_arrivals \
+	  REPORT_ODB=$(abspath $(REPORT_BUILD))/flow/results/asap7/imr/base/6_final.odb REPORT_SDC=$(CURDIR)/constraints/$(SDC_SET)_flow.sdc \
+	  REPORT_SPEF=$(abspath $(REPORT_BUILD))/flow/results/asap7/imr/base/6_final.spef REPORT_FILE=$(abspath $(REPORT_BUILD))/reports/leaf_arrivals.tsv
+
+spare-plan:
+	cp $(SPARE_BUILD)/spare_plan.tsv $(SPARE_PLAN)
