@@ -29,3 +29,9 @@ equiv-placed: $(IMR_BUILD)/placed.v
 # the routed netlist against the RTL
 equiv-routed: $(IMR_BUILD)/final.gds
 	EQUIV_BUILD=$(IMR_BUILD) IMR_VTS="$(EQUIV_VTS)" tclsh tools/equiv.tcl $(RESULTS)/6_final.v routed $(if $(filter-out design.json,$(DESIGN_JSON)),$(RTL_FILES))
+
+# the routed netlist of the spare ECO against the RTL, with this build's synthesis as hints
+SPARE_NETLIST ?= build/spare/flow/results/asap7/imr/base/6_final.v
+.PHONY: equiv-spare
+equiv-spare: $(IMR_BUILD)/synth.v
+	EQUIV_BUILD=$(IMR_BUILD) IMR_VTS="$(EQUIV_VTS)" tclsh tools/equiv.tcl $(SPARE_NETLIST) spare_routed $(if $(filter-out design.json,$(DESIGN_JSON)),$(RTL_FILES))
