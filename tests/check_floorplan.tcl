@@ -40,9 +40,18 @@ report [expr {abs($height / $width - 1.5) < 0.01}] "die [um [$die dx]] x [um [$d
 set planned [lmap value [dict get $settings DIE_AREA] {expr {round($value * $dbu)}}]
 report [expr {$planned eq [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]}] "die matches the flow's DIE_AREA"
 
-# cells, taps and macros over the core, as the sign-off figure counts them
+# spares, known by their connections
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_cells $block]
+array set spare {}
+foreach inst $spares {
+  set spare($inst) 1
+}
+
+# cells, taps and macros over the core, as the sign-off figure counts them, spares included
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight])}]
@@ -50,11 +59,17 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[info exists spare($inst)]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 report [expr {$utilization <= 0.70}] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), at most 70%% once placed from 56%% at the start" \
   [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}]]
+puts [format "  note  %d spare cells of %.1f um2 among the cells, utilization %.1f%% without them" [llength $spares] \
+  [expr {$spare_area / $dbu / $dbu}] [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 
 puts "macros"
 set macros {}
@@ -456,9 +471,14 @@ proc scan_loads {net} {
 
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[info exists spare($inst)]} {
+    if {[[$inst getMaster] isSequential]} {
+      incr spare_flops
+    }
+  } elseif {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[string match DFF* $master]} {
     lappend plain_flops "[$inst getName] $master"
@@ -466,6 +486,7 @@ foreach inst [$block getInsts] {
 }
 set unscanned [lmap entry $plain_flops {expr {[string match *DFFASR* $entry] ? [continue] : $entry}}]
 report [expr {![llength $unscanned]}] "$scan_flops scan flops, [llength $plain_flops] flops outside the chains, all with asynchronous reset [lrange $unscanned 0 3]"
+puts "  note  $spare_flops spare flops set aside, with every input but the clock tied and no load"
 
 set lengths {}
 set chain_faults {}

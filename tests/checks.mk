@@ -41,10 +41,11 @@ CHECKS_TIMING_ENV := PLATFORM_DIR=$(CHECKS_KIT) CHECK_LEFS="$(CHECKS_LEFS)" \
 
 checks: check-vt check-macro-margin check-clock-tree check-capture-hold check-scan check-xprop check-mbist-netlist check-mbist-rows
 
-# SLVT share of the standard cells
+# SLVT share of the standard cells, spares aside
 check-vt: $(VT_INPUT)
 	@mkdir -p $(CHECKS_OUT)
-	tclsh tests/vt_mix.tcl $< > $(CHECKS_OUT)/vt.log 2>&1; status=$$?; cat $(CHECKS_OUT)/vt.log; exit $$status
+	VT_INPUT=$< VT_LEFS="$(CHECKS_LEFS)" $(CHECKS_OPENROAD) tests/vt_mix.tcl > $(CHECKS_OUT)/vt.log 2>&1; \
+	  status=$$?; sed -n '/^read /,$$p' $(CHECKS_OUT)/vt.log; exit $$status
 
 # setup slack into and out of every macro in func at SS
 check-macro-margin: $(MARGIN_DEF)

@@ -23,6 +23,18 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 puts "read $::env(CHECK_DEF): [llength [$block getInsts]] instances, $corner corner, parasitics $parasitics"
 puts "read $::env(CHECK_SDC): latencies are rising-edge arrivals, late, with its derates"
 
+# spare flops hang on the tree's leaves and are reported apart from the design's registers
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_cells $block]
+array set spare {}
+foreach inst $spares {
+  set spare($inst) 1
+}
+proc spare_pin {pin} {
+  return [info exists ::spare([[sta::sta_to_db_pin $pin] getInst])]
+}
+puts "  [llength $spares] spare cells set aside (every input but the clock on a tie cell, no load on any output)"
+
 proc summary {values} {
   set total 0.0
   foreach value $values {
@@ -51,12 +63,15 @@ set clocked {}
 puts [format "  %-8s %-9s %6s %8s %8s %8s %8s" clock sinks count "min ps" "max ps" "mean ps" "skew ps"]
 foreach clock {core_clk cfg_clk} {
   set latency(registers) {}
+  set latency(spares) {}
   set latency(macros) {}
   set direct 0
   set port_net [[[$block findBTerm $clock] getNet] getName]
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
+    if {[spare_pin $pin]} {
+      lappend sinks spares $pin
+    } elseif {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
       lappend sinks registers $pin
     }
   }
@@ -80,8 +95,14 @@ foreach clock {core_clk cfg_clk} {
   if {$direct} {
     lappend failures "$clock: $direct clock pins hang on the port itself, so no tree is built"
   }
-  foreach kind {registers macros} {
+  foreach kind {registers spares macros} {
     if {![llength $latency($kind)]} {
+      if {$kind eq "spares"} {
+        if {[llength $spares]} {
+          puts [format "  %-8s %-9s %6d" $clock $kind 0]
+        }
+        continue
+      }
       puts [format "  %-8s %-9s %6d" $clock $kind 0]
       if {$kind eq "registers" || $clock eq "core_clk"} {
         lappend failures "$clock reaches no $kind"
@@ -107,8 +128,14 @@ foreach clock {core_clk cfg_clk} {
 
 # every register and macro clock pin belongs to one of the two clocks
 set unclocked 0
+set loose_spares 0
 foreach pin [all_registers -clock_pins] {
-  if {![dict exists $clocked [get_full_name $pin]]} {
+  if {[dict exists $clocked [get_full_name $pin]]} {
+    continue
+  }
+  if {[spare_pin $pin]} {
+    incr loose_spares
+  } else {
     incr unclocked
   }
 }
@@ -124,6 +151,12 @@ if {$loose_macro_pins} {
 }
 if {$unclocked} {
   lappend failures "$unclocked register clock pins reached by neither clock"
+}
+if {[llength $spares]} {
+  puts "  $loose_spares spare flop clock pins reached by neither clock"
+}
+if {$loose_spares} {
+  lappend failures "$loose_spares spare flop clock pins reached by neither clock"
 }
 
 foreach text $failures {

@@ -137,12 +137,25 @@ proc scan_ends {net parity} {
   return $ends
 }
 
-# census
+# census, with the spares set aside
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_cells $block]
+array set spare {}
+set spare_flops 0
+foreach inst $spares {
+  set spare($inst) 1
+  if {[cell_kind $inst] in {scan_flop register}} {
+    incr spare_flops
+  }
+}
 set scan_flops {}
 set plain_flops {}
 set lockup_count 0
 set gates {}
 foreach inst [$block getInsts] {
+  if {[info exists spare($inst)]} {
+    continue
+  }
   switch [cell_kind $inst] {
     scan_flop { lappend scan_flops $inst }
     register { lappend plain_flops $inst }
@@ -151,6 +164,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "read $input: [llength [$block getInsts]] instances, [llength $scan_flops] scan flops, $lockup_count lockup latches, [llength $plain_flops] other flops, [llength $gates] clock gates"
+puts "  [llength $spares] spare cells set aside, $spare_flops of them flops (every input but the clock on a tie cell, no load on any output)"
 
 puts "controls"
 set loose_enable 0
