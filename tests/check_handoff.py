@@ -2,6 +2,8 @@ import os
 import re
 import sys
 
+import spare_cells
+
 DBU = 1000
 SUPPLY_LAYERS = {"M8", "M9"}
 SIGNAL_OBSTRUCTIONS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -240,6 +242,39 @@ if module != "imr_top":
     fail("the netlist's module is %s" % module)
 if ports != {name: pin[0] for name, pin in def_pins.items()}:
     fail("the netlist's ports differ from the DEF's pins")
+
+
+# netlist: the DEF's standard cells, taps, fill and decap aside, with the spares counted by their connections
+flow_home = os.environ.get("FLOW_HOME", "")
+cell_lefs = [os.path.join(flow_home, "platforms/asap7/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
+missing = [path for path in cell_lefs if not os.path.isfile(path)]
+if missing:
+    print("FAIL handoff views: no cell LEF %s (FLOW_HOME names the flow)" % ", ".join(missing))
+    sys.exit(1)
+try:
+    components, nets = spare_cells.read_def(def_text)
+    spares = spare_cells.spare_cells(components, nets, spare_cells.read_pins(cell_lefs), MACROS)
+except ValueError as error:
+    print("FAIL handoff views: %s" % error)
+    sys.exit(1)
+def_cells = {spare_cells.unescape(name): master for name, master in components.items()
+             if master not in MACROS and not spare_cells.PHYSICAL.match(master)}
+netlist_cells = {}
+for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", open(netlist_path).read(), re.M):
+    if master != "module" and master not in MACROS and not spare_cells.PHYSICAL.match(master):
+        netlist_cells[name.lstrip("\\")] = master
+print("  %d standard cells in the DEF, %d in the netlist, %d of them spares (every input but the clock on a tie cell, no load on any output)" % (
+    len(def_cells), len(netlist_cells), len(spares)))
+absent = sorted(set(def_cells) - set(netlist_cells))
+if absent:
+    fail("%d cells of the DEF are missing from the netlist, %s first" % (len(absent), absent[0]))
+extra = sorted(set(netlist_cells) - set(def_cells))
+if extra:
+    fail("%d cells of the netlist are not in the DEF, %s first" % (len(extra), extra[0]))
+changed = sorted(name for name in set(def_cells) & set(netlist_cells) if def_cells[name] != netlist_cells[name])
+if changed:
+    fail("%d cells have another master in the netlist than in the DEF, %s first (%s against %s)" % (
+        len(changed), changed[0], netlist_cells[changed[0]], def_cells[changed[0]]))
 
 
 # parasitics: one file a corner, for the DEF's design and ports
