@@ -99,3 +99,21 @@ $(CHECKS_OUT)/cells/models.f:
 	done > $@.new
 	for macro in $(CHECKS_MACROS); do echo $(CURDIR)/tb/models/$$macro.sv; done >> $@.new
 	mv $@.new $@
+
+# A copy of the spare layout with one spare flop made a working register,
+# its scan pins still tied, must fail the scan check because the flop is on
+# no chain (design review S4).
+SPARE_BUILD ?= build/spare
+SPARE_USED := build/spare_s4
+.PHONY: check-scan-spare-used
+check-scan-spare-used: $(SPARE_BUILD)/final.def tests/cases/spare_flop_used.tcl
+	@mkdir -p $(SPARE_USED)/checks
+	@rm -f $(SPARE_USED)/final.def $(SPARE_USED)/checks/scan_chains.log
+	CASE_DEF=$< CASE_LEFS="$(CHECKS_LEFS)" CASE_OUT=$(SPARE_USED)/final.def \
+	  $(CHECKS_OPENROAD) tests/cases/spare_flop_used.tcl > $(SPARE_USED)/edit.log 2>&1; \
+	  status=$$?; grep -i '^edit \|error' $(SPARE_USED)/edit.log; exit $$status
+	-@$(MAKE) --no-print-directory check-scan-chains CHECKS_BUILD=$(SPARE_USED) CHECKS_OUT=$(SPARE_USED)/checks SCAN_INPUT=$(SPARE_USED)/final.def
+	@grep -qx '  fault: 1 scan flops are on no chain' $(SPARE_USED)/checks/scan_chains.log \
+	  && grep -q '^FAIL scan chains' $(SPARE_USED)/checks/scan_chains.log \
+	  && echo "PASS check-scan-spare-used: the scan check fails on the used spare flop, which is on no chain" \
+	  || { echo "FAIL check-scan-spare-used: the scan check did not find the used spare flop on no chain"; exit 1; }
