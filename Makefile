@@ -28,6 +28,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tests/checks.mk
 include tools/checks.mk
+include tests/spares.mk
 
 # The stages below are judged by their inputs' content, so the flow's own make
 # is told to take its copy of the netlist as up to date.
@@ -280,6 +281,8 @@ signoff:
 	$(MAKE) --no-print-directory grade-check-mbist-eco-rows CHECKS_BUILD=$(SPARE_BUILD) SIM_NETLIST=$(SPARE_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory grade-equiv-spare || status=1; \
 	$(MAKE) --no-print-directory grade-check-spares || status=1; \
+	$(MAKE) --no-print-directory grade-check-spares-bad || status=1; \
+	$(MAKE) --no-print-directory grade-check-scan-spare-used || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(SPARE_BUILD)/final.def || status=1; \
 	$(MAKE) --no-print-directory grade-handoff HANDOFF_BUILD=$(SPARE_BUILD) || status=1; \
 	exit $$status

@@ -29,7 +29,10 @@ set group_cells {
   buf0 BUFx2 flop0 SDFHx1 flop1 SDFHx1 nor0 NOR2x1 nor1 NOR2x1 oai0 OAI22x1 tiehi TIEHIx1
 }
 set reset_cells {arflop0 DFFASRHQNx1}
-set tied_high {nor0 nor1 oai0}
+# The NOR2 and OAI22 inputs are tied high and the others low. The XNOR2 takes
+# one of each, so that both tie cells of a group share a cell and the group
+# stays one by its connections.
+set tied_high {nor0 nor1 oai0 xnor0/B}
 
 proc group_width {cells} {
   set width 0
@@ -435,7 +438,7 @@ foreach entry $plan {
         } elseif {$cell eq "tiehi"} {
           $iterm connect $high
         }
-      } elseif {$cell in $tied_high || [$mterm getName] in {RESETN SETN}} {
+      } elseif {$cell in $tied_high || "$cell/[$mterm getName]" in $tied_high || [$mterm getName] in {RESETN SETN}} {
         $iterm connect $high
       } else {
         $iterm connect $low
@@ -450,11 +453,20 @@ puts [format "spares: %d cells placed, %d groups in one row and %d as clusters, 
   $cells_added [expr {$group - $clustered}] $clustered [um [tcl::mathfunc::max {*}$moves]]]
 
 # each spare flop on the nearest leaf net of its clock's ungated tree
-# A leaf takes spare flops only up to twice its share of the registers on
-# its tree, so every leaf gains load alike and the skew between leaves stays
-# as built. Left to the nearest leaf, one cfg_clk leaf of 30 registers took
-# 29 of the 48 spare flops, and a core_clk leaf of 7 registers on a BUFx2
-# arrived 17 ps later at FF with two, which broke hold on a shift path.
+# A leaf takes spare flops up to its share of the registers on its tree,
+# rounded up with a quarter to spare, so every leaf gains load alike and the
+# skew between leaves stays as built. Left to the nearest leaf, one cfg_clk
+# leaf of 30 registers took 29 of the 48 spare flops, and with twice the
+# share two leaves took 17 each, which cost 5.5 ps of hold on a path from a
+# leaf that took two. Leaves of fewer than ten registers hang on small
+# buffers and take none: a core_clk leaf of seven on a BUFx2 arrived 17 ps
+# later at FF with two spare flops. Among the leaves with room, the spare
+# load that a leaf already holds counts as distance, 5 um for each percent
+# of its registers, so the cfg_clk leaves fill evenly: filled nearest first,
+# the leaves at the register port took 11 each and the one behind them 2,
+# and a hold path between the two lost 5.9 ps.
+set load_weight [dbu 500.0]
+set used [dict create]
 set sinks_of [dict create]
 set registers_of [dict create]
 set spare_flops_of [dict create]
@@ -470,7 +482,8 @@ set room [dict create]
 foreach sink $leaf_sinks {
   lassign $sink clock sx sy net
   set share [expr {double([dict get $spare_flops_of $clock]) / [dict get $registers_of $clock]}]
-  dict set room [$net getName] [expr {int(round(2.0 * $share * [dict get $sinks_of [$net getName]]))}]
+  set sinks [dict get $sinks_of [$net getName]]
+  dict set room [$net getName] [expr {$sinks < 10 ? 0 : int(ceil(1.25 * $share * $sinks))}]
 }
 set leaf_nets {}
 foreach flop $spare_flops {
@@ -483,14 +496,17 @@ foreach flop $spare_flops {
     lassign $sink sink_clock sx sy net
     if {$sink_clock ne $clock || [dict get $room [$net getName]] == 0 || [dict exists $tight [$net getName]]} continue
     set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+    set name [$net getName]
+    set cost [expr {$distance + $load_weight * ([dict exists $used $name] ? [dict get $used $name] : 0) / double([dict get $sinks_of $name])}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance]
     }
   }
   if {![llength $best]} {
     error "spares: no leaf of $clock has room for [$inst getName]"
   }
-  lassign $best distance net
+  lassign $best cost net distance
+  dict incr used [$net getName]
   $iterm connect $net
   dict incr room [$net getName] -1
   lappend leaf_nets [$net getName]
