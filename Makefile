@@ -451,7 +451,7 @@ grade-%: $(GRADE_SRC)/applied
 # plan of groups from the database and stops if it differs from the committed
 # list (make grade-spare-plan takes the last derived one). The targets run
 # with the grade's settings: make grade-spare-gds and so on.
-SPARE_BUILD := build/spare
+SPARE_BUILD ?= build/spare
 SPARE_WORK := $(abspath $(SPARE_BUILD))/flow
 SPARE_RESULTS := $(SPARE_WORK)/results/asap7/imr/base
 SPARE_PLAN := eco/spare_plan.tsv

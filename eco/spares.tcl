@@ -162,40 +162,48 @@ puts "spares: [llength $leaf_sinks] registers on the ungated trees of core_clk a
 # slack of each leaf's registers on the start layout
 # A spare flop delays its leaf a little. That costs setup on paths launched
 # from the leaf's registers and hold on paths captured there, so a leaf is
-# used only where both keep LEAF_MARGIN. The start layout's own extraction
+# used only where its launch setup keeps 30 ps and its capture hold 8 ps.
+# Spare flops moved their leaves by up to 16 ps at SS and 4 ps at FF, on
+# stubs of up to 140 um, when a hold margin of 12 ps had barred every leaf
+# near the rows south of the line buffer. The start layout's own extraction
 # gives the parasitics.
 read_spef $::env(SPARE_START_SPEF)
-set leaf_margin 12.0
-set leaf_slack [dict create]
+set setup_margin 30.0
+set hold_margin 8.0
+set launch_setup [dict create]
+set capture_hold [dict create]
 foreach sink $leaf_sinks {
   lassign $sink clock sx sy net inst
-  set worst [expr {1e9}]
+  set name [$net getName]
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     set direction [get_property $pin direction]
     if {$direction eq "output"} {
       set slack [get_property $pin slack_max]
+      set table launch_setup
     } elseif {$direction eq "input" && ![get_property $pin is_clock]} {
       set slack [get_property $pin slack_min]
+      set table capture_hold
     } else {
       continue
     }
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
+    if {[string is double -strict $slack] && (![dict exists [set $table] $name] || $slack < [dict get [set $table] $name])} {
+      dict set $table $name $slack
     }
   }
-  set name [$net getName]
-  if {![dict exists $leaf_slack $name] || $worst < [dict get $leaf_slack $name]} {
-    dict set leaf_slack $name $worst
+}
+set tight [dict create]
+dict for {name slack} $launch_setup {
+  if {$slack < $setup_margin} {
+    dict set tight $name setup
   }
 }
-set ordered [lsort -real [dict values $leaf_slack]]
-puts "spares: lowest leaf slacks (ps) [lrange $ordered 0 39]"
-foreach limit {5 10 15 20 30} {
-  puts "spares: [llength [lmap slack $ordered {if {$slack < $limit} {set slack} else continue}]] leaves under $limit ps"
+dict for {name slack} $capture_hold {
+  if {$slack < $hold_margin} {
+    dict set tight $name hold
+  }
 }
-set tight [dict filter $leaf_slack script {name slack} {expr {$slack < $leaf_margin}}]
-puts [format "spares: %d of %d leaf nets keep less than %.0f ps of launch setup or capture hold slack, and take no spare flop" \
-  [dict size $tight] [dict size $leaf_slack] $leaf_margin]
+puts [format "spares: %d leaf nets keep less than %.0f ps of launch setup or %.0f ps of capture hold, and take no spare flop" \
+  [dict size $tight] $setup_margin $hold_margin]
 
 # units around which groups stand closer
 # The reset synchronizers are the registers with an asynchronous reset, and
@@ -452,63 +460,55 @@ foreach entry $plan {
 puts [format "spares: %d cells placed, %d groups in one row and %d as clusters, largest move from a grid point %.2f um" \
   $cells_added [expr {$group - $clustered}] $clustered [um [tcl::mathfunc::max {*}$moves]]]
 
-# each spare flop on the nearest leaf net of its clock's ungated tree
-# A leaf takes spare flops up to its share of the registers on its tree,
-# rounded up with a quarter to spare, so every leaf gains load alike and the
-# skew between leaves stays as built. Left to the nearest leaf, one cfg_clk
-# leaf of 30 registers took 29 of the 48 spare flops, and with twice the
-# share two leaves took 17 each, which cost 5.5 ps of hold on a path from a
-# leaf that took two. Leaves of fewer than ten registers hang on small
-# buffers and take none: a core_clk leaf of seven on a BUFx2 arrived 17 ps
-# later at FF with two spare flops. Among the leaves with room, the spare
-# load that a leaf already holds counts as distance, 5 um for each percent
-# of its registers, so the cfg_clk leaves fill evenly: filled nearest first,
-# the leaves at the register port took 11 each and the one behind them 2,
-# and a hold path between the two lost 5.9 ps.
-set load_weight [dbu 500.0]
-set used [dict create]
+# each spare flop on a near leaf net of its clock's ungated tree
+# Each flop goes to the leaf whose added load, pin and stub together, stays
+# the smallest for each register that the leaf drives, so a flop takes the
+# nearest leaf unless that leaf already carries more spare load than its
+# neighbours. Leaves of fewer than ten registers hang on small buffers and
+# take none: a core_clk leaf of seven on a BUFx2 arrived 17 ps later at FF
+# with two spare flops. Left to the nearest leaf alone, one cfg_clk leaf of
+# 30 registers took 29 of the 48 spare flops, and a hold path from a leaf
+# with two to one with 17 lost 5.9 ps. A cap on the flops per leaf sent
+# flops in the rows south of the line buffer to leaves 140 um away.
+set pin_load 0.6
+set stub_load [expr {0.2 / $dbu}]
 set sinks_of [dict create]
-set registers_of [dict create]
-set spare_flops_of [dict create]
 foreach sink $leaf_sinks {
   lassign $sink clock sx sy net inst
   dict incr sinks_of [$net getName]
-  dict incr registers_of $clock
 }
-foreach flop $spare_flops {
-  dict incr spare_flops_of [lindex $flop 1]
-}
-set room [dict create]
-foreach sink $leaf_sinks {
-  lassign $sink clock sx sy net
-  set share [expr {double([dict get $spare_flops_of $clock]) / [dict get $registers_of $clock]}]
-  set sinks [dict get $sinks_of [$net getName]]
-  dict set room [$net getName] [expr {$sinks < 10 ? 0 : int(ceil(1.25 * $share * $sinks))}]
-}
+set added [dict create]
 set leaf_nets {}
 foreach flop $spare_flops {
   lassign $flop inst clock iterm
   set box [$inst getBBox]
   set fx [expr {([$box xMin] + [$box xMax]) / 2}]
   set fy [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
+  set nearest [dict create]
   foreach sink $leaf_sinks {
     lassign $sink sink_clock sx sy net
-    if {$sink_clock ne $clock || [dict get $room [$net getName]] == 0 || [dict exists $tight [$net getName]]} continue
-    set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
     set name [$net getName]
-    set cost [expr {$distance + $load_weight * ([dict exists $used $name] ? [dict get $used $name] : 0) / double([dict get $sinks_of $name])}]
+    if {$sink_clock ne $clock || [dict get $sinks_of $name] < 10 || [dict exists $tight $name]} continue
+    set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+    if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
+      dict set nearest $name [list $distance $net]
+    }
+  }
+  set best {}
+  dict for {name entry} $nearest {
+    lassign $entry distance net
+    set load [expr {([dict exists $added $name] ? [dict get $added $name] : 0.0) + $pin_load + $stub_load * $distance}]
+    set cost [expr {$load / [dict get $sinks_of $name]}]
     if {![llength $best] || $cost < [lindex $best 0]} {
-      set best [list $cost $net $distance]
+      set best [list $cost $net $distance $load]
     }
   }
   if {![llength $best]} {
-    error "spares: no leaf of $clock has room for [$inst getName]"
+    error "spares: no leaf of $clock can take [$inst getName]"
   }
-  lassign $best cost net distance
-  dict incr used [$net getName]
+  lassign $best cost net distance load
+  dict set added [$net getName] $load
   $iterm connect $net
-  dict incr room [$net getName] -1
   lappend leaf_nets [$net getName]
   puts [format "spares: %s on %s leaf %s, %.2f um from its nearest register" [$inst getName] $clock [$net getName] [um $distance]]
 }

@@ -22,7 +22,7 @@ reason = "spare cells added in free sites of release 2.0's routed layout, which 
 
 # the planned spares and nothing else: 152 groups of 14 cells, 16 of them
 # with an asynchronous-reset flop, no start cell moved, and the nets routed
-# again are the 304 tie nets and the 206 clock leaf nets of the spare flops
+# again are the 304 tie nets and the 218 clock leaf nets of the spare flops
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -42,7 +42,7 @@ max = 2144
 
 [[goal]]
 figure = "nets_rerouted"
-max = 510
+max = 522
 
 [[mode]]
 name = "func"
