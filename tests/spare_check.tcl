@@ -64,8 +64,8 @@ foreach inst [$block getInsts] {
 puts "read $::env(SPARE_DEF): [llength [$block getInsts]] instances, [llength $cells] standard cells"
 puts "read $plan_path: [dict size $plan] groups"
 
-# centre of a set of cells, in database units
-proc centre {insts} {
+# bounding box and centre of a set of cells, in database units
+proc bounds {insts} {
   set x0 [set y0 inf]
   set x1 [set y1 -inf]
   foreach inst $insts {
@@ -75,6 +75,11 @@ proc centre {insts} {
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
   }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc centre {insts} {
+  lassign [bounds $insts] x0 y0 x1 y1
   return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 
@@ -214,6 +219,7 @@ dict for {group entry} $plan {
       set whole 0
     }
   }
+  set sources {}
   foreach inst [dict get $found $group insts] {
     set clock_pin NULL
     foreach iterm [$inst getITerms] {
@@ -223,15 +229,41 @@ dict for {group entry} $plan {
     }
     if {$clock_pin eq "NULL"} continue
     set source [clock_source [$clock_pin getNet]]
+    lappend sources $source
     if {$source ne [dict get $entry clock]} {
       fault "group $group ($region): [$inst getName] is clocked from $source, planned [dict get $entry clock]"
       set whole 0
     }
   }
   dict set found $group whole $whole
+  dict set found $group clocks [lsort -unique $sources]
   if {$whole} {
     lappend whole_groups $group
   }
+}
+
+# map of the groups found, for a later metal fix
+if {[info exists ::env(SPARE_MAP)]} {
+  set map [open $::env(SPARE_MAP) w]
+  puts $map "# spare groups found in $::env(SPARE_DEF) by tests/spare_check.tcl, cells as instance:master@x,y of the lower left corner in um; generated, do not edit"
+  puts $map [join {group region clock x_um y_um x0_um y0_um x1_um y1_um cells} \t]
+  foreach group [lsort -integer [dict keys $found]] {
+    set insts [dict get $found $group insts]
+    set clocks [dict get $found $group clocks]
+    set placed {}
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      lappend placed [format "%s:%s@%.3f,%.3f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
+    }
+    set row [list $group [dict get $plan $group region] [expr {[llength $clocks] ? [join $clocks ,] : "none"}]]
+    lappend row [format %.3f [um [dict get $found $group x]]] [format %.3f [um [dict get $found $group y]]]
+    foreach value [bounds $insts] {
+      lappend row [format %.3f [um $value]]
+    }
+    lappend row [join [lsort $placed] " "]
+    puts $map [join $row \t]
+  }
+  close $map
 }
 
 # groups by region

@@ -5,10 +5,11 @@ SPARE_CASES_OUT := $(SPARE_BUILD)/spare_cases
 
 .PHONY: check-spares check-spares-bad $(addprefix check-spares-bad-,$(SPARE_CASES))
 
-# spare groups found by their connections against the planned list, and their reach
+# spare groups found by their connections against the planned list, and their
+# reach, with a map of the groups found
 check-spares: $(SPARE_BUILD)/final.def $(SPARE_PLAN)
 	@mkdir -p $(SPARE_BUILD)/checks
-	SPARE_DEF=$< SPARE_PLAN=$(SPARE_PLAN) SPARE_LEFS="$(CHECKS_LEFS)" \
+	SPARE_DEF=$< SPARE_PLAN=$(SPARE_PLAN) SPARE_LEFS="$(CHECKS_LEFS)" SPARE_MAP=$(SPARE_BUILD)/checks/spare_map.tsv \
 	  $(CHECKS_OPENROAD) tests/spare_check.tcl > $(SPARE_BUILD)/checks/spare_check.log 2>&1; \
 	  status=$$?; sed -n '/^read /,$$p' $(SPARE_BUILD)/checks/spare_check.log; exit $$status
 
