@@ -162,14 +162,17 @@ puts "spares: [llength $leaf_sinks] registers on the ungated trees of core_clk a
 # slack of each leaf's registers on the start layout
 # A spare flop delays its leaf a little. That costs setup on paths launched
 # from the leaf's registers and hold on paths captured there, so a leaf is
-# used only where its launch setup keeps 30 ps and its capture hold 8 ps.
-# Spare flops moved their leaves by up to 16 ps at SS and 4 ps at FF, on
-# stubs of up to 140 um, when a hold margin of 12 ps had barred every leaf
-# near the rows south of the line buffer. The start layout's own extraction
+# taken where its launch setup keeps 30 ps and its capture hold 12 ps. Spare
+# flops moved their leaves by up to 16 ps at SS and 4 ps at FF. Where no such
+# leaf lies within 60 um, as in the rows south of the line buffer, whose
+# nearest leaves keep 10 to 12 ps of hold, a leaf with 8 ps of hold within
+# 60 um is taken instead, because a longer stub breaks the clock slew limit
+# (73 ps at a 121 um stub, against 60 ps). The start layout's own extraction
 # gives the parasitics.
 read_spef $::env(SPARE_START_SPEF)
 set setup_margin 30.0
-set hold_margin 8.0
+set hold_margin 12.0
+set thin_hold_margin 8.0
 set launch_setup [dict create]
 set capture_hold [dict create]
 foreach sink $leaf_sinks {
@@ -192,18 +195,23 @@ foreach sink $leaf_sinks {
   }
 }
 set tight [dict create]
+set thin [dict create]
 dict for {name slack} $launch_setup {
   if {$slack < $setup_margin} {
     dict set tight $name setup
+    dict set thin $name setup
   }
 }
 dict for {name slack} $capture_hold {
   if {$slack < $hold_margin} {
     dict set tight $name hold
   }
+  if {$slack < $thin_hold_margin} {
+    dict set thin $name hold
+  }
 }
-puts [format "spares: %d leaf nets keep less than %.0f ps of launch setup or %.0f ps of capture hold, and take no spare flop" \
-  [dict size $tight] $setup_margin $hold_margin]
+puts [format "spares: %d leaf nets keep less than %.0f ps of launch setup or %.0f ps of capture hold, and %d less than %.0f ps of hold" \
+  [dict size $tight] $setup_margin $hold_margin [dict size $thin] $thin_hold_margin]
 
 # units around which groups stand closer
 # The reset synchronizers are the registers with an asynchronous reset, and
@@ -472,6 +480,7 @@ puts [format "spares: %d cells placed, %d groups in one row and %d as clusters, 
 # flops in the rows south of the line buffer to leaves 140 um away.
 set pin_load 0.6
 set stub_load [expr {0.2 / $dbu}]
+set max_stub [dbu 60.0]
 set sinks_of [dict create]
 foreach sink $leaf_sinks {
   lassign $sink clock sx sy net inst
@@ -488,11 +497,16 @@ foreach flop $spare_flops {
   foreach sink $leaf_sinks {
     lassign $sink sink_clock sx sy net
     set name [$net getName]
-    if {$sink_clock ne $clock || [dict get $sinks_of $name] < 10 || [dict exists $tight $name]} continue
+    if {$sink_clock ne $clock || [dict get $sinks_of $name] < 10 || [dict exists $thin $name]} continue
     set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+    if {$distance > $max_stub} continue
     if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
       dict set nearest $name [list $distance $net]
     }
+  }
+  set roomy [dict filter $nearest script {name entry} {expr {![dict exists $tight $name]}}]
+  if {[dict size $roomy]} {
+    set nearest $roomy
   }
   set best {}
   dict for {name entry} $nearest {
