@@ -284,7 +284,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-check-spares-bad || status=1; \
 	$(MAKE) --no-print-directory grade-check-scan-spare-used || status=1; \
 	$(MAKE) --no-print-directory grade-check-floorplan CHECK_DEF=$(SPARE_BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory grade-handoff HANDOFF_BUILD=$(SPARE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory grade-spare-handoff || status=1; \
 	exit $$status
 
 signoff-2.0:
@@ -491,3 +491,14 @@ leaf-arrivals:
 
 spare-plan:
 	cp $(SPARE_BUILD)/spare_plan.tsv $(SPARE_PLAN)
+
+# the spare map of the integration notes, from the spare check's map of the layout
+.PHONY: spare-doc-table spare-handoff
+spare-doc-table:
+	python3 doc/tables.py --def $(SPARE_BUILD)/final.def --checks $(SPARE_BUILD)/checks --run "$(DOC_RUN)" \
+	  --spare-map $(SPARE_BUILD)/checks/spare_map.tsv --spares-only --out doc
+
+# the hand-off views of the spare layout, with the spare map that a metal-only fix starts from
+spare-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(SPARE_BUILD)
+	cp $(SPARE_BUILD)/checks/spare_map.tsv $(SPARE_BUILD)/handoff/imr_spares.tsv
