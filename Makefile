@@ -498,6 +498,15 @@ spare-doc-table:
 	python3 doc/tables.py --def $(SPARE_BUILD)/final.def --checks $(SPARE_BUILD)/checks --run "$(DOC_RUN)" \
 	  --spare-map $(SPARE_BUILD)/checks/spare_map.tsv --spares-only --out doc
 
+# picture of the spare layout: its cells with the spare groups highlighted
+.PHONY: spare-picture
+spare-picture: $(SPARE_BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARE_BUILD)/final.def PICTURE_LEFS="$(KIT_LEFS)" PICTURE=$(SPARE_BUILD)/spares.png \
+	  PICTURE_RESOLUTION=0.27 PICTURE_AREA="0 0 $(word 3,$(DIE)) $(word 4,$(DIE))" \
+	  PICTURE_INSTS="$$(awk -F'\t' 'NR > 2 {gsub(/:[^ ]*/, "", $$10); print $$10}' $(SPARE_BUILD)/checks/spare_map.tsv)" PICTURE_NETS="" \
+	  openroad -no_init -no_splash -exit eco/picture.tcl
+	convert $(SPARE_BUILD)/spares.png -resize 50% -colors 16 $(SPARE_BUILD)/spares_small.png
+
 # the hand-off views of the spare layout, with the spare map that a metal-only fix starts from
 spare-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(SPARE_BUILD)

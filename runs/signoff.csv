@@ -39,6 +39,26 @@ imr_1g1,setup_slack_ns,0.008323
 imr_1g1,synth_cells,87235
 imr_1g1,timed_endpoints,100844
 imr_1g1,wire_length_um,1.24354e+06
+imr_1g1_spare,bench_ctu_end_ready_low_cycles,90
+imr_1g1_spare,bench_cu16_interval_cycles,192
+imr_1g1_spare,bench_cycles,86722
+imr_1g1_spare,bench_latency16_cycles,229
+imr_1g1_spare,bench_mbist_cycles,2565
+imr_1g1_spare,bench_workload_cycles_per_cu,190
+imr_1g1_spare,bench_workload_scoring_pct,78
+imr_1g1_spare,cell_area_um2,15017.1
+imr_1g1_spare,core_area_um2,55330.5
+imr_1g1_spare,die_area_um2,56058.9
+imr_1g1_spare,excepted_endpoints,416
+imr_1g1_spare,exceptions,16
+imr_1g1_spare,hold_slack_ns,0.008373
+imr_1g1_spare,max_delays_ns,5.909
+imr_1g1_spare,period_ns,0.909
+imr_1g1_spare,power_mw,168.318
+imr_1g1_spare,setup_slack_ns,0.007001
+imr_1g1_spare,synth_cells,87235
+imr_1g1_spare,timed_endpoints,100844
+imr_1g1_spare,wire_length_um,1.2495e+06
 imr_eco,bench_ctu_end_ready_low_cycles,90
 imr_eco,bench_cu16_interval_cycles,192
 imr_eco,bench_cycles,86714
