@@ -18,7 +18,10 @@ the patched copy and on release 1.0. G1 to G4 come from a review of the plan
 of release 2.0, the 1.1 GHz grade, made with the requirements, the grade's
 limits, the bench and the grade's plan. G5 was found in the grade's bench
 runs at its own period; that review had read the bench's waits at the new
-period as sound.
+period as sound. S1 to S5 come from a review of the spare-cell plan of
+release 2.1, made with the requirements, the whole plan, the earlier
+findings, the sign-off command's notes on spares, ECOs and frozen checks,
+and the project's flow, records and own checks.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -478,3 +481,72 @@ finding. Results are recorded in runs/.
        stopped reads still fail on its RTL. The grade's bench, gate
        simulation, mutants and coverage in its release run
        (runs/grade_1g1.rst, The bench at the grade's period)
+   * - S1
+     - Spares inserted after global placement run legalization, repair, the
+       tree and the route again on a layout with +8.3 ps of setup and
+       +9.1 ps of hold. The grade's attempts 3 to 5 differed only in pin
+       handling and moved routed setup from +22.1 to +10.9 ps and hold from
+       +9.5 to +6.0 ps, and a rebuilt tree moved one path's clock penalty by
+       16 ps.
+     - high
+     - The spares go into release 2.0's routed database as an ECO, into free
+       sites, with every existing cell kept. Only the spares' tie nets and
+       the leaf nets of the spare flops are routed again. The frozen table
+       keeps placement, netlist and clock tree with the spares excepted.
+     - sign-off of imr_1g1_spare at 0.909 ns with its frozen table and the
+       goals cells_moved 0 and cells_added 2,144, in the release run of
+       release 2.1 (runs/spare_2.1.rst)
+   * - S2
+     - One 20 um grid over the core cannot give both about 90 groups and a
+       reach of 20 um. The channels have only 8.8 um of rows, and a grid
+       column falls in them only for a 3.3 um window of origins. Over all
+       origins, dropping the points over macros gives 70 to 102 groups with a
+       worst distance of 24.5 to 118 um, and moving them to free rows gives
+       126 to 150 groups.
+     - medium
+     - Groups stand by region: a grid of at most 20 um in the logic region,
+       one column down each channel, the rows south of the columns, and
+       grids of 10 um around the units most likely to be fixed. The count
+       comes from the ECO run (152), and the reach is judged against 20 um
+       plus half a group's row.
+     - make check-spares on the spare layout: 152 groups as planned, the
+       farthest standard cell 19.28 um from a whole group against 23.32 um;
+       the derivation in the specification (Floorplan, Spare cells)
+   * - S3
+     - The dense groups were planned at the south edge, but the one fix so
+       far (R31, R32) put its gates at about (52, 195) um beside the memory
+       test controller's read pipeline, and no scan flop has the asynchronous
+       reset of the synchronizers' flops. A fix near the controller finds only
+       the 20 um grid, and a fix of a reset synchronizer finds no flop of its
+       type.
+     - medium
+     - The dense regions are found by query on the placed database
+       (u_memories.u_mbist, u_regs, and the registers with an asynchronous
+       reset). Groups of u_regs and of both reset synchronizers hold a
+       DFFASRHQNx1, the synchronizers' type.
+     - make check-spares: the dense region holds 44 groups as planned, 28
+       over u_mbist (x 45.4 to 81.6, y 127.4 to 196.6 um), 14 over u_regs and
+       one at each synchronizer, 16 of them with the asynchronous-reset flop
+   * - S4
+     - A metal-only fix keeps the instance name spare_12_flop0. A scan check
+       that skips spare_* then passes a working register with its scan pins
+       tied and on no chain, so full scan is lost without a failure.
+     - medium
+     - The own checks set a cell aside as a spare by its connections: every
+       input but the clock on a tie net, and no load on any output. Each
+       check prints how many it set aside.
+     - make check-scan-spare-used: a copy of the spare layout with
+       spare_12_flop0 put ahead of an input of a working gate, scan pins still
+       tied, fails the scan check with "1 scan flops are on no chain"
+   * - S5
+     - The reach figure cannot see a missing interior group. On a 20 um grid
+       the four neighbours of a removed interior group keep the worst
+       Manhattan distance at exactly 20 um, and only an edge or corner group
+       raises it.
+     - low
+     - The spare check also compares the groups found by their tie
+       connections, each with its cells, against the planned list
+       (eco/spare_plan.tsv).
+     - make check-spares-bad: a copy without interior group 34 fails with
+       "group 34 (logic) at (43.31, 125.80) um is missing", and one without
+       spare_109_arflop0 fails with that cell missing from group 109

@@ -12,6 +12,9 @@ AND2 cells and five nets, doc/integration.rst, Release 1.1); its patched RTL
 synthesizes to 87,262 cells, and its layout holds 102,916.
 Release 2.0 is a 1.1 GHz grade of release 1.1 in the same outline and pins
 (doc/integration.rst, Release 2.0; runs/grade_1g1.rst).
+Release 2.1 is release 2.0's layout with 152 groups of spare cells (2,144
+cells) for metal-only fixes (doc/integration.rst, Release 2.1;
+runs/spare_2.1.rst).
 
 .. toctree::
    :maxdepth: 2

@@ -6,12 +6,116 @@ its own in ASAP7. Each decode core places one instance in R0, with its west
 edge towards the reconstruction block and its north edge towards the syntax
 parser. This chapter describes release 1.1 of the block, which is the
 routed layout of release 1.0 with one functional ECO (Release 1.1, below),
-and release 2.0, the 1.1 GHz grade, with the same boundary (Release 2.0,
-below).
-The boundary of the two releases is the same. Figures come from the closure
+release 2.0, the 1.1 GHz grade, with the same boundary (Release 2.0,
+below), and release 2.1, release 2.0's layout with spare cells (Release
+2.1, below).
+The boundary of the releases is the same. Figures come from the closure
 run of commit 3835221 (runs/signoff_closure.rst), which signed off release
 1.0, unless they name another run, and the tables that say so are generated
 from that run's routed DEF and reports by ``make doc-tables``.
+
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 is release 2.0's routed layout with 2,144 spare cells in 152
+groups, so that a later fix of the function can be made in the metal and via
+layers alone. The function, the register map, the clocks, the outline, the
+pins and their order, the M8 and M9 grid, the placement and the connections
+of every release 2.0 cell are unchanged (sign-off's frozen check against
+release 2.0's routed layout, with the spares excepted), so a chip that
+integrates release 2.0 takes release 2.1 with new views and no change of its
+own floorplan or constraints. The constraints are constraints/imr_1g1_*.sdc,
+as for release 2.0.
+
+The views are written by ``make signoff`` (``make grade-spare-handoff``)
+into build/spare/handoff/, with the spare map imr_spares.tsv beside them.
+The map gives each group's number, region, clock, centre and bounding box,
+and each cell as instance:master@x,y (lower-left corner in um), as the
+spare check found them in the routed layout. The table at the end of this
+chapter summarizes it.
+
+Each group holds two INVx1, two NAND2x1, two NOR2x1, one AOI22x1, one
+OAI22x1, one XNOR2x1, one BUFx2 and two SDFHx1 scan flops, with a TIELOx1
+and a TIEHIx1 that drive every input of the group (all _ASAP7_75t_R). The
+groups of the register port and of the two reset synchronizers also hold a
+DFFASRHQNx1, the synchronizers' type, with D tied low and RESETN and SETN
+tied high. Cells are named spare_<group>_<cell> (spare_12_flop0,
+spare_140_arflop0), and the tie nets spare_<group>_lo and spare_<group>_hi.
+The combinational spares and the tie cells are dont_touch. The spare flops
+have D, SE and SI tied low, take no part in scan, and hang on a leaf net of
+the ungated clock tree: cfg_clk in the groups of u_regs and u_cfg_rst,
+core_clk elsewhere, so a fix that uses one adds no tree cell.
+
+============================  ======  ==================================
+region                        groups  where
+============================  ======  ==================================
+logic region                  66      a grid of about 17 x 19 um, x < 85.5 um
+channel A and channel B       22      one column down each channel, 19 um apart
+south of the macro columns    20      the rows under the store and the line buffer
+around u_memories.u_mbist     28      a grid of about 9 x 10 um
+around u_regs                 14      a grid of about 10 x 9 um
+u_cfg_rst and u_core_rst      2       beside each synchronizer
+============================  ======  ==================================
+
+A metal-only fix finds a free spare by query on the routed database, not by
+name, because a spare that an earlier fix connected keeps its name. A cell
+is free when every input but its clock is on a net driven by a TIEHI or
+TIELO cell and no output has a load, which is the rule of
+tests/spare_cells.tcl (proc spare_cells). The fix takes the free cell of
+the needed master nearest its location (the map gives the group centres;
+every standard cell lies within 19.3 um of a whole group), moves the cell's
+inputs from the tie nets to the functional nets and its output to the load,
+and routes only the touched nets on M1 to M7. A spare flop keeps its clock
+pin on its leaf net. Once connected, a spare flop falls under the ordinary
+scan rule and must join a chain or be listed, and the project's scan check
+fails on a connected spare flop that is on no chain
+(``make check-scan-spare-used``).
+
+The figures of release 2.1 come from the recorded sign-off run of the layout
+of commit acadaea (runs/spare_2.1.rst), against release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.1
+     - release 2.0
+   * - setup slack at SS, worst path
+     - +7.0 ps (scan_in[5] into a loader flop's scan input)
+     - +8.3 ps (the same path)
+   * - hold slack, worst corner
+     - +8.4 ps (a flat predictor flop, FF)
+     - +9.1 ps
+   * - setup slack on macro paths, func SS
+     - 106.9 ps
+     - 106.5 ps
+   * - clock tree at SS, core_clk registers
+     - 361.9 to 404.2 ps, skew 42.4 ps
+     - 361.8 to 398.9 ps, skew 37.1 ps
+   * - clock tree at SS, cfg_clk registers
+     - 198.9 to 215.8 ps
+     - 198.9 to 205.6 ps
+   * - capture hold between the clocks, FF
+     - +40.3 ps (cfg_clk to core_clk)
+     - +35.7 ps
+   * - power, workload at TT
+     - 168.3 mW
+     - 167.5 mW
+   * - static drop on the M9 straps
+     - VDD 1.88%, VSS 2.33%
+     - VDD 1.88%, VSS 2.33%
+   * - standard cells in the layout
+     - 103,524, of them 2,144 spares
+     - 101,380
+   * - utilization
+     - 62.2%
+     - 61.7%
+
+The setup path lost 1.4 ps because its input budget counts from the
+register nearest the mean clock arrival, which the spare flops moved
+(runs/spare_2.1.rst). The later cfg_clk arrival is the load of its 45 spare
+flops, spread evenly over the tree's five large leaves.
 
 Release 2.0, the 1.1 GHz grade
 ------------------------------
@@ -509,3 +613,8 @@ Open items
   traffic until software writes CONTROL again (interface chapter, Resets).
   The testbench runs a cfg reset in each cfg_clk cycle around a copy, but
   with one phase between the two clocks and one pulse width only.
+
+Spare map
+---------
+
+.. include:: integration_spares.inc

@@ -292,6 +292,97 @@ on VDD and 90 on VSS. The estimated drop was 1.72% on VDD (12.0 mV, at the
 template RAM) and 2.11% on VSS (14.8 mV, at line-buffer bank g_lb[14] in the
 east column), within the 3% of each rail.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.1 carries spare cells, so that a later fix of the function can be
+made in the metal and via layers alone. They are added to release 2.0's
+routed layout as an ECO (eco/spares.tcl), in sites that the layout left to
+fill and decap, with every existing cell kept in its place, size and
+connections. The ECO derives the plan below from the database and stops if
+it differs from the committed list, eco/spare_plan.tsv. Figures in this
+section come from the ECO run of commit acadaea, whose layout the spare
+check and the floorplan check measured.
+
+A group holds the cells below, side by side in one row where a free span of
+its width lies within 5 um of its grid point, and otherwise as a cluster of
+the free spans nearest that point. Every input is tied through the group's
+own tie cells (net spare_<group>_lo or spare_<group>_hi), the outputs are
+unconnected, and each instance is named spare_<group>_<cell>.
+
+============  =======================  ========================  ================================================
+cell          master                   inputs                    note
+============  =======================  ========================  ================================================
+tielo         TIELOx1_ASAP7_75t_R                                drives net lo
+inv0, inv1    INVx1_ASAP7_75t_R        lo
+nand0, nand1  NAND2x1_ASAP7_75t_R      lo
+aoi0          AOI22x1_ASAP7_75t_R      lo
+xnor0         XNOR2x1_ASAP7_75t_R      A lo, B hi                joins the two tie nets
+buf0          BUFx2_ASAP7_75t_R        lo
+flop0, flop1  SDFHx1_ASAP7_75t_R       D, SE, SI lo              CLK on a leaf net
+nor0, nor1    NOR2x1_ASAP7_75t_R       hi
+oai0          OAI22x1_ASAP7_75t_R      hi
+tiehi         TIEHIx1_ASAP7_75t_R                                drives net hi
+arflop0       DFFASRHQNx1_ASAP7_75t_R  D lo, RESETN and SETN hi  register port and reset synchronizer groups only
+============  =======================  ========================  ================================================
+
+A group is 6.642 um of row (1.79 um2), and 8.046 um (2.17 um2) with the
+asynchronous-reset flop, which is the reset synchronizers' type, since no
+scan flop has an asynchronous reset. The combinational cells and the tie
+cells are dont_touch. The spare flops are on no scan chain and hang on leaf
+nets of the ungated part of their clock's tree (cfg_clk in the groups of the
+register port and of the cfg reset synchronizer, core_clk elsewhere), so a
+fix that uses one adds no tree cell.
+
+Groups stand by region. Each grid is offset by half a step from its
+region's edges, with the step the region's extent divided by the whole
+number of steps that keeps it at most 20 um (10 um in the dense regions).
+The regions and the units are found by query: the band from the fakeram
+columns, the channels as the gaps of more than 2 um between columns, the
+south rows below each column, the memory test controller and the register
+port by their instance names (u_memories.u_mbist, u_regs), and the reset
+synchronizers as the registers with an asynchronous reset.
+
+========================  =================================  ======  ===========  ======
+region                    extent (um)                        grid    step (um)    groups
+========================  =================================  ======  ===========  ======
+logic region              x 1.1 to 85.5, y 1.1 to 288.9      5 x 15  16.9 x 19.2  66
+channel A                 x 119.0 to 131.1, y 79.3 to 288.9  1 x 11  19.1         11
+channel B                 x 164.6 to 176.6, y 79.3 to 288.9  1 x 11  19.1         11
+south of the store        x 85.5 to 119.0, y 1.1 to 37.2     2 x 2   16.8 x 18.1  4
+south of the line buffer  x 119.0 to 193.3, y 1.1 to 79.3    4 x 4   18.6 x 19.6  16
+u_memories.u_mbist        x 45.4 to 81.6, y 127.4 to 196.6   4 x 7   9.1 x 9.9    28
+u_regs                    x 18.7 to 38.1, y 157.4 to 219.5   2 x 7   9.7 x 8.9    14
+u_cfg_rst, u_core_rst     the extent of their flops          1 each               2
+total                                                                             152
+========================  =================================  ======  ===========  ======
+
+The nine logic grid points that fall inside the boxes of u_mbist and u_regs
+are left out, because the dense grids cover them. The 16 groups of u_regs
+and the two synchronizers hold the asynchronous-reset flop, so the ECO adds
+136 x 14 + 16 x 15 = 2,144 cells of 278.7 um2, 1.9% of the cells' area. The
+routed utilization rises from 61.7% to 62.2% of the core (make
+check-floorplan).
+
+In the dense regions around the memory test controller no row has a free
+span of a group's width within 40 um, so 96 of the 152 groups are clusters
+of a few rows and 56 stand in one row. No group's centre is more than
+4.97 um from its grid point. The reach target is a whole group within 20 um
+plus half a group's row, 23.32 um (Manhattan, centre to centre), of every
+standard cell. The farthest cell is 19.28 um from its nearest whole group
+(make check-spares).
+
+Each spare flop takes the leaf net whose added load, its pin and its stub
+at 0.2 fF/um, stays the smallest for each register that the leaf drives. A
+leaf of fewer than ten registers, or whose registers keep less than 30 ps
+of launch setup or 12 ps of capture hold on the start layout, takes none.
+Where no such leaf lies within 60 um, a leaf whose registers keep 8 ps of
+capture hold is taken, because a longer stub breaks the clock slew limit.
+The 320 spare flops (275 on core_clk, 45 on cfg_clk) hang on 199 leaf nets,
+at a median of 6.6 um and at most 59.4 um from the leaf's nearest register
+(the rows south of the line buffer hold no register). The record of the
+ECO's runs is runs/spare_2.1.rst.
+
 Memories
 --------
 

@@ -49,6 +49,13 @@ grade 4 (1.0 pins, placed)    routed        +19.7     0         +9.0     n/a    
 grade 5 (1.0 pins, firm)      routed        +10.9     0         +6.0     492 trk   0     34,159      101,402
 grade 5, sign-off (f21b1e2)   routed        +8.3      0         +9.1     n/a       pass  34,159      101,380
 release 2.0 (5ea4d5c)         routed        +8.3      0         +9.1     n/a       pass  34,159      101,380
+spare 1 (nearest leaf)        ECO routed    +10.7     0         +6.5     n/a       0     n/a         103,524
+spare 4 (clusters, 12 ps)     ECO routed    +10.7     0         -4.8     n/a       0     n/a         103,524
+spare 5, sign-off slack       ECO routed    +10.6     0         +7.2     n/a       n/a   n/a         103,524
+spare 6 (45ff942), sign-off   ECO routed    +9.6      0         +9.1     n/a       n/a   n/a         103,524
+spare 7 (0df2e08), sign-off   ECO routed    +7.9      0         +6.9     n/a       n/a   n/a         103,524
+spare 8, sign-off (slew)      ECO routed    +7.9      0         +8.5     n/a       n/a   n/a         103,524
+spare 9 (acadaea), sign-off   ECO routed    +7.0      0         +8.4     n/a       pass  34,438      103,524
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
@@ -76,3 +83,10 @@ sign-off's.
 The row "release 1.0 (7d8a6ea)" is release 1.0's whole release run on a
 clean clone of commit 7d8a6ea (runs/release_1.0.rst), with sign-off's
 figures, equal to the release's.
+
+The spare rows are the spare ECO of release 2.1 on release 2.0's routed
+layout (runs/spare_2.1.rst), numbered as the attempts of that record. Each
+adds the same 2,144 cells of 278.7 um2 to release 2.0's area.
+The ECO routes only the spares' nets incrementally, so it has no overflow
+figure of its own. The flow rows (1 and 4) give the flow's extraction, the
+others sign-off's.
