@@ -305,6 +305,11 @@ signoff-2.0:
 check-2.0-layout:
 	python3 tests/layout_digest.py $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.gds eco/release_2.0.digest
 
+# the rebuilt spare layout against release 2.1's digests, the start of a later metal-only change
+.PHONY: check-2.1-layout
+check-2.1-layout:
+	python3 tests/layout_digest.py $(SPARE_BUILD)/final.def $(SPARE_BUILD)/final.gds eco/release_2.1.digest
+
 signoff-1.1: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	@status=0; \
 	signoff run signoff/imr_eco.toml -j 8 $(SIGNOFF_MODE) --out $(ECO_BUILD)/signoff || status=1; \

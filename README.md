@@ -7,17 +7,45 @@ the reconstructed template, and returns the modes stably sorted by cost. It
 is one flat block, `imr` (top module `imr_top`), in ASAP7 at 1.0 GHz, with 22
 SRAM macros: a 15-macro line buffer for the CTU row above, a 6-macro store for
 the current CTU, and a template RAM. Release 2.0 is a 1.1 GHz speed grade of
-the same function in the same outline and pins.
+the same function in the same outline and pins, and release 2.1 is release
+2.0's routed layout with 152 groups of spare cells for metal-only fixes.
 
-![placed layout](runs/grade_placed_small.png)
+![routed layout with spares](runs/spare_2.1_small.png)
 
-The picture is the placed layout of the 1.1 GHz grade: the logic region to
-the west, the template RAM at its east side, the store's two macro columns
-and the line buffer's three columns in the east band, as in every release.
-runs/grade_routed_small.png shows it routed, and
+The picture is the routed layout of release 2.1 (the spare ECO of commit
+acadaea, `make grade-spare-picture`): the logic region to the west, the
+template RAM at its east side, the store's two macro columns and the line
+buffer's three columns in the east band, and the 152 spare groups
+highlighted. runs/grade_routed_small.png shows release 2.0 routed, and
 runs/release_placed_small.png the placed layout of release 1.0.
 
 ## Releases
+
+**Release 2.1** is release 2.0's routed layout with 2,144 spare cells in 152
+groups, added as an ECO (eco/spares.tcl) so that a later fix of the function
+can be made in the metal and via layers alone: two INVx1, two NAND2x1, two
+NOR2x1, an AOI22x1, an OAI22x1, an XNOR2x1, a BUFx2 and two SDFHx1 a group
+with its own tie cells, and a DFFASRHQNx1 in the groups of the register
+port and the reset synchronizers. The groups stand by region (logic region,
+channels, the rows south of the macro columns, and closer around the memory
+test controller, the register port and the synchronizers), every standard
+cell lies within 19.3 um of a whole group, and no cell of release 2.0 moved
+or changed (doc/specification.rst, Spare cells; doc/integration.rst,
+Release 2.1; runs/spare_2.1.rst). Its sign-off is `make signoff`, which
+rebuilds release 1.0's and 2.0's layouts with their digest checks and
+applies the ECO. **Release 2.1 is commit 2ddb211**: on a clean checkout of
+it, with an empty HOME, `make signoff SIGNOFF_MODE=--release` found release
+1.0's and 2.0's layouts equal to their digests, gave `SIGNOFF PASS
+imr_1g1_spare: 29 passed` with the frozen check against release 2.0's
+routed layout, the goals, power and IR drop, the bench, coverage, gate
+simulation, mutants and record in the one run, and every own check, the
+twelve memory test rows on the routed netlist, the proof of the routed
+netlist, the spare check and its failing cases, the S4 scan case, the
+floorplan check and the hand-off check passed, in 70 minutes
+(runs/release_2.1.rst). The records of that run were added after it and
+change nothing that the run reads. Release 2.0 stays buildable byte for
+byte (`make check-2.0-layout`, also from a clean clone of its commit
+5ea4d5c) and is signed off by `make signoff-2.0`.
 
 **Release 2.0**, the 1.1 GHz grade, is commit 5ea4d5c, on a clean checkout
 of which its release run ran; the records of that run were added after it,
@@ -26,6 +54,7 @@ laid out anew with core_clk at 0.909 ns in func and mbist, in release 1.0's
 outline, with release 1.0's pins in their places and order and its M8 and
 M9 grid, so that it replaces the 1.0 GHz block in place (runs/grade_1g1.rst,
 doc/integration.rst, Release 2.0). `make signoff SIGNOFF_MODE=--release`
+(the command that is now `make signoff-2.0`)
 rebuilt release 1.0's layout and found it equal to the release's digests,
 built the grade's layout (its routed DEF byte for byte that of commit
 f21b1e2's run), and gave `SIGNOFF PASS imr_1g1: 29 passed` with the frozen
@@ -103,30 +132,32 @@ netlists is in doc/interface.rst.
 
 ## Targets and results
 
-The first table gives release 2.0 from its release run on a clean checkout
-of commit 5ea4d5c (runs/release_2.0.rst), with release 1.1's figure beside
-where it differs. Figures of the project's own checks come from the same run
-of `make signoff`.
+The first table gives release 2.1 from its release run on a clean checkout
+of commit 2ddb211 (runs/release_2.1.rst), whose figures equal those of the
+recorded run of commit acadaea (runs/spare_2.1.rst), with release 2.0's
+figure from its release run on a clean checkout of commit 5ea4d5c
+(runs/release_2.0.rst) beside it. Figures of the project's own checks come
+from the same run of `make signoff`. The targets of 2.1 are release 2.0's.
 
-| target | specification | release 2.0 | release 1.1 |
+| target | specification | release 2.1 | release 2.0 |
 |---|---|---|---|
-| core_clk at SS, routed | 1.1 GHz (0.909 ns) in func and mbist, setup slack at least 0 | +8.3 ps in func and mbist (a scan input into a loader flop), +39.1 ps in shift at the flow's extraction | 1.0 GHz, +9.7 ps |
-| hold, SS, TT and FF, routed | at least 0 | +9.1 ps (FF, a loader flop) | +9.0 ps |
-| setup slack on macro paths, func SS | at least 30 ps | 106.5 ps | 223.3 ps |
-| outline, pins, M8 and M9 | release 1.0's | the same (sign-off frozen: ports, pins, pin order, outline, M8, V8, M9) | the same |
-| SLVT share | at most 25% | 9.9% (make check-vt) | 0% |
-| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 87,235 after synthesis, 101,380 in the layout | 87,262 and 102,916 |
-| utilization, routed | at most 70% | 61.7% (make check-floorplan) | 62.2% |
-| static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.33% (estimate) | 1.72% and 2.11% at 1.0 GHz power |
-| power, workload at TT | recorded | 167.5 mW, 128.9 mW of it in the macros and 3.0 mW of leakage (conservative estimate) | 152.3 mW |
-| clock tree, core_clk | reported | insertion 362 to 405 ps at SS, register skew 37.1 ps | insertion 358 to 411 ps, skew 35.9 ps |
-| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90 | 229, 192, 93 |
-| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the grade's routed netlist | 2,565 |
-| scan | 16 chains within 5% | 16 chains of 983 to 984 flops, 2 lockup latches in chain 15; shift simulated through all | 983 to 984 flops, 1 lockup latch |
-| capture hold between the trees | reported | +35.7 ps at FF | +57.2 ps at FF |
-| bench, twelve runs | pass | 12 of 12 at 0.90625 ns (1 fs precision), and every run from every start on the synthesized netlist (gate simulation 24 of 24) | 12 of 12 at 1.0 ns |
-| coverage | 90% lines and branches | 99.50% lines, 99.07% branches | the same |
-| mutants | 85% of 30, 70% of 20 control | 86.7% (26) and 95% (19), the same five survivors | the same |
+| core_clk at SS, routed | 1.1 GHz (0.909 ns) in func and mbist, setup slack at least 0 | +7.0 ps in func and mbist (scan_in[5] into a loader flop's scan input, whose budget counts from a register that the spares moved 1.4 ps later) | +8.3 ps, the same path |
+| hold, SS, TT and FF, routed | at least 0 | +8.4 ps (FF, a flat predictor flop) | +9.1 ps |
+| setup slack on macro paths, func SS | at least 30 ps | 106.9 ps | 106.5 ps |
+| outline, pins, M8 and M9 | release 1.0's | the same (sign-off frozen against release 2.0's layout: ports, pins, pin order, outline, placement, netlist and clock tree with the spares excepted, M8, V8, M9) | the same |
+| spare ECO | the planned spares added, no cell moved | 2,144 cells added, 0 moved, resized or removed, 896 nets routed again | none |
+| spare groups, reach | as planned, a whole group within 23.32 um of every cell | 152 of 152 groups as planned, 19.28 um (make check-spares) | none |
+| SLVT share | at most 25% | 9.9% (spares set aside) | 9.9% |
+| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 87,235 after synthesis, 103,524 in the layout (2,144 spares) | 87,235 and 101,380 |
+| utilization, routed | at most 70% | 62.2%, 61.7% without the spares | 61.7% |
+| static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.33% (estimate) | the same |
+| power, workload at TT | recorded | 168.3 mW (conservative estimate) | 167.5 mW |
+| clock tree, core_clk | reported | insertion 362 to 404 ps at SS, register skew 42.4 ps; spare flops 370 to 405 ps | 362 to 399 ps, 37.1 ps |
+| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90 | the same |
+| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the routed netlist | the same |
+| scan | 16 chains within 5% | 16 chains of 983 to 984 flops, 320 spare flops set aside by their connections; shift simulated through all | the same without spares |
+| capture hold between the trees | reported | +40.3 ps at FF | +35.7 ps |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | the same RTL and bench: 16 of 16 bench items, 24 of 24 in gate simulation on the spare netlist, coverage and mutants pass | pass |
 | routing, DRC, LVS | M1 to M7, no violation, clean | 0 router violations, DRC and LVS pass | the same |
 
 The second table gives release 1.1, from the recorded sign-off run of commit bc22e54
@@ -182,12 +213,39 @@ period as their input, its layout in release 1.0's outline, pins and grid
 with SLVT twins on its critical paths and its last scan chain ending on
 core_clk flops, the bench's release_list fixed to count from the edge at
 which its drive lands, its release run with every own check and its hand-off
-views, and the design review G1 to G5 (release 2.0). Releases 2.0, 1.1 and 1.0 each ran
+views, and the design review G1 to G5 (release 2.0); the spare ECO on
+release 2.0's routed layout with its plan derived from the database, the
+own checks that set spares aside by their connections, the spare check with
+its failing cases, release 2.0's digests and `make signoff-2.0`, and the
+design review S1 to S5 (release 2.1). Releases 2.0, 1.1 and 1.0 each ran
 whole at the release bars on a clean clone with the fixed bench patch, one
 at a time (runs/release_2.0.rst, runs/release_1.1.rst, runs/release_1.0.rst).
 
 Open and known weak:
 
+- Release 2.1's setup (+7.0 ps) and hold (+8.4 ps) slack are 1.3 and 0.7 ps
+  under release 2.0's. The setup path's input budget counts from the
+  register nearest the mean clock arrival, so any added register can move
+  it (runs/spare_2.1.rst).
+- 42 of the 320 spare flops hang on clock stubs of 40 to 59 um, in the rows
+  south of the line buffer and along the west edge, where no leaf lies
+  nearer. A stub of 121 um broke the clock slew limit, so the ECO caps stubs
+  at 60 um. The cfg_clk registers now arrive up to 10 ps later at SS, and
+  the one cfg_clk leaf of a single register, which takes no spare flop,
+  arrives earliest.
+- The ECO's detailed route moved the wires of 393 neighbouring nets besides
+  the 304 tie nets and 199 leaf nets. They were timed again in sign-off,
+  and their crosstalk was not judged.
+- The own checks' spare rule takes any cell whose inputs are all on tie nets
+  and whose outputs have no load as a spare. Release 2.0 has no such cell,
+  but a design cell of that kind would be set aside silently. The S4 and S5
+  cases edit fixed names (spare_12_flop0, group 34, spare_109_arflop0), and
+  stop if the ECO renumbers them.
+- The spare cells' own function is not simulated, since their inputs are
+  tied and their outputs unloaded.
+- CI builds no routed layout, so it runs no spare ECO. `make signoff` runs
+  the ECO, its sign-off, the spare check and its failing cases, and the
+  S4 case.
 - `.ci/run` on a clean clone of commit 53e7fa7, with only PATH, LANG and an
   empty HOME set, passed all ten steps in 905 s, in three lanes side by side
   (runs/release_2.0.rst, CI). The lane of release 1.0's bench and mutants
@@ -267,7 +325,11 @@ for the small pictures, ImageMagick.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, in three lanes side by side (tests/ci_lanes.sh, each lane's log in build/ci): the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, make check-release-list (design review G5), the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
-| `make signoff` | release 2.0 from a clean checkout: release 1.0's layout and its check against the release's digests, the grade's synthesis and layout to GDS in build/1g1, the whole sign-off of signoff/imr_1g1.toml with `--record`, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
+| `make signoff` | release 2.1 from a clean checkout: the layouts of release 1.0 and 2.0 with their checks against the releases' digests, the spare ECO on release 2.0's routed database to GDS in build/spare, the whole sign-off of signoff/imr_1g1_spare.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on the spare layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the spare check and its failing cases, the S4 scan case, the floorplan check and the hand-off views with the spare map |
+| `make signoff-2.0` | release 2.0 from a clean checkout: release 1.0's layout and the grade's, each against its release's digests, the whole sign-off of signoff/imr_1g1.toml, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
+| `make grade-spare-gds`, `grade-spare-plan`, `grade-spare-picture`, `grade-spare-handoff` | the spare ECO (eco/spares.tcl) on release 2.0's routed database in build/spare; the derived plan as eco/spare_plan.tsv; the picture of the spare layout; its hand-off views with imr_spares.tsv |
+| `make grade-check-spares`, `grade-check-spares-bad`, `grade-check-scan-spare-used` | the spare groups against the plan and their reach, with the spare map; the same check on copies without an interior group and without one cell of a group, which it must fail; the scan check on a copy with a spare flop connected as a working register, which it must fail |
+| `make check-2.0-layout`, `check-2.1-layout`, `grade-equiv-spare`, `grade-leaf-arrivals`, `spare-doc-table` | the rebuilt release 2.0 layout and the rebuilt spare layout against their releases' digests; the proof of the spare layout's routed netlist; clock arrival and slack by clock leaf (REPORT_BUILD, build/spare by default); the spare map table of the integration notes |
 | `make grade-synth`, `grade-place`, `grade-gds`, `grade-handoff`, `grade-checks` and the like | any target of this table on the grade (build/1g1, grade/design.json, constraints/imr_1g1_*.sdc, flow/config_1g1.mk) |
 | `make unit-report` | the worst paths into one unit (REPORT_UNIT, u_flatpred by default) and the clock arrival at its registers, on a routed database |
 | `make frozen-pins` | flow/release_1.0_pins.def from release 1.0's routed DEF |
