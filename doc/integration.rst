@@ -71,8 +71,10 @@ scan rule and must join a chain or be listed, and the project's scan check
 fails on a connected spare flop that is on no chain
 (``make check-scan-spare-used``).
 
-The figures of release 2.1 come from the recorded sign-off run of the layout
-of commit acadaea (runs/spare_2.1.rst), against release 2.0's:
+The figures of release 2.1 come from its release run on a clean checkout of
+commit 2ddb211 (runs/release_2.1.rst, ``SIGNOFF PASS imr_1g1_spare``), which
+repeated those of the recorded run of commit acadaea, against release
+2.0's:
 
 .. list-table::
    :header-rows: 1
