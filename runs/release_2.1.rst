@@ -113,3 +113,28 @@ project's flow builds it. A clean clone of commit 5ea4d5c, the commit of
 release 2.0's release run, built the same DEF and GDS (``make gds`` and
 ``make grade-gds``, then tests/layout_digest.py against the file), and so
 did the release run above.
+
+CI
+~~
+
+``bash .ci/run`` ran on a clean clone of commit bb07ca8 (the content of the
+release with its documents), under ``env -i`` with only PATH, LANG and an
+empty HOME set, and with nothing beside it. All ten steps passed in 650 s,
+in the three lanes::
+
+  CI step ci-function: PASS in 650 s (lane 1)
+  CI step grade-ci-flow: PASS in 95 s (lane 2)
+  CI step grade-place: PASS in 36 s (lane 2)
+  CI step grade-ci-early: PASS in 308 s (lane 2)
+  CI step grade-equiv-placed: PASS in 53 s (lane 2)
+  CI step check-index: PASS in 12 s (lane 3)
+  CI step ci-eco: PASS in 148 s (lane 3)
+  CI step ci-grade: PASS in 147 s (lane 3)
+  CI step grade-check-index: PASS in 12 s (lane 3)
+  CI step check-release-list: PASS in 15 s (lane 3)
+  10 passed, 0 failed, in 650 s
+
+CI builds no routed layout, so release 2.1 adds no step to it. The spare
+ECO, its sign-off, the spare check with its failing cases and the S4 scan
+case run in ``make signoff``. grade-ci-flow's floorplan check runs the
+changed script on the grade's placed design, with no spares to set aside.

@@ -246,11 +246,12 @@ Open and known weak:
 - CI builds no routed layout, so it runs no spare ECO. `make signoff` runs
   the ECO, its sign-off, the spare check and its failing cases, and the
   S4 case.
-- `.ci/run` on a clean clone of commit 53e7fa7, with only PATH, LANG and an
-  empty HOME set, passed all ten steps in 905 s, in three lanes side by side
-  (runs/release_2.0.rst, CI). The lane of release 1.0's bench and mutants
-  sets that time; about 10 minutes of it is one proof inside the mutants
-  check, which more cores do not shorten.
+- `.ci/run` on a clean clone of commit bb07ca8, with only PATH, LANG and an
+  empty HOME set, passed all ten steps in 650 s, in three lanes side by side
+  (runs/release_2.1.rst, CI). The lane of release 1.0's bench and mutants
+  sets that time; most of it is one proof inside the mutants check, which
+  more cores do not shorten. CI builds no routed layout, so it leaves the
+  spare ECO and everything of release 2.1 to `make signoff`.
 - The cell count is 87,262 (release 1.0: 87,073) against the estimate of
   50,000, with LANES at its lowest value. Nothing was cut to reach the
   estimate.
