@@ -104,7 +104,7 @@ $(CHECKS_OUT)/cells/models.f:
 # its scan pins still tied, must fail the scan check because the flop is on
 # no chain (design review S4).
 SPARE_BUILD ?= build/spare
-SPARE_USED := build/spare_s4
+SPARE_USED := $(SPARE_BUILD)_s4
 .PHONY: check-scan-spare-used
 check-scan-spare-used: $(SPARE_BUILD)/final.def tests/cases/spare_flop_used.tcl
 	@mkdir -p $(SPARE_USED)/checks

@@ -1,5 +1,4 @@
 set flop spare_12_flop0
-set gate _142971_
 set pin A
 set new_net spare_used_q
 
@@ -46,12 +45,29 @@ if {[$output getNet] ne "NULL"} {
 }
 set tie_net [[$data getNet] getName]
 
-# the gate input that the flop goes ahead of, on a net with a driver
-set load [instance_pin [find_instance $gate] $pin]
-set net [$load getNet]
-if {$net eq "NULL" || [driver_master $net] eq ""} {
-  error "$gate/$pin is not on a driven net"
+# the working gate nearest the flop whose input A is on a driven signal net
+lassign [$spare getLocation] flop_x flop_y
+set load NULL
+set nearest 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set candidate [$iterm getNet]
+  if {$candidate eq "NULL" || [$candidate getSigType] ne "SIGNAL" || [driver_master $candidate] eq ""} continue
+  if {[regexp {^TIE(HI|LO)} [driver_master $candidate]]} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  if {$load eq "NULL" || $distance < $nearest} {
+    set load $iterm
+    set nearest $distance
+  }
 }
+if {$load eq "NULL"} {
+  error "no working gate has a driven input $pin"
+}
+set gate [[$load getInst] getName]
+set net [$load getNet]
 if {[$block findNet $new_net] ne "NULL"} {
   error "net $new_net exists already"
 }
