@@ -162,8 +162,8 @@ positions (row r, column c), with the zero rows described above. The block's
 SATD is (sum of \|Y[p][q]| + 1) >> 1, where Y = H4 * D * H4 and H4 is the 4x4
 Hadamard matrix with rows (1 1 1 1), (1 -1 1 -1), (1 1 -1 -1) and
 (1 -1 -1 1). A candidate's cost is the sum of its blocks' SATD, which fits in
-21 bits. A mode above 66 is given the cost 2^21 - 1 and sets the sticky error
-bit MODE.
+21 bits. A mode above 66 in a CU with a template part is given the cost
+2^21 - 1. Every mode above 66 sets the sticky error bit MODE.
 
 Order
 -----

@@ -57,7 +57,9 @@ A beat writes one 4x4 block at x = 4 * rec_pos[15:5] and at row
 the CTUs of a picture in raster order, and moves on to the next CTU once every
 block of the current one that lies inside the picture has been written. The
 source must send the beats of a CTU only after every beat of the previous CTU.
-A beat may be written more than once, and the last write counts.
+A beat may be written more than once, and the last write counts. A CU
+accepted before a rewrite of a block that it reads may score, for each sample
+of that block, the value before or after the rewrite.
 
 A beat outside the picture, or outside the current CTU, is accepted, dropped,
 and sets error bit REC. rec_ready is held low from the transfer of a CTU's
@@ -99,21 +101,23 @@ Candidate lists and sorted lists
 --------------------------------
 
 A candidate list describes one CU, at any position on the 4-sample grid at
-which it lies inside one CTU and inside the picture. The unit accepts up to
-two lists ahead of the one being loaded, so it holds at most four lists that
-it has accepted and not yet returned (queued, loading, scored, and one in the
-output register). It returns sorted lists in the order in which lists were
-accepted. A CU is scored only once every available sample that it reads
-has been written (the CU waits otherwise), and, where it reads the three rows
-above its CTU row, once the line buffer holds them at every x that it reads.
+which it lies inside one CTU and inside the picture. The parser sends the
+lists in decode order. The unit queues up to two accepted lists, the first of
+which is loaded, so it holds at most four lists that it has accepted and not
+yet returned (two queued, and two being scored or in the output register).
+It returns sorted lists in the order in which lists were accepted. A CU is
+scored only once every available sample that it reads has been written (the
+CU waits otherwise), and, where it reads the three rows above its CTU row,
+once the line buffer holds them at every x that it reads.
 In pictures at least three CTUs wide this never waits, and in narrower
 pictures it waits only for the CTU row above to finish.
 A CU that reads any sample of its own CTU also waits until the writer fills
 that CTU, so that every CTU before it has been completed and copied. A CU at
 the top-left corner of its CTU reads no sample of its own CTU. Where a CTU
 lies to its left in the same CTU row, such a CU may start as soon as the
-writer fills that CTU, while it is still being written or copied. The CU's own samples
-are normally sent after its sorted list has been returned.
+writer fills that CTU, while it is still being written or copied. A list
+that waits for samples that never come is cleared only by a core reset. The
+CU's own samples are normally sent after its sorted list has been returned.
 
 A waiting CU whose CTU is completed and copied by further beats before its
 reads are issued returns its input order with ORDER; if its reads were
@@ -122,8 +126,10 @@ on timing, and a source that follows the order above never sees either.
 
 A CU at (0, 0) starts a picture: before it is scored, the writer finishes what
 it holds, clears every written flag, forgets the line buffer's contents and
-starts filling CTU (0, 0). Every beat of the previous picture must have been
-accepted before this CU is offered.
+starts filling CTU (0, 0). A CU at (0, 0) with GEOM starts no picture. Every
+beat of the previous picture must have been accepted before this CU is
+offered. Beats of a picture started by a CU at (0, 0) are sent only after that
+CU's sorted list has been returned.
 
 A picture whose first CU sends no candidate list (an inter CU, or an intra CU
 of 64x64) has no CU at (0, 0). Software starts such a picture, and may start
@@ -148,7 +154,9 @@ two candidate lists, and finishes the CU it is scoring. It starts the next CU
 only when its result has room.
 
 cand_ready is low while CONTROL.ENABLE is 0, while mbist_en is 1 and while
-core_rst_n is low.
+core_rst_n is low. ENABLE at 0 stops only the acceptance of beats and lists.
+Lists already accepted are scored and returned, and one that waits for
+samples goes on waiting.
 
 Throughput and latency
 ----------------------
@@ -177,7 +185,7 @@ index   name          access  fields
 0x01    CONTROL       RW      0 ENABLE (reset 0); 1 PIC_START (write 1 to start a picture, reads 0)
 0x02    PIC_SIZE      RW      10:0 WIDTH4 and 26:16 HEIGHT4, the picture's size in 4-sample units (reset 0)
 0x03    STATUS        R/W1C   0 GEOM, 1 MODE, 2 ORDER, 3 LOST, 4 REC (sticky errors); 8 CONFIGURED (R)
-0x04    CU_COUNT      R       sorted lists delivered since the core reset, modulo 2^32
+0x04    CU_COUNT      R       lists returned on sort_modes since the core reset, also in input order, modulo 2^32
 0x05    MBIST_STATUS  R       21:0 FAIL per macro, 30 DONE, 31 FAIL (any)
 ======  ============  ======  ==========================================================
 
@@ -192,7 +200,16 @@ Configuration and status transfer
 
 The core uses its own copy of CONTROL and PIC_SIZE. A write to either register
 sends both to the core through a synchronized request and acknowledge. The
-copy takes effect in the core a few core cycles after cfg_ack. Software
+copy takes effect in the core at most five cfg_clk cycles and three core_clk
+cycles after cfg_ack. A copy leaves with the write's cfg_ack unless the
+previous copy is still in its handshake, which lasts six cfg_clk cycles from
+one request to the next, three for the rise and three for the fall of the
+request, because the core answers each change within three core_clk cycles
+and its acknowledge then passes a two-flop synchronizer. A write performed in
+the cycle after a copy has left therefore waits five cfg_clk cycles, and the
+core takes the copy at the third core_clk edge after the request. Measured
+with the testbench at a core_clk period of 0.90625 ns, 300 writes of PIC_SIZE
+sent back to back took effect at most 27.7 ns after their cfg_ack. Software
 changes PIC_SIZE only between pictures, and a write during a picture takes
 effect at an unspecified CU boundary.
 
@@ -226,16 +243,20 @@ core_rst_n low
   restarts from 0. The register port is not disturbed, so CU_COUNT,
   STATUS.CONFIGURED and MBIST_STATUS read the values captured before the
   reset until the first status transfer after it, at most about 50 ns after
-  the core has left reset.
+  the core has left reset. Error events of the last 45 ns before the reset
+  may be lost, because an event waits up to one status loop of six cfg_clk
+  cycles to be captured and three more to reach STATUS.
 
 cfg_rst_n low
   cfg_ack falls at once and stays low until the register port has left
   reset, two cfg_clk edges after cfg_rst_n rises, also after a pulse shorter
-  than a cycle. The registers return to their reset values, and
+  than a cycle. A request that the master holds high across the reset is
+  performed again after it. The registers return to their reset values, and
   the sticky bits are cleared. The core keeps its configuration and goes on.
-  A status transfer in progress completes after the reset ends. CONTROL and
-  PIC_SIZE read as 0 until they are written again, and a later core reset
-  then copies those values.
+  A status transfer in progress completes after the reset ends. An error
+  event of the last 45 ns before the reset, or during it, may still read 1
+  after it. CONTROL and PIC_SIZE read as 0 until they are written again, and
+  a later core reset then copies those values.
 
   A cfg reset near a configuration copy never hands the core part of a
   copy. A write whose cfg_ack the master saw before the reset has reached the core,
@@ -288,9 +309,10 @@ BIST register map
        mbist_en at 0.
    * - mbist_start (pin, core_clk)
      - in
-     - A change from 0 to 1, sampled on core_clk while mbist_en is 1, starts a
-       run. It is ignored while a run is in progress (until mbist_done rises)
-       and while mbist_en is 0, and a level held at 1 starts no further run.
+     - A change from 0 to 1 starts a run when the next edge samples mbist_en
+       at 1. The edge that samples the change is edge 0 of the run. The
+       change is ignored while a run is in progress (until mbist_done rises),
+       and a level held at 1 starts no further run.
        A core reset clears the edge detection, so a level held at 1 across a
        core reset starts a run once the core has left reset, if mbist_en is 1.
    * - mbist_done (pin, core_clk)

@@ -421,9 +421,24 @@ Pipeline and budgets
 
 Each CU passes three stages: wait and load, scoring in ceil(22 / LANES)
 rounds, then sort and output. Because the reference arrays are double buffered
-and the template RAM is used in halves, a CU can load while the previous one
-is scored. A round presents each scored template block for four cycles, so it
-lasts W + H cycles for a CU whose template has both parts.
+and the template RAM is used in halves of 8 blocks, a CU of at most 8 template
+blocks can load while the previous one is scored. A CU of more than 8 blocks
+takes both halves, so it and the CU after it are loaded only once the
+template RAM is idle, which adds about 20 cycles to each of their intervals.
+A round presents each scored template block for four cycles, so it lasts
+W + H cycles for a CU whose template has both parts.
+
+The table gives the intervals measured with the testbench at four lanes, on
+streams of CUs whose samples were all written.
+
+=========================  =================  =================
+CU                         6 rounds of W + H  interval (cycles)
+=========================  =================  =================
+8x32 or 32x8               240                258 to 261
+16x32 or 32x16             288                306 to 308
+32x32                      384                402 to 404
+16x16 after a 32x32        192                210
+=========================  =================  =================
 
 The sustained interval between independent 16x16 CUs is 6 x 32 = 192 cycles
 with four lanes. The latency from the last neighbour beat accepted to
