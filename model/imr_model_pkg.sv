@@ -236,7 +236,7 @@ package imr_model_pkg;
   // cost of one mode, after set_cu and build_reference
   function automatic int mode_cost(int mode);
     int cost = 0;
-    if (mode > 66)
+    if (mode > 66 && (cu_x0 > 0 || cu_y0 > 0))
       return COST_MAX;
     if (cu_y0 > 0)
       for (int b = 0; b < cu_w / 4; b++)
