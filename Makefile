@@ -138,22 +138,24 @@ routed-picture: $(BUILD)/final.gds
 	convert $(BUILD)/routed.png -resize 50% -colors 16 $(BUILD)/routed_small.png
 
 # continuous integration: the bench, mutants and lock, the index checks, the
-# bench of release 1.1 on its patched RTL, the grade's bench and index checks, the release_list
-# check at eight periods with its bad design and release 1.0's stops, the flow through placement with its
-# checks, the early sign-off on the placed design and the equivalence of the
-# placed netlist; the last line counts the steps.
+# bench of release 1.1 on its patched RTL, the grade's bench and index checks,
+# release 3.0's bench and index checks with its new tests failing on release
+# 1.1's RTL, the release_list check at eight periods with its bad design and
+# release 1.0's stops, release 3.0's flow through placement with its checks,
+# the early sign-off on the placed design and the equivalence of the placed
+# netlist; the last line counts the steps.
 # CI runs in three lanes side by side, each running its steps one after the
 # other: the function step of release 1.0, which is mostly one
 # single-threaded proof inside the mutants check (about 10 of its 15
-# minutes); the grade's flow through placement and its checks, at 8 threads;
-# and the bench and index checks of 1.1 and the grade. The patched copies
+# minutes); release 3.0's flow through placement and its checks, at 8
+# threads; and the bench and index checks of 1.1, the grade and 3.0. The patched copies
 # that several steps read are made first, so that no two lanes make them.
 CI_FUNCTION_STEPS := ci-function
-CI_FLOW_STEPS := grade-ci-flow grade-place grade-ci-early grade-equiv-placed
-CI_STEPS := check-index ci-eco ci-grade grade-check-index check-release-list
-.PHONY: ci ci-function ci-early ci-eco ci-grade
+CI_FLOW_STEPS := fix-ci-flow fix-place fix-ci-early fix-equiv-placed
+CI_STEPS := check-index ci-eco ci-grade grade-check-index ci-fix fix-check-index fix-bench-before check-release-list
+.PHONY: ci ci-function ci-early ci-eco ci-grade ci-fix
 ci:
-	@$(MAKE) --no-print-directory grade-src eco-src
+	@$(MAKE) --no-print-directory grade-src eco-src fix-src
 	@bash tests/ci_lanes.sh build/ci "$(CI_FUNCTION_STEPS)" "$(CI_FLOW_STEPS)" "$(CI_STEPS)"
 
 # CI's sign-off runs take a pinned core count, so that they repeat alike on
@@ -174,6 +176,11 @@ ci-early: $(RESULTS)/3_place.odb.def
 ci-grade:
 	$(MAKE) --no-print-directory grade-src
 	signoff run signoff/imr_1g1.toml --only design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-grade-function
+
+# release 3.0: the bench on the fixed RTL
+ci-fix:
+	$(MAKE) --no-print-directory fix-src
+	signoff run signoff/imr_1g1_fix.toml --only design,bench -j $(CI_JOBS) --out $(BUILD)/signoff-fix-function
 
 # routed timing in each mode, on the flow's own extraction
 ROUTED_MODES := func mbist shift
@@ -254,22 +261,39 @@ DOC_BUILD ?= $(ECO_BUILD)
 doc-tables:
 	python3 doc/tables.py --def $(DOC_BUILD)/final.def --checks $(DOC_BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
 
-# make signoff builds and signs off release 2.1, release 2.0's layout with
-# spare cells: the layouts of release 1.0 and 2.0, each checked against its
-# release's digests (the grade's frozen check starts from release 1.0's), the
-# spare ECO on release 2.0's routed database to GDS, the whole sign-off of
-# signoff/imr_1g1_spare.toml, the project's own checks on the spare layout
-# with the memory test rows of 1.0 and 1.1, the proof of its routed netlist,
-# the spare check, the floorplan check and the hand-off views. make signoff-2.0
-# signs off release 2.0, make signoff-1.1 release 1.1 (the ECO layout with
-# signoff/imr_eco.toml) and make signoff-1.0 release 1.0 alone. Each needs
-# most of the machine's memory, so they run one after the other. Every step
-# runs, and any failure fails.
+# make signoff builds and signs off release 3.0, the fixed RTL laid out anew
+# at the grade's period with spare cells: release 2.0's layout checked
+# against its digests (the start of the frozen check), release 3.0's layout
+# and its spare ECO to GDS, the whole sign-off of signoff/imr_1g1_fix.toml,
+# the project's own checks with the memory test rows of 1.0 and 1.1, the
+# proof of the routed netlist, the spare check, the floorplan check and the
+# hand-off views. make signoff-2.1 signs off release 2.1 (release 2.0's
+# layout with spare cells), make signoff-2.0 release 2.0, make signoff-1.1
+# release 1.1 (the ECO layout with signoff/imr_eco.toml) and make
+# signoff-1.0 release 1.0 alone. Each needs most of the machine's memory, so
+# they run one after the other. Every step runs, and any failure fails.
 # A release run (SIGNOFF_MODE=--release) records nothing, so that its figures
 # are held to those of runs/signoff.csv.
 SIGNOFF_MODE ?= --record
-.PHONY: signoff signoff-2.0 signoff-1.1 signoff-1.0 check-2.0-layout
+.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.1 signoff-1.0 check-2.0-layout
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-gds || status=1; \
+	$(MAKE) --no-print-directory check-2.0-layout || status=1; \
+	$(MAKE) --no-print-directory fix-gds fix-synth fix-spare-gds || status=1; \
+	signoff run signoff/imr_1g1_fix.toml -j 8 $(SIGNOFF_MODE) --out $(FIX_SPARE_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory fix-checks CHECKS_BUILD=$(FIX_SPARE_BUILD) || status=1; \
+	$(MAKE) --no-print-directory fix-check-mbist-eco-rows CHECKS_BUILD=$(FIX_SPARE_BUILD) SIM_NETLIST=$(FIX_SPARE_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
+	$(MAKE) --no-print-directory fix-equiv-spare SPARE_NETLIST=$(FIX_SPARE_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
+	$(MAKE) --no-print-directory fix-check-spares || status=1; \
+	$(MAKE) --no-print-directory fix-check-spares-bad || status=1; \
+	$(MAKE) --no-print-directory fix-check-scan-spare-used || status=1; \
+	$(MAKE) --no-print-directory fix-check-floorplan CHECK_DEF=$(FIX_SPARE_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory fix-spare-handoff || status=1; \
+	$(MAKE) --no-print-directory fix-bench-before || status=1; \
+	exit $$status
+
+signoff-2.1:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory check-1.0-layout || status=1; \
@@ -516,3 +540,29 @@ spare-picture: $(SPARE_BUILD)/final.gds
 spare-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(SPARE_BUILD)
 	cp $(SPARE_BUILD)/checks/spare_map.tsv $(SPARE_BUILD)/handoff/imr_spares.tsv
+
+# Release 3.0: release 1.1's RTL and bench with the functional fixes of fix/
+# in a copy under build/fix/src, laid out anew with the grade's flow,
+# constraints, outline and pins, then given spare cells by the ECO stage
+# above on its routed database (make fix-gds, fix-spare-gds and so on). The
+# plan of spare groups derived from this layout is fix/spare_plan.tsv.
+FIX_BUILD := build/fix
+FIX_SRC := $(FIX_BUILD)/src
+FIX_SPARE_BUILD := build/fix_spare
+FIX_PATCHES := fix/rtl.patch fix/tb.patch
+FIX_SOURCES := $(wildcard rtl/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(FIX_PATCHES)
+FIX_VARS := BUILD=$(FIX_BUILD) FLOW_CONFIG=flow/config_fix.mk SDC_SET=imr_fix DESIGN_JSON=fix/design.json \
+  FLOW_EXTRA="$(GRADE_FLOW_FILES) flow/config_1g1.mk" EQUIV_VTS="LVT RVT SLVT" CORE_PERIOD_PS=909 SIGNOFF_CONFIG=signoff/imr_1g1_fix.toml \
+  SPARE_BUILD=$(FIX_SPARE_BUILD) SPARE_PLAN=fix/spare_plan.tsv CHECKS_PLUSARGS=+mbist_en_flopped
+
+.PHONY: fix-src check-3.0-layout
+fix-src: $(FIX_SRC)/applied
+
+$(FIX_SRC)/applied: $(FIX_SOURCES)
+	$(call eco_copy,$(FIX_SRC),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(FIX_PATCHES))
+	sha256sum $(FIX_SOURCES) > $@
+
+$(FIX_SRC)/rtl/%.sv $(FIX_SRC)/tb/%.sv: $(FIX_SRC)/applied ;
+
+fix-%: $(FIX_SRC)/applied
+	$(MAKE) --no-print-directory $(FIX_VARS) $*

@@ -25,20 +25,29 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test and memory test pins
+# Where the RTL flops mbist_en at the pin (imr_mbist_en_timed), the tester may
+# change it in func and mbist, so it is timed there like any input.
+if {![info exists imr_mbist_en_timed]} {
+  set imr_mbist_en_timed 0
+}
 switch $imr_mode {
   func {
     # functional mode: the tester holds test_mode low
     set_case_analysis 0 [get_ports test_mode]
-    # functional mode: the memories belong to the data path
-    set_case_analysis 0 [get_ports mbist_en]
+    if {!$imr_mbist_en_timed} {
+      # functional mode: the memories belong to the data path
+      set_case_analysis 0 [get_ports mbist_en]
+    }
     # functional mode: every scan flop takes its data input
     set_case_analysis 0 [get_ports scan_en]
   }
   mbist {
     # memory test runs at speed with scan off
     set_case_analysis 0 [get_ports test_mode]
-    # memory test mode: the collars connect the macros to the March C- controller
-    set_case_analysis 1 [get_ports mbist_en]
+    if {!$imr_mbist_en_timed} {
+      # memory test mode: the collars connect the macros to the March C- controller
+      set_case_analysis 1 [get_ports mbist_en]
+    }
     # memory test mode: every scan flop takes its data input
     set_case_analysis 0 [get_ports scan_en]
   }
@@ -62,8 +71,13 @@ switch $imr_mode {
     # The layout flow times one constraint set, so it leaves the three mode
     # pins free: every path that func, mbist or shift selects is then timed
     # and repaired at the functional clock. Each pin is static within a mode
-    # and changes only between modes, so no path starts at it.
-    set_false_path -from [get_ports {test_mode mbist_en scan_en}]
+    # and changes only between modes, so no path starts at it, but for a
+    # flopped mbist_en, which is timed.
+    if {$imr_mbist_en_timed} {
+      set_false_path -from [get_ports {test_mode scan_en}]
+    } else {
+      set_false_path -from [get_ports {test_mode mbist_en scan_en}]
+    }
   }
 }
 

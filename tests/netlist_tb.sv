@@ -150,9 +150,18 @@ module netlist_tb;
     summary = "no control output unknown after reset";
   endtask
 
-  // the macros belong to the memory test while mbist_en is 1
+  // With +mbist_en_flopped the design samples mbist_en at every core_clk edge and acts on it from the
+  // cycle after. A stop is then driven one cycle earlier, and a waiting list goes in one edge later.
+  bit mbist_en_flopped = 0;
+  logic mbist_en_sampled = 1'b0;
+
+  always @(posedge core_clk)
+    mbist_en_sampled <= mbist_en;
+
+  // the macros belong to the memory test while mbist_en is 1, or after an edge that samples it at 1
   always @(negedge core_clk)
-    if (core_watched && mbist_en === 1'b1 && (rec_ready !== 1'b0 || cand_ready !== 1'b0))
+    if (core_watched && (mbist_en_flopped ? mbist_en_sampled : mbist_en) === 1'b1 &&
+        (rec_ready !== 1'b0 || cand_ready !== 1'b0))
       fail($sformatf("rec_ready %b and cand_ready %b with mbist_en high", rec_ready, cand_ready));
 
   // a whole run and its fail bits through the register port, with mbist_en left high on keep_enabled
@@ -517,7 +526,8 @@ module netlist_tb;
   endtask
 
   // A stop at cycle S of a run takes mbist_en low from the edge at cycle - started == S on, the cycle
-  // in which the run issues step S of March C-.
+  // in which the run issues step S of March C-. With +mbist_en_flopped it goes low one cycle earlier,
+  // so that edge S is the first to sample it at 0.
   function automatic logic [31:0] mbist_word(logic [21:0] fail_bits, bit done);
     return {fail_bits != 0, done, 8'd0, fail_bits};
   endfunction
@@ -537,7 +547,7 @@ module netlist_tb;
     mbist_en <= 1'b1;
     repeat (10) @(posedge core_clk);
     start_pulse(started);
-    while (cycle - started < stop)
+    while (cycle - started < stop - int'(mbist_en_flopped))
       @(posedge core_clk);
     mbist_en <= 1'b0;
     if (low > 0) begin
@@ -546,7 +556,7 @@ module netlist_tb;
     end
     while (cycle - started <= stop + (low > 0 ? 3000 : 120)) begin
       @(negedge core_clk);
-      if ((mbist_done !== want_done || mbist_fail !== (want_fail != 0)) && !pins_wrong) begin
+      if (cycle - started > stop && (mbist_done !== want_done || mbist_fail !== (want_fail != 0)) && !pins_wrong) begin
         fail($sformatf("mbist_done %b and mbist_fail %b %0d cycles after a stop at cycle %0d", mbist_done, mbist_fail,
                        cycle - started - stop, stop));
         pins_wrong = 1;
@@ -622,7 +632,8 @@ module netlist_tb;
       fail($sformatf("MBIST_STATUS reads %h in the first access %s, expected %h or %h", data, when, first, second));
   endtask
 
-  // the list at (0, 0), offered while mbist_en is high, goes in at the first edge that samples mbist_en at 0
+  // The list at (0, 0), offered while mbist_en is high, goes in at the first edge that samples mbist_en
+  // at 0, or with +mbist_en_flopped at the edge after it.
   task automatic release_first_list(longint offered);
     longint fell;
     repeat (20) @(posedge core_clk);
@@ -633,7 +644,7 @@ module netlist_tb;
     fell = cycle;
     while (list_taken_cycle <= offered && cycle - fell < 1000)
       @(posedge core_clk);
-    if (list_taken_cycle - fell != 1)
+    if (list_taken_cycle - fell != 1 + int'(mbist_en_flopped))
       fail($sformatf("the waiting list was taken at edge %0d after mbist_en fell", list_taken_cycle - fell));
   endtask
 
@@ -763,16 +774,22 @@ module netlist_tb;
       mbist_en <= 1'b1;
       repeat (10) @(posedge core_clk);
       start_pulse(started);
-      while (cycle - started < stops[k])
+      while (cycle - started < stops[k] - int'(mbist_en_flopped))
         @(posedge core_clk);
       mbist_en <= 1'b0;
-      repeat (lows[k]) begin
+
+      // a flopped mbist_en acts in the cycle after its last edge at 0, so the pins are checked one edge longer
+      for (int edges = 0; edges < lows[k] + int'(mbist_en_flopped); edges++) begin
+        if (edges == lows[k])
+          mbist_en <= 1'b1;
         @(posedge core_clk);
         if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
           fail($sformatf("mbist_done %b and mbist_fail %b with mbist_en low", mbist_done, mbist_fail));
       end
-      mbist_en <= 1'b1;
-      @(posedge core_clk);
+      if (!mbist_en_flopped) begin
+        mbist_en <= 1'b1;
+        @(posedge core_clk);
+      end
       offered = cycle;
       fork
         read_mbist_either(32'h0, 32'h0, "after mbist_en rose again");
@@ -792,6 +809,7 @@ module netlist_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    mbist_en_flopped = $test$plusargs("mbist_en_flopped");
 
     // both resets for ten cfg_clk cycles, released apart
     repeat (10) @(posedge cfg_clk);
