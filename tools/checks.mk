@@ -60,7 +60,7 @@ check-mbist-rows check-mbist-eco-rows: $(SIM_NETLIST) $(CHECKS_OUT)/cells/models
 	for row in $(ROWS); do \
 	  name=$${row%% *}; log=$(CHECKS_OUT)/$(ROWS_FOLDER)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(CHECKS_SIMULATE) --threads $(MBIST_THREADS) $(SIM_NETLIST) $(CHECKS_BENCH) --top netlist_tb +test=$$row > $$log 2>&1; \
+	  $(CHECKS_SIMULATE) --threads $(MBIST_THREADS) $(SIM_NETLIST) $(CHECKS_BENCH) --top netlist_tb +test=$$row $(CHECKS_PLUSARGS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo $$start $$(date +%s.%N) | awk '{printf "%.1f", $$2 - $$1}'); \
 	  if [ $$status -eq 0 ] && grep -q "^PASS netlist $$name:" $$log; then \
@@ -131,4 +131,37 @@ check-release-list:
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS release_list checks: periods, late design and release 1.0 stops as expected"; \
 	else echo "FAIL release_list checks"; fi; \
+	exit $$status
+
+# Release 3.0's new tests on release 1.1's RTL, where each must fail with the
+# message of the defect that it covers (design review F1 to F5), and the case
+# of a picture one CTU wide on release 3.0's RTL, a listed miss (F7), which
+# must still fail with its figure
+BEFORE_OUT = $(CHECKS_OUT)/bench_before
+BEFORE_TESTS := "core_reset_config | a list taken after a core reset in which CONTROL was written 0" \
+  "picture_end_list | list (136,8) 8x8 offered 0 cycles after the last CTU's copy: taken, but no sorted list within 1000 cycles" \
+  "row_start_latency | 16x16 CU at (0, 128) in a picture 256 wide: sort_valid 2865 cycles after the block that completes CTU (0, 0), over 240" \
+  "geom_order | STATUS reads 00000101 100 cycles after the 8x8 list at (64, 40) with width code 3 returned, expected 00000105" \
+  "origin_lost | STATUS reads 00000101 100 cycles after the list at (0, 0) with width code 3, the first after a core reset, returned, expected 00000109"
+.PHONY: bench-before
+bench-before:
+	$(MAKE) --no-print-directory fix-src eco-src
+	rm -rf $(BEFORE_OUT) && mkdir -p $(BEFORE_OUT)
+	python3 -c 'import json, sys; d = json.load(open("fix/design.json")); \
+	  [print(f.replace(sys.argv[1], sys.argv[2])) for f in d["bench"]["files"][:1] + d["files"] + d["bench"]["files"][1:]]' \
+	  $(FIX_SRC)/rtl $(ECO_SRC)/rtl > $(BEFORE_OUT)/release_1.1.src
+	python3 -c 'import json; d = json.load(open("fix/design.json")); \
+	  [print(f) for f in d["bench"]["files"][:1] + d["files"] + d["bench"]["files"][1:]]' > $(BEFORE_OUT)/release_3.0.src
+	ls tb/models/*.sv | tee -a $(BEFORE_OUT)/release_1.1.src >> $(BEFORE_OUT)/release_3.0.src
+	for test in $(BEFORE_TESTS); do echo "+period_ns=0.90625 +test=$$test"; done > $(BEFORE_OUT)/release_1.1.runs
+	echo "+period_ns=0.90625 +test=narrow_row_start | 16x16 CU at (0, 128) in a picture 128 wide: sort_valid 815 cycles after block (8, 124), over 240" \
+	  > $(BEFORE_OUT)/release_3.0.runs
+	@status=0; \
+	for release in 1.1 3.0; do \
+	  echo "== release $$release's RTL"; \
+	  bash tools/bench_runs.sh $(BEFORE_OUT)/release_$$release 1ns/1fs 6 \
+	    $(BEFORE_OUT)/release_$$release.src $(BEFORE_OUT)/release_$$release.runs || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS bench-before: each new test fails on release 1.1's RTL, and the narrow case on 3.0's, as expected"; \
+	else echo "FAIL bench-before"; fi; \
 	exit $$status
