@@ -262,14 +262,14 @@ doc-tables:
 	python3 doc/tables.py --def $(DOC_BUILD)/final.def --checks $(DOC_BUILD)/checks --lefs $(KIT_LEFS) --run "$(DOC_RUN)" --out doc
 
 # make signoff builds and signs off release 3.0, the fixed RTL laid out anew
-# at the grade's period with spare cells: release 2.0's layout checked
-# against its digests (the start of the frozen check), release 3.0's layout
-# and its spare ECO to GDS, the whole sign-off of signoff/imr_1g1_fix.toml,
-# the project's own checks with the memory test rows of 1.0 and 1.1, the
-# proof of the routed netlist, the spare check, the floorplan check and the
-# hand-off views. make signoff-2.1 signs off release 2.1 (release 2.0's
-# layout with spare cells), make signoff-2.0 release 2.0, make signoff-1.1
-# release 1.1 (the ECO layout with signoff/imr_eco.toml) and make
+# at the grade's period: release 2.0's layout checked against its digests
+# (the start of the frozen check), release 3.0's layout to GDS, the whole
+# sign-off of signoff/imr_1g1_fix.toml, the project's own checks with the
+# memory test rows of 1.0 and 1.1 at release 3.0's edges, the proof of the
+# routed netlist, the floorplan check, the hand-off views and the new tests'
+# failures on release 1.1's RTL. make signoff-2.1 signs off release 2.1
+# (release 2.0's layout with spare cells), make signoff-2.0 release 2.0, make
+# signoff-1.1 release 1.1 (the ECO layout with signoff/imr_eco.toml) and make
 # signoff-1.0 release 1.0 alone. Each needs most of the machine's memory, so
 # they run one after the other. Every step runs, and any failure fails.
 # A release run (SIGNOFF_MODE=--release) records nothing, so that its figures
@@ -280,16 +280,13 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory grade-gds || status=1; \
 	$(MAKE) --no-print-directory check-2.0-layout || status=1; \
-	$(MAKE) --no-print-directory fix-gds fix-synth fix-spare-gds || status=1; \
-	signoff run signoff/imr_1g1_fix.toml -j 8 $(SIGNOFF_MODE) --out $(FIX_SPARE_BUILD)/signoff || status=1; \
-	$(MAKE) --no-print-directory fix-checks CHECKS_BUILD=$(FIX_SPARE_BUILD) || status=1; \
-	$(MAKE) --no-print-directory fix-check-mbist-eco-rows CHECKS_BUILD=$(FIX_SPARE_BUILD) SIM_NETLIST=$(FIX_SPARE_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
-	$(MAKE) --no-print-directory fix-equiv-spare SPARE_NETLIST=$(FIX_SPARE_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
-	$(MAKE) --no-print-directory fix-check-spares || status=1; \
-	$(MAKE) --no-print-directory fix-check-spares-bad || status=1; \
-	$(MAKE) --no-print-directory fix-check-scan-spare-used || status=1; \
-	$(MAKE) --no-print-directory fix-check-floorplan CHECK_DEF=$(FIX_SPARE_BUILD)/final.def || status=1; \
-	$(MAKE) --no-print-directory fix-spare-handoff || status=1; \
+	$(MAKE) --no-print-directory fix-gds fix-synth || status=1; \
+	signoff run signoff/imr_1g1_fix.toml -j 8 $(SIGNOFF_MODE) --out $(FIX_BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory fix-checks || status=1; \
+	$(MAKE) --no-print-directory fix-check-mbist-eco-rows SIM_NETLIST=$(FIX_BUILD)/flow/results/asap7/imr/base/6_final.v || status=1; \
+	$(MAKE) --no-print-directory fix-equiv-routed || status=1; \
+	$(MAKE) --no-print-directory fix-check-floorplan CHECK_DEF=$(FIX_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory fix-handoff HANDOFF_BUILD=$(FIX_BUILD) || status=1; \
 	$(MAKE) --no-print-directory fix-bench-before || status=1; \
 	exit $$status
 
@@ -542,18 +539,15 @@ spare-handoff:
 	cp $(SPARE_BUILD)/checks/spare_map.tsv $(SPARE_BUILD)/handoff/imr_spares.tsv
 
 # Release 3.0: release 1.1's RTL and bench with the functional fixes of fix/
-# in a copy under build/fix/src, laid out anew with the grade's flow,
-# constraints, outline and pins, then given spare cells by the ECO stage
-# above on its routed database (make fix-gds, fix-spare-gds and so on). The
-# plan of spare groups derived from this layout is fix/spare_plan.tsv.
+# in a copy under build/fix/src, laid out anew with the grade's flow, outline
+# and pins and constraints/imr_fix_*.sdc (make fix-gds, fix-place and so on).
 FIX_BUILD := build/fix
 FIX_SRC := $(FIX_BUILD)/src
-FIX_SPARE_BUILD := build/fix_spare
 FIX_PATCHES := fix/rtl.patch fix/tb.patch
 FIX_SOURCES := $(wildcard rtl/*.sv tb/*.sv) $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(FIX_PATCHES)
 FIX_VARS := BUILD=$(FIX_BUILD) FLOW_CONFIG=flow/config_fix.mk SDC_SET=imr_fix DESIGN_JSON=fix/design.json \
   FLOW_EXTRA="$(GRADE_FLOW_FILES) flow/config_1g1.mk" EQUIV_VTS="LVT RVT SLVT" CORE_PERIOD_PS=909 SIGNOFF_CONFIG=signoff/imr_1g1_fix.toml \
-  SPARE_BUILD=$(FIX_SPARE_BUILD) SPARE_PLAN=fix/spare_plan.tsv CHECKS_PLUSARGS=+mbist_en_flopped
+  CHECKS_PLUSARGS=+mbist_en_flopped
 
 .PHONY: fix-src check-3.0-layout
 fix-src: $(FIX_SRC)/applied

@@ -481,7 +481,6 @@ puts [format "spares: %d cells placed, %d groups in one row and %d as clusters, 
 set pin_load 0.6
 set stub_load [expr {0.2 / $dbu}]
 set max_stub [dbu 60.0]
-set far_stub [dbu 90.0]
 set sinks_of [dict create]
 foreach sink $leaf_sinks {
   lassign $sink clock sx sy net inst
@@ -494,21 +493,16 @@ foreach flop $spare_flops {
   set box [$inst getBBox]
   set fx [expr {([$box xMin] + [$box xMax]) / 2}]
   set fy [expr {([$box yMin] + [$box yMax]) / 2}]
-  # A corner of the logic region can hold only gated registers, so where no
-  # leaf lies within 60 um the stub may reach 90 um.
   set nearest [dict create]
-  foreach reach [list $max_stub $far_stub] {
-    foreach sink $leaf_sinks {
-      lassign $sink sink_clock sx sy net
-      set name [$net getName]
-      if {$sink_clock ne $clock || [dict get $sinks_of $name] < 10 || [dict exists $thin $name]} continue
-      set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
-      if {$distance > $reach} continue
-      if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
-        dict set nearest $name [list $distance $net]
-      }
+  foreach sink $leaf_sinks {
+    lassign $sink sink_clock sx sy net
+    set name [$net getName]
+    if {$sink_clock ne $clock || [dict get $sinks_of $name] < 10 || [dict exists $thin $name]} continue
+    set distance [expr {abs($sx - $fx) + abs($sy - $fy)}]
+    if {$distance > $max_stub} continue
+    if {![dict exists $nearest $name] || $distance < [lindex [dict get $nearest $name] 0]} {
+      dict set nearest $name [list $distance $net]
     }
-    if {[dict size $nearest]} break
   }
   set roomy [dict filter $nearest script {name entry} {expr {![dict exists $tight $name]}}]
   if {[dict size $roomy]} {

@@ -1,11 +1,10 @@
 include = "signoff/imr_1g1.limits.toml"
 design = "fix/design.json"
 
-# the fixed RTL's synthesis is the reference: the spares add no function
 [files]
 synth = "build/fix/synth.v"
-def = "build/fix_spare/final.def"
-gds = "build/fix_spare/final.gds"
+def = "build/fix/final.def"
+gds = "build/fix/final.gds"
 
 # release 3.0 is laid out anew and replaces release 2.1 in place
 [frozen]
