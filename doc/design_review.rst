@@ -21,7 +21,9 @@ runs at its own period; that review had read the bench's waits at the new
 period as sound. S1 to S5 come from a review of the spare-cell plan of
 release 2.1, made with the requirements, the whole plan, the earlier
 findings, the sign-off command's notes on spares, ECOs and frozen checks,
-and the project's flow, records and own checks.
+and the project's flow, records and own checks. F1 to F7 come from cases
+run at the block's ports against release 2.1's RTL, with LANES at 4 and at 6.
+F1 to F6 are fixed in release 3.0, and F7 stays a listed miss.
 
 The last column names the testbench run or the layout run that covers the
 finding. Results are recorded in runs/.
@@ -550,3 +552,87 @@ finding. Results are recorded in runs/.
      - make check-spares-bad: a copy without interior group 34 fails with
        "group 34 (logic) at (43.31, 125.80) um is missing", and one without
        spare_109_arflop0 fails with that cell missing from group 109
+   * - F1
+     - PIC_SIZE written to 256 x 256 while the core is in reset, after a
+       picture of 128 x 64, alone or after CONTROL = 1: the core took a copy
+       requested at the start of the reset with the old words, became
+       CONFIGURED and started the next picture as 128 x 64, so every list
+       below y = 64 or right of x = 128 returned with GEOM and those beats
+       were dropped with REC. With CONTROL = 0 written as well, cand_ready
+       was high for about 30 cycles and a list was taken.
+     - high
+     - The core calls for its copy only after its reset has ended, and only
+       a copy requested after that configures it. A request already pending
+       then is acknowledged without effect, and a PIC_START that it carries
+       goes with the fresh copy.
+     - core_reset_config, which fails on release 2.1's RTL (make
+       bench-before, as for F2 to F5)
+   * - F2
+     - A list of a finished picture taken after its last CTU's copy (in a
+       picture of one CTU, also while that copy runs) never returned, and
+       cand_ready then stayed low until a core reset. At the end of a
+       picture the writer went back to CTU (0, 0), so every CTU seemed to
+       be the writer's or ahead of it.
+     - high
+     - After the last copy of a picture the writer stands in CTU row 64,
+       past every CTU row, until the next picture start, so such a list
+       returns its input order with ORDER. Beats sent then set REC.
+     - picture_end_list, which fails on release 2.1's RTL
+   * - F3
+     - The 16x16 CU at (0, 128) of a picture 256 to 640 wide, waiting for
+       the block (8, 124) that completes CTU (0, 0), returned 4,966 to 9,263
+       cycles after that block, once the whole CTU row above had been
+       written, against the 240-cycle bound. A CU in CTU column 0 could
+       start only once the writer reached its own CTU.
+     - medium
+     - A CU at x = 0 at the top of a CTU row reads only the line buffer at
+       x below 72. It may start once the writer is in the row above at a
+       column other than 0, which comes only after the copy of the row's
+       first CTU has ended.
+     - row_start_latency (FIGURE row_start_latency_cycles, at most 240),
+       which fails on release 2.1's RTL
+   * - F4
+     - A GEOM list (a size code 3, or a 16x8 list across a CTU edge) in a
+       CTU that the writer had left set GEOM only (STATUS 0x101), not GEOM
+       and ORDER (0x105). Such a CU went straight to input order, and ORDER
+       came only from the loader's compare.
+     - low
+     - The sequencer compares the head CU's CTU with the writer's, as the
+       loader does, and a CU with GEOM or LOST behind the writer sets ORDER
+       as well.
+     - geom_order, which fails on release 2.1's RTL; the registers test's
+       lists after a finished picture now read ORDER too
+   * - F5
+     - After a core reset, a list at (0, 0) with a size code 3 set GEOM only
+       (STATUS 0x101), although it starts no picture; the next list then
+       set LOST.
+     - low
+     - LOST spares a CU at (0, 0) only where it starts a picture.
+     - origin_lost, which fails on release 2.1's RTL
+   * - F6
+     - mbist_en was never timed. Every mode held it by case analysis, and
+       the layout flow's constraints took no path from it, yet it reached
+       rec_ready and cand_ready through gates alone and the collars and the
+       controller without a common flop. The budgets left -80 ps for
+       cand_ready at 1.0 ns (-171 ps at 0.909 ns) and +20 ps for rec_ready
+       (-71 ps).
+     - medium
+     - Two flops sample mbist_en at every core_clk edge, one for the
+       traffic ports and one for the collars and the controller, so every
+       use acts from the cycle after the edge. Release 3.0's constraints
+       time the pin in func and mbist and in the layout flow. The interface
+       chapter gives the new edges.
+     - sign-off slack of release 3.0 in func and mbist; release_list,
+       mbist_stop and mbist_reenable at the new edges, on the RTL and, with
+       +mbist_en_flopped, on the routed netlist
+   * - F7
+     - In a picture 128 wide, the 16x16 CU at (0, 128) waits for all of
+       CTU (0, 0), because the line buffer takes a CTU's rows only once the
+       CTU is complete: sort_valid came 815 cycles (785 at six lanes) after
+       the block (8, 124), which the CU reads, against 240.
+     - low
+     - None in release 3.0. The interface chapter states the wait in
+       pictures narrower than three CTUs.
+     - narrow_row_start (FIGURE narrow_row_start_cycles), which fails on
+       every release and stays outside the sign-off runs; make bench-before
+       shows it failing on release 3.0's RTL

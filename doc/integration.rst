@@ -7,12 +7,53 @@ edge towards the reconstruction block and its north edge towards the syntax
 parser. This chapter describes release 1.1 of the block, which is the
 routed layout of release 1.0 with one functional ECO (Release 1.1, below),
 release 2.0, the 1.1 GHz grade, with the same boundary (Release 2.0,
-below), and release 2.1, release 2.0's layout with spare cells (Release
-2.1, below).
+below), release 2.1, release 2.0's layout with spare cells (Release
+2.1, below), and release 3.0, the grade with functional fixes laid out anew
+(Release 3.0, below).
 The boundary of the releases is the same. Figures come from the closure
 run of commit 3835221 (runs/signoff_closure.rst), which signed off release
 1.0, unless they name another run, and the tables that say so are generated
 from that run's routed DEF and reports by ``make doc-tables``.
+
+Release 3.0, functional fixes
+-----------------------------
+
+Release 3.0 replaces releases 2.0 and 2.1 in place. It has their outline,
+pins and pin order, M8 and M9 grid, clocks, register map and speed (core_clk
+at 0.909 ns), but carries no spare cells (Specification, Spare cells). It is the
+grade's RTL with six fixes (design review F1 to F6), laid out anew by the
+grade's flow, so the placement, the netlist and the views are new. The
+constraints are constraints/imr_fix_*.sdc, the grade's but for mbist_en,
+which is now timed in func and mbist. A chip that held mbist_en by case
+analysis around release 2.x gives it its 550 ps budget instead, because the
+block's timing views now carry arcs from it.
+
+The behaviour at the pins and registers changes only where release 2.x was
+wrong:
+
+=====================================  ==============================  ==============================
+case                                   release 2.0 and 2.1             release 3.0
+=====================================  ==============================  ==============================
+writes while the core is in reset      the core could start with the   the first configuration after
+                                       words of the reset's start      the reset holds every write
+                                                                       acknowledged before it ended
+list of a finished picture             never returned                  input order with ORDER
+beat after a picture's last CTU        taken into CTU (0, 0), lost     dropped with REC
+first CU of a CTU row                  waited for the whole row above  starts after the copy of the
+                                                                       row's first CTU
+GEOM or LOST list behind the writer    GEOM or LOST only               also ORDER
+GEOM list at (0, 0) after core reset   GEOM only                       GEOM and LOST
+mbist_en                               same cycle, untimed             sampled at each edge, acts
+                                                                       from the next cycle, timed
+=====================================  ==============================  ==============================
+
+The interface chapter gives the exact rules, among them the edges at which
+mbist_en and mbist_start act (BIST register map, Stopped runs).
+
+The views are written by ``make signoff`` (``make fix-handoff
+HANDOFF_BUILD=build/fix``) into build/fix/handoff/. A metal-only fix of
+release 2.1 has no counterpart in release 3.0 until a spare plan for its
+layout exists.
 
 Release 2.1, spare cells
 ------------------------

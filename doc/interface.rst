@@ -65,8 +65,8 @@ A beat outside the picture, or outside the current CTU, is accepted, dropped,
 and sets error bit REC. rec_ready is held low from the transfer of a CTU's
 last block until the writer has copied that CTU and moved on, so a source
 that waits for rec_ready never sends a beat of the next CTU early. rec_ready
-is also low while CONTROL.ENABLE is 0, while mbist_en is 1, and while
-core_rst_n is low.
+is also low while CONTROL.ENABLE is 0, in every cycle after an edge that
+samples mbist_en at 1, and while core_rst_n is low.
 
 The copy is longest at the last CTU of a row. In a picture N CTUs wide (the
 width divided by 128, rounded up), the CTUs of a row are numbered 0 to N - 1.
@@ -109,13 +109,17 @@ It returns sorted lists in the order in which lists were accepted. A CU is
 scored only once every available sample that it reads has been written (the
 CU waits otherwise), and, where it reads the three rows above its CTU row,
 once the line buffer holds them at every x that it reads.
-In pictures at least three CTUs wide this never waits, and in narrower
-pictures it waits only for the CTU row above to finish.
+In pictures at least three CTUs wide this never waits. In narrower pictures
+the line buffer takes a CTU's bottom rows only once that CTU is complete, so
+a CU below it waits for the whole CTU above (Throughput and latency).
 A CU that reads any sample of its own CTU also waits until the writer fills
 that CTU, so that every CTU before it has been completed and copied. A CU at
 the top-left corner of its CTU reads no sample of its own CTU. Where a CTU
 lies to its left in the same CTU row, such a CU may start as soon as the
-writer fills that CTU, while it is still being written or copied. A list
+writer fills that CTU, while it is still being written or copied. A CU at
+x = 0 at the top of a CTU row reads only the line buffer, and may start once
+the copy of the first CTU of the row above has ended and the writer has
+moved on, while the rest of that row is still being written. A list
 that waits for samples that never come is cleared only by a core reset. The
 CU's own samples are normally sent after its sorted list has been returned.
 
@@ -123,6 +127,13 @@ A waiting CU whose CTU is completed and copied by further beats before its
 reads are issued returns its input order with ORDER; if its reads were
 already issued, it returns its sorted list. Which of the two happens depends
 on timing, and a source that follows the order above never sees either.
+
+Once the last CTU of a picture has been copied, the writer is past every CTU
+of that picture until the next picture start. A list of the picture taken
+then returns its input order with ORDER (13 cycles from its transfer to
+sort_valid in the testbench's picture_end_list, with nothing else in
+progress), and every beat
+is accepted, dropped and sets REC.
 
 A CU at (0, 0) starts a picture: before it is scored, the writer finishes what
 it holds, clears every written flag, forgets the line buffer's contents and
@@ -153,10 +164,10 @@ sorted list waits, the unit goes on accepting beats, goes on accepting up to
 two candidate lists, and finishes the CU it is scoring. It starts the next CU
 only when its result has room.
 
-cand_ready is low while CONTROL.ENABLE is 0, while mbist_en is 1 and while
-core_rst_n is low. ENABLE at 0 stops only the acceptance of beats and lists.
-Lists already accepted are scored and returned, and one that waits for
-samples goes on waiting.
+cand_ready is low while CONTROL.ENABLE is 0, in every cycle after an edge
+that samples mbist_en at 1, and while core_rst_n is low. ENABLE at 0 stops
+only the acceptance of beats and lists. Lists already accepted are scored and
+returned, and one that waits for samples goes on waiting.
 
 Throughput and latency
 ----------------------
@@ -236,7 +247,12 @@ core_rst_n low
   the configuration returns to its reset value. Once the reset ends, the core
   asks the register port for a full copy of the configuration, and accepts
   beats and candidate lists again only once the copy has arrived
-  (CONFIGURED). Until the next picture start (a CU at (0, 0) or a write of 1 to
+  (CONFIGURED). Only a copy requested after the core has left reset
+  configures it. A copy that was already requested then, with the words of
+  an earlier moment, is acknowledged without effect and a fresh copy follows,
+  so the first configuration that the core takes holds every write
+  acknowledged before the core left reset. A PIC_START carried by such a copy
+  takes effect with the fresh one. Until the next picture start (a CU at (0, 0) or a write of 1 to
   CONTROL.PIC_START), every CU returns its input order and sets LOST, and
   beats are accepted and dropped. A write of 1 to PIC_START while the core is
   in reset is acknowledged once the core has taken it after the reset. CU_COUNT
@@ -273,21 +289,27 @@ after the core is configured again is accepted normally.
 Memory test
 -----------
 
-While mbist_en is 1 the 22 macros belong to the memory test, and rec_ready
-and cand_ready are low. A run applies March C-
+In every cycle after an edge that samples mbist_en at 1, the 22 macros
+belong to the memory test, and rec_ready and cand_ready are low. A run
+applies March C-
 ({any(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); any(r0)}) to
 all 22 macros at once, one operation a cycle, with all-zero and all-one
 words. The template RAM takes part over the first 64 addresses of each
 element and idles over the rest. Each collar compares the words read from its
 macro with the expected word and keeps a FAIL bit. A run must end in fewer
-than 6,000 core_clk cycles, counted from the edge that first samples
-mbist_start at 1 to the first edge that samples mbist_done at 1.
+than 6,000 core_clk cycles, counted from edge 0 of the run (mbist_start
+below) to the first edge that samples mbist_done at 1.
 
 The run overwrites the stored samples, so the next picture starts with a CU
 at (0, 0) or a write of 1 to CONTROL.PIC_START. mbist_en is raised only
 between pictures, once every accepted list has been returned, because a CU or
 a copy in progress goes on while mbist_en is 1 and would use the macros during
 the test.
+
+mbist_en is sampled at every core_clk edge, and the traffic ports, the
+collars and the controller all act on the sampled value from the cycle after
+that edge. The pin is timed at its input budget of 550 ps in the func and
+mbist modes.
 
 BIST register map
 ~~~~~~~~~~~~~~~~~
@@ -301,27 +323,28 @@ BIST register map
      - function
    * - mbist_en (pin, core_clk)
      - in
-     - 1 connects the macros to the test controller through the collars and
-       holds rec_ready and cand_ready low, both in the same cycle. 0 gives
-       the macros back to the functional ports at once, and in any cycle
-       before mbist_done rises it stops the run (Stopped runs). A list
-       offered while mbist_en is 1 is taken at the first edge that samples
-       mbist_en at 0.
+     - An edge that samples 1 connects the macros to the test controller
+       through the collars and holds rec_ready and cand_ready low, both for
+       the cycle after that edge. An edge that samples 0 gives the macros
+       back to the functional ports for the cycle after it, and during a run
+       it stops the run at any edge before the one at which mbist_done rises
+       (Stopped runs). A list offered while mbist_en is 1 is taken at the
+       edge after the first one that samples mbist_en at 0.
    * - mbist_start (pin, core_clk)
      - in
-     - A change from 0 to 1 starts a run when the next edge samples mbist_en
-       at 1. The edge that samples the change is edge 0 of the run. The
-       change is ignored while a run is in progress (until mbist_done rises),
-       and a level held at 1 starts no further run.
+     - A change from 0 to 1 sampled at an edge that also samples mbist_en at
+       1 starts a run, with that edge as edge 0 of the run. The change is
+       ignored while a run is in progress (until mbist_done rises), and a
+       level held at 1 starts no further run.
        A core reset clears the edge detection, so a level held at 1 across a
-       core reset starts a run once the core has left reset, if mbist_en is 1.
+       core reset starts a run at the first edge after the core has left
+       reset, if that edge samples mbist_en at 1.
    * - mbist_done (pin, core_clk)
      - out
-     - Falls at the edge after the one that first samples mbist_start at 1,
-       rises when the run has ended and its last compare has reached the FAIL
-       bits (edge 2,564 of the run), and then stays 1 until the next start,
-       also after mbist_en falls. It stays 0 after a stopped run. Falls at
-       the first core_clk edge of a core reset.
+     - Falls at edge 1 of a run, rises when the run has ended and its last
+       compare has reached the FAIL bits (edge 2,564 of the run), and then
+       stays 1 until the next start, also after mbist_en falls. It stays 0
+       after a stopped run. Falls at the first core_clk edge of a core reset.
    * - mbist_fail (pin, core_clk)
      - out
      - OR of the FAIL bits, one cycle behind them. Falls at the first
@@ -361,31 +384,31 @@ bit    macro                                         cell               wrapper 
 Stopped runs
 ~~~~~~~~~~~~
 
-A run issues one operation a cycle. With the edge that first samples
-mbist_start at 1 counted as edge 0, step k of March C- is issued in cycle k,
-between edges k and k + 1, and the macros perform it at edge k + 1. Cycles 1
-to 256 write any(w0). Each of the four elements of two operations takes 512
-cycles and begins with its first read, in cycles 257, 769, 1,281 and 1,793,
-so the cycle in which an element begins is the cycle of its first read, with
-no cycle between two elements. any(r0) reads from cycle 2,305 to the run's
-last read in cycle 2,560. A read that differs from the expected word sets its
-FAIL bit at the second edge after the one that performs it, mbist_fail follows
-one edge later, and mbist_done rises at edge 2,564.
+A run issues one operation a cycle. Counted from edge 0 of the run, step k
+of March C- is issued in cycle k, between edges k and k + 1, and the macros
+perform it at edge k + 1. Cycles 1 to 256 write any(w0). Each of the four
+elements of two operations takes 512 cycles and begins with its first read,
+in cycles 257, 769, 1,281 and 1,793, so the cycle in which an element begins
+is the cycle of its first read, with no cycle between two elements. any(r0)
+reads from cycle 2,305 to the run's last read in cycle 2,560. A read that
+differs from the expected word sets its FAIL bit at the second edge after the
+one that performs it, mbist_fail follows one edge later, and mbist_done rises
+at edge 2,564.
 
-mbist_en at 0 in a cycle S before mbist_done has risen stops the run. The
-operation of cycle S is neither made nor compared, every read made before
-cycle S is compared as in a whole run, and the controller is idle from edge
-S + 1. The run does not go on when mbist_en returns to 1, also after a single
-cycle at 0, and mbist_done stays 0. The table gives the state once the last
-compare has arrived, from edge S + 3 on the pins and 50 ns later in
-MBIST_STATUS. mbist_fail and MBIST_STATUS[31] are the OR of the FAIL bits, as
-in a whole run.
+The first edge S of a run, from edge 1 to edge 2,563, that samples mbist_en
+at 0 stops the run. The operation of cycle S is neither made nor compared,
+every read made before cycle S is compared as in a whole run, and the
+controller is idle from edge S + 1. The run does not go on when mbist_en
+returns to 1, also when a single edge has sampled it at 0, and mbist_done
+stays 0. The table gives the state once the last compare has arrived, from
+edge S + 3 on the pins and 50 ns later in MBIST_STATUS. mbist_fail and
+MBIST_STATUS[31] are the OR of the FAIL bits, as in a whole run.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 18 16 16 16
 
-   * - mbist_en at 0 in cycle S
+   * - edge S that samples mbist_en at 0
      - not made
      - FAIL bit, macro without a fault
      - FAIL bit, macro with a fault found before S
@@ -416,7 +439,7 @@ in a whole run.
      - 0
      - 1
      - 0
-   * - from 2,564 on, after mbist_done has risen
+   * - from 2,564 on, where mbist_done rises
      - nothing, the run is whole
      - 0
      - 1
@@ -424,10 +447,11 @@ in a whole run.
 
 A fault that a stopped run has not reached leaves its FAIL bit at 0, so after
 a stop the FAIL bits name faults found and are no pass. Only DONE at 1 marks a
-whole run, and mbist_en must therefore stay 1 until mbist_done rises. A new
-run needs a change of mbist_start from 0 to 1 while mbist_en is 1, which may
-come in the first cycle after mbist_en has returned to 1. It clears the FAIL
-bits and runs whole, in 2,565 cycles.
+whole run, and every edge of the run up to edge 2,563, the last before
+mbist_done rises, must therefore sample mbist_en at 1. A new run needs a
+change of mbist_start from 0 to 1 sampled at an edge that samples mbist_en
+at 1, which may be the first edge that samples it at 1 again. It clears the
+FAIL bits and runs whole, in 2,565 cycles.
 
 Release 1.0 behaves as the design review states in R31. It compares the read
 of cycle S, which is not made, against the macro's held output, which holds
@@ -468,39 +492,40 @@ mbist_en is 1 in that cycle and stays 1 until the new run has ended.
      - The value captured before the reset or 0, until the first status
        transfer after the reset, at most about 50 ns after the core has left
        reset. Then 0 until the next run.
-     - Not taken while mbist_en is 1. Taken at the first edge that samples
-       mbist_en at 0, once the core is configured again, and handled as any
-       list after a core reset (Resets).
+     - Taken at the edge after the first one that samples mbist_en at 0,
+       once the core is configured again, and handled as any list after a
+       core reset (Resets).
      - Starts and runs whole.
    * - cfg_rst_n low
      - Goes on and ends as a whole run. The pins are not affected.
      - 0 until the first status transfer after the reset, at most about
        50 ns after the register port has left reset. Then the run's state,
        and its result after mbist_done rises.
-     - Not taken while mbist_en is 1. Taken at the first edge that samples
-       mbist_en at 0, with the configuration that the core keeps.
+     - Taken at the edge after the first one that samples mbist_en at 0,
+       with the configuration that the core keeps.
      - Ignored, because the run is still in progress. That run ends after
        its own 2,565 cycles.
    * - mbist_en raised while a CU is scored (no run yet)
      - A run started then ends as a run alone, because the collars give the
-       macros to the controller at once and no functional port reaches them
-       until mbist_en falls. The CU in progress and every list already
-       accepted are scored on with whatever the macros return, and each
+       macros to the controller from the cycle after the edge that samples
+       mbist_en at 1, and no functional port reaches them until an edge
+       samples it at 0. The CU in progress and every list already accepted
+       are scored on with whatever the macros return, and each
        returns its own 22 modes in an unspecified order.
      - The value before the change (the last run's DONE and FAIL bits), or
        0 once a new start has reached the register.
-     - Not taken while mbist_en is 1. Taken at the first edge that samples
-       mbist_en at 0. The stored samples are lost as in any run, so the
-       next picture starts with a CU at (0, 0) or PIC_START.
+     - Taken at the edge after the first one that samples mbist_en at 0.
+       The stored samples are lost as in any run, so the next picture starts
+       with a CU at (0, 0) or PIC_START.
      - Starts and runs whole.
-   * - mbist_en at 0 for one or more cycles, then 1 again
-     - Stopped as in Stopped runs, and does not go on. While mbist_en is 0,
-       rec_ready and cand_ready may rise, and a beat or a list taken then is
-       scored or written as in the row above once mbist_en rises.
+   * - mbist_en sampled at 0 by one or more edges, then at 1 again
+     - Stopped as in Stopped runs, and does not go on. In the cycles after
+       the edges that sample mbist_en at 0, rec_ready and cand_ready may
+       rise, and a beat or a list taken then is scored or written as in the
+       row above once mbist_en is sampled at 1.
      - The stopped run's state: DONE 0, and FAIL bits for the faults found
        before the stop only.
-     - Not taken while mbist_en is 1. Taken at the first edge that samples
-       mbist_en at 0.
+     - Taken at the edge after the first one that samples mbist_en at 0.
      - Starts and runs whole.
 
 In release 1.0 a change of mbist_en to 0 in an element's first read sets the

@@ -63,8 +63,11 @@ store rows 125 to 127 into the line buffer: columns 0 to 119 of this CTU and
 columns 120 to 127 of the previous CTU of the row, or all 128 columns for the
 last CTU of a row. Line-buffer words split by the ends of the copy range are
 written by read-modify-write. The flags of the copied columns are cleared,
-and only then does the writer move to the next CTU. After the last CTU of the
-last row it returns to CTU (0, 0).
+and only then does the writer move to the next CTU. After the copy of the
+last CTU of the last row it sets wr_ctu_row to 64, past every CTU row of a
+picture, and stays there until the next picture start. Every CU of the
+finished picture is then behind the writer, and every beat lies outside the
+current CTU (REC).
 
 lb_valid, lb_row and lb_front describe the line buffer: for x < lb_front it
 holds the bottom rows of CTU row lb_row, and for x >= lb_front those of row
@@ -109,6 +112,10 @@ the template RAM half to fill. It waits until
 * wr_ctu_col and wr_ctu_row name the CU's CTU (so the previous CTU's copy is
   done), or, for a CU at the top-left corner of its CTU, the CTU just before
   it in the same CTU row, whose flags are then all from that CTU's own beats,
+  or, for a CU at x = 0 at the top of a CTU row, any CTU of the row above but
+  the first (ctu_above). Such a CU reads only the line buffer at x below 72,
+  which the copy of the row's first CTU wrote and which no later copy writes,
+  and the writer leaves that CTU only once its copy has ended,
 * every written flag of the store blocks that hold available samples it
   reads is set, and
 * where it reads the line buffer at x from xa to xb, either lb_row is the
@@ -155,7 +162,9 @@ Sequencer
 
 imr_seq holds up to two candidate lists in a queue. It checks the head CU
 (GEOM and LOST, and MODE for any mode above 66) and then gives it to the
-loader, or passes it on for input order. It chooses the template RAM half,
+loader, or passes it on for input order. A CU with GEOM or LOST also sets
+ORDER when its CTU is behind the writer's, by the loader's compare, and LOST
+applies to a CU at (0, 0) that starts no picture. It chooses the template RAM half,
 giving a CU of more than 8 blocks both halves and only once the RAM is idle.
 
 A CU is scored once ld_ready and dc_ready are both 1, the lanes are free and
@@ -212,8 +221,11 @@ Memories
 --------
 
 imr_memories holds the 22 macros, each behind a wrapper and a test collar.
-While mbist_en is 0, the functional ports reach the macros unchanged. While
-it is 1, the collars connect the macros to the March C- controller, which
+It takes mbist_en as imr_top samples it, and in release 3.0 imr_top samples
+the pin with two flops at every edge, mbist_traffic for traffic_en and
+mbist_memories for the collars and the controller, so the ports and the
+memories change at the same edge. While mbist_en is 0, the functional ports
+reach the macros unchanged. While it is 1, the collars connect the macros to the March C- controller, which
 runs all 22 at once, each over its own depth, and compares each read with a
 flopped copy of the macro's output, one cycle after the read data appears.
 Each collar keeps a fail flag, cleared at the start of a run.

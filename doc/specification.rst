@@ -99,6 +99,14 @@ whose macro powers are those of the Power grid section scaled by 1.1. The
 grade keeps the outline, the pins in their places and order and the M8 and
 M9 grid of release 1.0, and may use SLVT cells up to 25% of the cells.
 
+Release 3.0 is the grade with the fixes of design review F1 to F6, laid out
+anew in the same outline, pins and grid. It carries no spare cells (Spare
+cells, below). Its RTL flops mbist_en at the pin, so its constraints
+(imr_fix_func.sdc and the rest of that set) hold no case analysis on
+mbist_en in func and mbist and time it at its 550 ps budget like any other
+input, and the layout flow times it too. In shift and capture it is held at
+0 as before. The grade's other constraints and limits apply unchanged.
+
 Resets
 ------
 
@@ -383,6 +391,17 @@ at a median of 6.6 um and at most 59.4 um from the leaf's nearest register
 (the rows south of the line buffer hold no register). The record of the
 ECO's runs is runs/spare_2.1.rst.
 
+Release 3.0 carries no spare cells. Applied to its layout, the ECO derives
+136 groups, and its leaf rule, made on release 2.0's layout, hangs the spare
+flops of the south-west logic region, where the lanes' gated trees leave few
+ungated leaves, on stubs of 52 to 60 um. Sign-off's clocks check then read
+62 to 74 ps of slew at TT on seven spare flops' clock pins, against 60 ps.
+With the nearest leaf taken instead, leaf clknet_leaf_359_core_clk took ten
+spare flops and 19 clock pins went over, working registers among them. Both
+runs are recorded in runs/release_3.0.rst. A spare plan for release 3.0
+needs more leaf capacity there (a clock buffer for each far group, for
+example) and stays open.
+
 Memories
 --------
 
@@ -456,6 +475,15 @@ total                                                                  234
 bound                                                                  240
 =====================================================================  ========
 
+The first step counts from a beat that the CU reads from the store. A CU
+at x = 0 at the top of a CTU row reads only the line buffer, so its last
+neighbour beat completes the first CTU of the row above, and that CTU's copy
+into the line buffer comes first. Such a CU has no left template, so its
+rounds take 16 cycles, and its latency from that beat to sort_valid is 206
+cycles at four lanes and 176 at six (testbench run row_start_latency, 16x16,
+pictures 256 to 640 wide). In pictures one CTU wide the copy waits for the
+whole CTU, so the bound does not hold there (design review F7).
+
 Only 6 cycles are spare, so a stage added anywhere in this chain must be paid
 for by removing another. The testbench prints the figures latency16_cycles,
 cu16_interval_cycles and mbist_cycles, and the limits hold them to 240, 192
@@ -523,7 +551,9 @@ LANES  rounds  16x16 interval       16x16 latency        idle in last round
 =====  ======  ===================  ===================  =====================
 
 The latencies assume that the load, drain and output steps stay as in the
-budget above.
+budget above. For the first CU of a CTU row, whose last neighbour beat is
+copied into the line buffer first, the testbench measured 206 cycles at four
+lanes and 176 at six (row_start_latency), and five lanes were not run.
 
 Status
 ------
