@@ -39,6 +39,27 @@ imr_1g1,setup_slack_ns,0.008323
 imr_1g1,synth_cells,87235
 imr_1g1,timed_endpoints,100844
 imr_1g1,wire_length_um,1.24354e+06
+imr_1g1_fix,bench_ctu_end_ready_low_cycles,90
+imr_1g1_fix,bench_cu16_interval_cycles,192
+imr_1g1_fix,bench_cycles,86643
+imr_1g1_fix,bench_latency16_cycles,229
+imr_1g1_fix,bench_mbist_cycles,2565
+imr_1g1_fix,bench_row_start_latency_cycles,206
+imr_1g1_fix,bench_workload_cycles_per_cu,190
+imr_1g1_fix,bench_workload_scoring_pct,78
+imr_1g1_fix,cell_area_um2,14775.3
+imr_1g1_fix,core_area_um2,55330.5
+imr_1g1_fix,die_area_um2,56058.9
+imr_1g1_fix,excepted_endpoints,420
+imr_1g1_fix,exceptions,14
+imr_1g1_fix,hold_slack_ns,0.009193
+imr_1g1_fix,max_delays_ns,5.909
+imr_1g1_fix,period_ns,0.909
+imr_1g1_fix,power_mw,166.791
+imr_1g1_fix,setup_slack_ns,0.013803
+imr_1g1_fix,synth_cells,86369
+imr_1g1_fix,timed_endpoints,101114
+imr_1g1_fix,wire_length_um,1.30152e+06
 imr_1g1_spare,bench_ctu_end_ready_low_cycles,90
 imr_1g1_spare,bench_cu16_interval_cycles,192
 imr_1g1_spare,bench_cycles,86722
