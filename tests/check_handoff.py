@@ -61,6 +61,11 @@ sdc_set = sys.argv[3] if len(sys.argv) > 3 else "imr"
 if len(sys.argv) > 4:
     for mode in ("func", "mbist"):
         MODES[mode]["core_clk"] = int(sys.argv[4])
+# a set that flops mbist_en at the pin times it in func and mbist instead of holding it
+set_source = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "%s_func.sdc" % sdc_set)
+if os.path.isfile(set_source) and re.search(r"^set imr_mbist_en_timed 1$", open(set_source).read(), re.M):
+    for mode in ("func", "mbist"):
+        MODES[mode]["mbist_en"] = None
 views = ["imr.gds", "imr.lef", "imr_ss.lib", "imr_ff.lib", "imr.v", "imr_ss.spef", "imr_ff.spef", "spef.txt"] + \
     ["%s_%s.sdc" % (sdc_set, mode) for mode in MODES]
 missing = [view for view in views if not os.path.isfile(os.path.join(handoff, view))]
