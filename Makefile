@@ -552,6 +552,10 @@ FIX_VARS := BUILD=$(FIX_BUILD) FLOW_CONFIG=flow/config_fix.mk SDC_SET=imr_fix DE
 .PHONY: fix-src check-3.0-layout
 fix-src: $(FIX_SRC)/applied
 
+# the rebuilt layout of release 3.0 against the release's digests
+check-3.0-layout:
+	python3 tests/layout_digest.py $(FIX_BUILD)/final.def $(FIX_BUILD)/final.gds fix/release_3.0.digest
+
 $(FIX_SRC)/applied: $(FIX_SOURCES)
 	$(call eco_copy,$(FIX_SRC),$(ECO_RTL_PATCHES) $(ECO_TB_PATCHES) $(FIX_PATCHES))
 	sha256sum $(FIX_SOURCES) > $@

@@ -56,6 +56,13 @@ spare 6 (45ff942), sign-off   ECO routed    +9.6      0         +9.1     n/a    
 spare 7 (0df2e08), sign-off   ECO routed    +7.9      0         +6.9     n/a       n/a   n/a         103,524
 spare 8, sign-off (slew)      ECO routed    +7.9      0         +8.5     n/a       n/a   n/a         103,524
 spare 9 (acadaea), sign-off   ECO routed    +7.0      0         +8.4     n/a       pass  34,438      103,524
+synth 3.0 (F1 to F5)          synthesis     -276      n/a       not run  n/a       n/a   n/a         87,176
+3.0 run 1 (F1 to F5)          routed        +12.7     0         n/a      n/a       0     n/a         n/a
+synth 3.0 (F1 to F6)          synthesis     -234      n/a       not run  n/a       n/a   n/a         86,391
+3.0 run 2 (F1 to F6)          routed        +21.4     0         +8.3     3291 trk  0     33,970      101,794
+3.0 spares A, sign-off        ECO routed    +13.8     0         +9.5     n/a       n/a   n/a         n/a
+3.0 spares B, sign-off slack  ECO routed    +14.1     0         +8.7     n/a       n/a   n/a         n/a
+3.0 run 2, whole sign-off     routed        +13.8     0         +9.2     n/a       pass  33,970      101,794
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
@@ -90,3 +97,10 @@ adds the same 2,144 cells of 278.7 um2 to release 2.0's area.
 The ECO routes only the spares' nets incrementally, so it has no overflow
 figure of its own. The flow rows (1 and 4) give the flow's extraction, the
 others sign-off's.
+
+The 3.0 rows are release 3.0 (runs/release_3.0.rst): synthesis and layout
+runs of the fixed RTL in build/fix with the flow's extraction, run 1 without
+and run 2 with mbist_en flopped and timed, the spare ECO tried on run 2 with
+two leaf rules (sign-off's slack, both failing its clocks check), and run
+2's recorded sign-off, whose DEF a rebuild gave byte for byte. Run 1's hold
+and area were not read before run 2 replaced it.

@@ -7,19 +7,38 @@ the reconstructed template, and returns the modes stably sorted by cost. It
 is one flat block, `imr` (top module `imr_top`), in ASAP7 at 1.0 GHz, with 22
 SRAM macros: a 15-macro line buffer for the CTU row above, a 6-macro store for
 the current CTU, and a template RAM. Release 2.0 is a 1.1 GHz speed grade of
-the same function in the same outline and pins, and release 2.1 is release
-2.0's routed layout with 152 groups of spare cells for metal-only fixes.
+the same function in the same outline and pins, release 2.1 is release 2.0's
+routed layout with 152 groups of spare cells for metal-only fixes, and
+release 3.0 is the grade with five functional bugs fixed and mbist_en timed,
+laid out anew.
 
-![routed layout with spares](runs/spare_2.1_small.png)
+![routed layout of release 3.0](runs/release_3.0_small.png)
 
-The picture is the routed layout of release 2.1 (the spare ECO of commit
-acadaea, `make grade-spare-picture`): the logic region to the west, the
-template RAM at its east side, the store's two macro columns and the line
-buffer's three columns in the east band, and the 152 spare groups
-highlighted. runs/grade_routed_small.png shows release 2.0 routed, and
+The picture is the routed layout of release 3.0 (`make fix-routed-picture`):
+the logic region to the west, the template RAM at its east side, the
+store's two macro columns and the line buffer's three columns in the east
+band. runs/spare_2.1_small.png shows release 2.1 with its spare groups,
+runs/grade_routed_small.png release 2.0 routed, and
 runs/release_placed_small.png the placed layout of release 1.0.
 
 ## Releases
+
+**Release 3.0** is release 1.1's RTL and bench with the patches of fix/,
+laid out anew by the grade's flow at 0.909 ns in release 2.0's outline,
+pins, pin order and M8 and M9 grid, so that it replaces releases 2.0 and
+2.1 in place. It fixes five functional bugs (design review F1 to F5): the
+configuration copy after a core reset, lists of a finished picture that
+never returned, the first CU of a CTU row waiting for the whole row above,
+and the ORDER and LOST bits of GEOM lists. It also flops mbist_en at the pin
+(F6), so that its constraints (constraints/imr_fix_*.sdc) time it in func
+and mbist; the memory test's pins act one edge later than in release 2.x
+(doc/interface.rst, BIST register map). Each fix has a test that fails on
+release 2.1's RTL (`make fix-bench-before`). Release 3.0 carries no spare
+cells (below). `make signoff` builds and signs it off: on the layout of
+`make fix-gds`, `signoff run signoff/imr_1g1_fix.toml --record` gave
+`SIGNOFF PASS imr_1g1_fix: 29 passed` with the frozen check against release
+2.0's outline, pins and grid (runs/release_3.0.rst), and the project's own
+checks are listed there. RELEASE_RUN_LINE
 
 **Release 2.1** is release 2.0's routed layout with 2,144 spare cells in 152
 groups, added as an ECO (eco/spares.tcl) so that a later fix of the function
@@ -31,10 +50,10 @@ channels, the rows south of the macro columns, and closer around the memory
 test controller, the register port and the synchronizers), every standard
 cell lies within 19.3 um of a whole group, and no cell of release 2.0 moved
 or changed (doc/specification.rst, Spare cells; doc/integration.rst,
-Release 2.1; runs/spare_2.1.rst). Its sign-off is `make signoff`, which
+Release 2.1; runs/spare_2.1.rst). Its sign-off is `make signoff-2.1`, which
 rebuilds release 1.0's and 2.0's layouts with their digest checks and
 applies the ECO. **Release 2.1 is commit 2ddb211**: on a clean checkout of
-it, with an empty HOME, `make signoff SIGNOFF_MODE=--release` found release
+it, with an empty HOME, `make signoff SIGNOFF_MODE=--release` (the command that is now `make signoff-2.1`) found release
 1.0's and 2.0's layouts equal to their digests, gave `SIGNOFF PASS
 imr_1g1_spare: 29 passed` with the frozen check against release 2.0's
 routed layout, the goals, power and IR drop, the bench, coverage, gate
@@ -132,33 +151,34 @@ netlists is in doc/interface.rst.
 
 ## Targets and results
 
-The first table gives release 2.1 from its release run on a clean checkout
-of commit 2ddb211 (runs/release_2.1.rst), whose figures equal those of the
-recorded run of commit acadaea (runs/spare_2.1.rst), with release 2.0's
-figure from its release run on a clean checkout of commit 5ea4d5c
-(runs/release_2.0.rst) beside it. Figures of the project's own checks come
-from the same run of `make signoff`. The targets of 2.1 are release 2.0's.
+The first table gives release 3.0 from the recorded sign-off run of its
+layout (runs/release_3.0.rst, the content of commit b501e3c with the
+hand-off check of commit 3e5b6b1), with release 2.1's figure from its release
+run on a clean checkout of commit 2ddb211 (runs/release_2.1.rst) beside it.
+Figures of the project's own checks come from the same layout. The targets
+of 3.0 are release 2.0's.
 
-| target | specification | release 2.1 | release 2.0 |
+| target | specification | release 3.0 | release 2.1 |
 |---|---|---|---|
-| core_clk at SS, routed | 1.1 GHz (0.909 ns) in func and mbist, setup slack at least 0 | +7.0 ps in func and mbist (scan_in[5] into a loader flop's scan input, whose budget counts from a register that the spares moved 1.4 ps later) | +8.3 ps, the same path |
-| hold, SS, TT and FF, routed | at least 0 | +8.4 ps (FF, a flat predictor flop) | +9.1 ps |
-| setup slack on macro paths, func SS | at least 30 ps | 106.9 ps | 106.5 ps |
-| outline, pins, M8 and M9 | release 1.0's | the same (sign-off frozen against release 2.0's layout: ports, pins, pin order, outline, placement, netlist and clock tree with the spares excepted, M8, V8, M9) | the same |
-| spare ECO | the planned spares added, no cell moved | 2,144 cells added, 0 moved, resized or removed, 896 nets routed again | none |
-| spare groups, reach | as planned, a whole group within 23.32 um of every cell | 152 of 152 groups as planned, 19.28 um (make check-spares) | none |
-| SLVT share | at most 25% | 9.9% (spares set aside) | 9.9% |
-| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 87,235 after synthesis, 103,524 in the layout (2,144 spares) | 87,235 and 101,380 |
-| utilization, routed | at most 70% | 62.2%, 61.7% without the spares | 61.7% |
-| static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.33% (estimate) | the same |
-| power, workload at TT | recorded | 168.3 mW (conservative estimate) | 167.5 mW |
-| clock tree, core_clk | reported | insertion 362 to 404 ps at SS, register skew 42.4 ps; spare flops 370 to 405 ps | 362 to 399 ps, 37.1 ps |
-| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90 | the same |
-| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the routed netlist | the same |
-| scan | 16 chains within 5% | 16 chains of 983 to 984 flops, 320 spare flops set aside by their connections; shift simulated through all | the same without spares |
-| capture hold between the trees | reported | +40.3 ps at FF | +35.7 ps |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | the same RTL and bench: 16 of 16 bench items, 24 of 24 in gate simulation on the spare netlist, coverage and mutants pass | pass |
+| core_clk at SS, routed | 1.1 GHz (0.909 ns) in func and mbist, setup slack at least 0 | +13.8 ps in func and mbist, with mbist_en timed (mbist_en into mbist_traffic) | +7.0 ps, mbist_en held by case analysis |
+| hold, SS, TT and FF, routed | at least 0 | +9.2 ps (FF, a scan link in the writer) | +8.4 ps |
+| setup slack on macro paths, func SS | at least 30 ps | 98.8 ps | 106.9 ps |
+| outline, pins, M8 and M9 | release 1.0's | the same (sign-off frozen against release 2.0's layout: ports, pins, pin order, outline, M8, V8, M9) | the same |
+| function | the specification | five bugs fixed (design review F1 to F5), each test failing on 2.1's RTL; mbist_en flopped (F6) | F1 to F6 present |
+| spare cells | none asked | none (runs/release_3.0.rst, Spare cells) | 2,144 in 152 groups |
+| SLVT share | at most 25% | 11.0% | 9.9% |
+| standard cells | about 50,000 (at most 150,000 in sign-off's count) | 86,369 after synthesis, 101,794 in the layout | 87,235 and 103,524 |
+| utilization, routed | at most 70% | 61.8% | 62.2% |
+| static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.31% (estimate) | VDD 1.88%, VSS 2.33% |
+| power, workload at TT | recorded | 166.8 mW (conservative estimate) | 168.3 mW |
+| clock tree, core_clk | reported | insertion 350 to 383 ps at SS, register skew 33.1 ps (39.9 ps at FF) | 362 to 404 ps, 42.4 ps |
+| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90; 206 for the first CU of a CTU row (row_start_latency); 815 in a picture one CTU wide (F7, open) | 229, 192, 90; the first CU of a CTU row waited 2,865 to 9,265 |
+| MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the routed netlist at 3.0's edges | 2,565, the same rows |
+| scan | 16 chains within 5% | 16 chains of 983 to 984 flops; shift simulated through all | the same, spares set aside |
+| capture hold between the trees | reported | +71.0 ps at FF | +40.3 ps |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 bench items, 24 of 24 in gate simulation, 99.41% lines, 98.97% branches, 86.7% and 95% | pass |
 | routing, DRC, LVS | M1 to M7, no violation, clean | 0 router violations, DRC and LVS pass | the same |
+| equivalence of the routed netlist | proved | EQUIVALENT (make fix-equiv-routed) | EQUIVALENT |
 
 The second table gives release 1.1, from the recorded sign-off run of commit bc22e54
 (runs/eco_1.1.rst), whose figures the release run of commit 5f17cb8
@@ -217,12 +237,43 @@ views, and the design review G1 to G5 (release 2.0); the spare ECO on
 release 2.0's routed layout with its plan derived from the database, the
 own checks that set spares aside by their connections, the spare check with
 its failing cases, release 2.0's digests and `make signoff-2.0`, and the
-design review S1 to S5 (release 2.1). Releases 2.0, 1.1 and 1.0 each ran
+design review S1 to S5 (release 2.1); the five functional fixes with a
+test each that fails on release 2.1's RTL at four and six lanes
+(`make fix-bench-before`), mbist_en flopped at the pin and timed in func and
+mbist with the memory test's edges restated and the netlist rows moved with
+them, a new layout signed off at the grade's targets with every own check,
+the proof of its routed netlist and its hand-off views, the fifteen
+specification corrections, and the design review F1 to F6 (release 3.0).
+Releases 2.0, 1.1 and 1.0 each ran
 whole at the release bars on a clean clone with the fixed bench patch, one
 at a time (runs/release_2.0.rst, runs/release_1.1.rst, runs/release_1.0.rst).
 
 Open and known weak:
 
+- Release 3.0 carries no spare cells. Release 2.1's spare ECO, run on
+  release 3.0's layout, hung the spare flops of the south-west logic region
+  on clock stubs of 43 to 60 um, where the lanes' gated trees leave few
+  ungated leaves, and sign-off's clocks check read up to 74.4 ps of slew at
+  TT against 60 ps; a nearest-leaf rule overloaded one leaf instead (73.7
+  ps, working registers among the 19 pins). A spare plan for release 3.0
+  needs more leaf capacity there, such as a clock buffer for each far group
+  (runs/release_3.0.rst, Spare cells).
+- In a picture one CTU wide, a 16x16 CU below CTU (0, 0) waits for all of
+  that CTU, because the line buffer takes a CTU's rows only once it is
+  complete: 815 cycles from the last beat it reads to sort_valid (785 at six
+  lanes) against 240 (design review F7, test narrow_row_start, kept outside
+  the sign-off runs and shown failing by `make fix-bench-before`).
+- Mutant 1 (the writer's line-buffer write enable ignoring the loader's
+  read) survives in release 3.0 as before, but its argument of equivalence
+  in runs/mutants.rst no longer holds: a CU at the top of a CTU row may now
+  read the line buffer while a later copy of the row above runs, so a test
+  that overlaps the two could tell the mutant apart. No such test was
+  written.
+- Release 3.0's last global route left 3,291 tracks of overflow against
+  release 2.0's 447. The detailed router cleared them and sign-off's routing
+  and DRC passed, but the cause was not looked for.
+- Release 3.0's bench runs take 40 to 41 s in sign-off's simulator, at the
+  40 s that it names for quick gate simulation and mutants.
 - Release 2.1's setup (+7.0 ps) and hold (+8.4 ps) slack are 1.3 and 0.7 ps
   under release 2.0's. The setup path's input budget counts from the
   register nearest the mean clock arrival, so any added register can move
@@ -238,20 +289,16 @@ Open and known weak:
   and their crosstalk was not judged.
 - The own checks' spare rule takes any cell whose inputs are all on tie nets
   and whose outputs have no load as a spare. Release 2.0 has no such cell,
-  but a design cell of that kind would be set aside silently. The S4 and S5
-  cases edit fixed names (spare_12_flop0, group 34, spare_109_arflop0), and
-  stop if the ECO renumbers them.
+  but a design cell of that kind would be set aside silently. The S4 case
+  still edits spare_12_flop0 by name, and puts it ahead of the nearest
+  working gate that it finds by query.
 - The spare cells' own function is not simulated, since their inputs are
   tied and their outputs unloaded.
-- CI builds no routed layout, so it runs no spare ECO. `make signoff` runs
-  the ECO, its sign-off, the spare check and its failing cases, and the
-  S4 case.
-- `.ci/run` on a clean clone of commit bb07ca8, with only PATH, LANG and an
-  empty HOME set, passed all ten steps in 650 s, in three lanes side by side
-  (runs/release_2.1.rst, CI). The lane of release 1.0's bench and mutants
-  sets that time; most of it is one proof inside the mutants check, which
-  more cores do not shorten. CI builds no routed layout, so it leaves the
-  spare ECO and everything of release 2.1 to `make signoff`.
+- `.ci/run` on a clean clone of commit a7505af, with only PATH, LANG and an
+  empty HOME set, passed all thirteen steps in 648 s, in three lanes side by
+  side. The lane of release 1.0's bench and mutants sets that time. CI builds
+  no routed layout, so it leaves release 3.0's sign-off and everything of
+  release 2.1 to `make signoff` and `make signoff-2.1`.
 - The cell count is 87,262 (release 1.0: 87,073) against the estimate of
   50,000, with LANES at its lowest value. Nothing was cut to reach the
   estimate.
@@ -264,7 +311,8 @@ Open and known weak:
 - The grade's bench runs at 0.90625 ns with a 1 fs time precision, 0.3%
   faster than the grade's 0.909 ns, because the bench's cycle count
   miscounts edges at 0.909 ns (runs/grade_1g1.rst).
-- The grade's setup slack (+8.3 ps) and hold slack (+9.1 ps) are thin.
+- The grade's setup slack (+8.3 ps) and hold slack (+9.1 ps) are thin, and
+  so are release 3.0's (+13.8 ps and +9.2 ps).
 - A run of the memory test does not go on after mbist_en returns to 1, and
   DONE stays 0 if mbist_en falls after the last read but before mbist_done
   rises (R33, R34); a core reset during a run keeps the old MBIST_STATUS in
@@ -325,8 +373,10 @@ for the small pictures, ImageMagick.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side (tests/ci_lanes.sh, each lane's log in build/ci): the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, make check-release-list (design review G5), the grade's flow through placement with its checks, the early sign-off of the placed grade and the equivalence of its netlist |
-| `make signoff` | release 2.1 from a clean checkout: the layouts of release 1.0 and 2.0 with their checks against the releases' digests, the spare ECO on release 2.0's routed database to GDS in build/spare, the whole sign-off of signoff/imr_1g1_spare.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on the spare layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the spare check and its failing cases, the S4 scan case, the floorplan check and the hand-off views with the spare map |
+| `make ci` | the test command, in three lanes side by side (tests/ci_lanes.sh, each lane's log in build/ci): the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, the bench on release 3.0's RTL with its index checks and make fix-bench-before, make check-release-list (design review G5), release 3.0's flow through placement with its checks, the early sign-off of its placed layout and the equivalence of its netlist |
+| `make signoff` | release 3.0 from a clean checkout: release 2.0's layout against its digests (the frozen check's start), release 3.0's layout to GDS in build/fix, the whole sign-off of signoff/imr_1g1_fix.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on its layout with the memory test rows of 1.0 and 1.1 at its edges, the proof of its routed netlist, the floorplan check, its hand-off views and `make fix-bench-before` |
+| `make signoff-2.1` | release 2.1 from a clean checkout: the layouts of release 1.0 and 2.0 with their checks against the releases' digests, the spare ECO on release 2.0's routed database to GDS in build/spare, the whole sign-off of signoff/imr_1g1_spare.toml, the own checks on the spare layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the spare check and its failing cases, the S4 scan case, the floorplan check and the hand-off views with the spare map |
+| `make fix-gds`, `fix-checks`, `fix-equiv-routed`, `fix-handoff HANDOFF_BUILD=build/fix`, `fix-bench-before` and the like | any target of this table on release 3.0 (build/fix, fix/design.json, constraints/imr_fix_*.sdc, flow/config_fix.mk); fix-bench-before runs the new tests on release 1.1's RTL, where each must fail with its defect's message, and the narrow picture's case on 3.0's |
 | `make signoff-2.0` | release 2.0 from a clean checkout: release 1.0's layout and the grade's, each against its release's digests, the whole sign-off of signoff/imr_1g1.toml, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
 | `make grade-spare-gds`, `grade-spare-plan`, `grade-spare-picture`, `grade-spare-handoff` | the spare ECO (eco/spares.tcl) on release 2.0's routed database in build/spare; the derived plan as eco/spare_plan.tsv; the picture of the spare layout; its hand-off views with imr_spares.tsv |
 | `make grade-check-spares`, `grade-check-spares-bad`, `grade-check-scan-spare-used` | the spare groups against the plan and their reach, with the spare map; the same check on copies without an interior group and without one cell of a group, which it must fail; the scan check on a copy with a spare flop connected as a working register, which it must fail |
