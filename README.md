@@ -38,7 +38,9 @@ cells (below). `make signoff` builds and signs it off: on the layout of
 `make fix-gds`, `signoff run signoff/imr_1g1_fix.toml --record` gave
 `SIGNOFF PASS imr_1g1_fix: 29 passed` with the frozen check against release
 2.0's outline, pins and grid (runs/release_3.0.rst), and the project's own
-checks are listed there. RELEASE_RUN_LINE
+checks are listed there. A release run (`make signoff
+SIGNOFF_MODE=--release` on a clean checkout of commit 3e5b6b1) has not
+completed yet, so release 3.0 is named by that commit without one.
 
 **Release 2.1** is release 2.0's routed layout with 2,144 spare cells in 152
 groups, added as an ECO (eco/spares.tcl) so that a later fix of the function
