@@ -63,6 +63,7 @@ synth 3.0 (F1 to F6)          synthesis     -234      n/a       not run  n/a    
 3.0 spares A, sign-off        ECO routed    +13.8     0         +9.5     n/a       n/a   n/a         n/a
 3.0 spares B, sign-off slack  ECO routed    +14.1     0         +8.7     n/a       n/a   n/a         n/a
 3.0 run 2, whole sign-off     routed        +13.8     0         +9.2     n/a       pass  33,970      101,794
+release 3.0 (3e5b6b1)         routed        +13.8     0         +9.2     n/a       pass  33,970      101,794
 ============================  ============  ========  ========  =======  ========  ====  ==========  =======
 
 Area includes the macros. Synthesis slack uses ideal clocks and wires by
@@ -102,5 +103,6 @@ The 3.0 rows are release 3.0 (runs/release_3.0.rst): synthesis and layout
 runs of the fixed RTL in build/fix with the flow's extraction, run 1 without
 and run 2 with mbist_en flopped and timed, the spare ECO tried on run 2 with
 two leaf rules (sign-off's slack, both failing its clocks check), and run
-2's recorded sign-off, whose DEF a rebuild gave byte for byte. Run 1's hold
+2's recorded sign-off, whose DEF a rebuild gave byte for byte, and the
+release run on a clean checkout of commit 3e5b6b1, with the same figures. Run 1's hold
 and area were not read before run 2 replaced it.

@@ -38,9 +38,15 @@ cells (below). `make signoff` builds and signs it off: on the layout of
 `make fix-gds`, `signoff run signoff/imr_1g1_fix.toml --record` gave
 `SIGNOFF PASS imr_1g1_fix: 29 passed` with the frozen check against release
 2.0's outline, pins and grid (runs/release_3.0.rst), and the project's own
-checks are listed there. A release run (`make signoff
-SIGNOFF_MODE=--release` on a clean checkout of commit 3e5b6b1) has not
-completed yet, so release 3.0 is named by that commit without one.
+checks are listed there. **Release 3.0 is commit 3e5b6b1**: on a clean
+checkout of it, with an empty HOME, `make signoff SIGNOFF_MODE=--release`
+found release 2.0's layout equal to its digests, rebuilt release 3.0's
+layout equal to fix/release_3.0.digest, and gave `SIGNOFF PASS imr_1g1_fix:
+29 passed` with frozen, goals and record (23 of 23); every own check, the
+twelve memory test rows, the proof of the routed netlist, the floorplan and
+hand-off checks and `make fix-bench-before` passed, in 73 minutes
+(runs/release_3.0.rst, Release run). The records of that run were added
+after it and change nothing that the run reads.
 
 **Release 2.1** is release 2.0's routed layout with 2,144 spare cells in 152
 groups, added as an ECO (eco/spares.tcl) so that a later fix of the function
