@@ -136,7 +136,14 @@ check-release-list:
 # Release 3.0's new tests on release 1.1's RTL, where each must fail with the
 # message of the defect that it covers (design review F1 to F5), and the case
 # of a picture one CTU wide on release 3.0's RTL, a listed miss (F7), which
-# must still fail with its figure
+# must still fail with its figure. The same miss at every width: a copy of
+# release 3.0's bench with tests/row_start_probe.patch runs that case with the
+# picture's width from +row_start_width and the CTUs right of CTU (0, 0) after
+# its last block, at four lanes and at six (a copy of imr_pkg), and each run
+# must fail with its two figures: LANES:width:cycles after block (8, 124):
+# cycles after block (124, 124).
+ROW_START_FIGURES := 4:128:815:213 4:256:808:206 4:384:808:206 4:512:808:206 4:640:808:206 \
+  6:128:785:183 6:256:778:176 6:384:778:176 6:512:778:176 6:640:778:176
 BEFORE_OUT = $(CHECKS_OUT)/bench_before
 BEFORE_TESTS := "core_reset_config | a list taken after a core reset in which CONTROL was written 0" \
   "picture_end_list | list (136,8) 8x8 offered 0 cycles after the last CTU's copy: taken, but no sorted list within 1000 cycles" \
@@ -156,12 +163,26 @@ bench-before:
 	for test in $(BEFORE_TESTS); do echo "+period_ns=0.90625 +test=$$test"; done > $(BEFORE_OUT)/release_1.1.runs
 	echo "+period_ns=0.90625 +test=narrow_row_start | 16x16 CU at (0, 128) in a picture 128 wide: sort_valid 815 cycles after block (8, 124), over 240" \
 	  > $(BEFORE_OUT)/release_3.0.runs
+	cp $(FIX_SRC)/tb/imr_tb.sv $(BEFORE_OUT)/probe_tb.sv
+	patch --quiet $(BEFORE_OUT)/probe_tb.sv tests/row_start_probe.patch
+	sed 's/parameter int LANES = 4;/parameter int LANES = 6;/' $(FIX_SRC)/rtl/imr_pkg.sv > $(BEFORE_OUT)/probe_pkg.sv
+	grep -q 'parameter int LANES = 6;' $(BEFORE_OUT)/probe_pkg.sv
+	sed 's#^$(FIX_SRC)/tb/imr_tb.sv$$#$(BEFORE_OUT)/probe_tb.sv#' $(BEFORE_OUT)/release_3.0.src > $(BEFORE_OUT)/release_3.0_lanes_4.src
+	sed 's#^$(FIX_SRC)/rtl/imr_pkg.sv$$#$(BEFORE_OUT)/probe_pkg.sv#' \
+	  $(BEFORE_OUT)/release_3.0_lanes_4.src > $(BEFORE_OUT)/release_3.0_lanes_6.src
+	grep -qx '$(BEFORE_OUT)/probe_tb.sv' $(BEFORE_OUT)/release_3.0_lanes_4.src
+	grep -qx '$(BEFORE_OUT)/probe_pkg.sv' $(BEFORE_OUT)/release_3.0_lanes_6.src
+	for figures in $(ROW_START_FIGURES); do \
+	  set -- $$(echo $$figures | tr : ' '); \
+	  echo "+period_ns=0.90625 +test=narrow_row_start +row_start_width=$$2 | 16x16 CU at (0, 128) in a picture $$2 wide: sort_valid $$3 cycles after block (8, 124) and $$4 after block (124, 124), over 240" \
+	    >> $(BEFORE_OUT)/release_3.0_lanes_$$1.runs; \
+	done
 	@status=0; \
-	for release in 1.1 3.0; do \
-	  echo "== release $$release's RTL"; \
+	for release in 1.1 3.0 3.0_lanes_4 3.0_lanes_6; do \
+	  echo "== $$release"; \
 	  bash tools/bench_runs.sh $(BEFORE_OUT)/release_$$release 1ns/1fs 6 \
 	    $(BEFORE_OUT)/release_$$release.src $(BEFORE_OUT)/release_$$release.runs || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS bench-before: each new test fails on release 1.1's RTL, and the narrow case on 3.0's, as expected"; \
+	if [ $$status -eq 0 ]; then echo "PASS bench-before: each new test fails on release 1.1's RTL, and the row start cases on 3.0's at every width, as expected"; \
 	else echo "FAIL bench-before"; fi; \
 	exit $$status
