@@ -626,13 +626,27 @@ finding. Results are recorded in runs/.
        mbist_stop and mbist_reenable at the new edges, on the RTL and, with
        +mbist_en_flopped, on the routed netlist
    * - F7
-     - In a picture 128 wide, the 16x16 CU at (0, 128) waits for all of
-       CTU (0, 0), because the line buffer takes a CTU's rows only once the
-       CTU is complete: sort_valid came 815 cycles (785 at six lanes) after
-       the block (8, 124), which the CU reads, against 240.
+     - At every picture width, a CU at x = 0 at the top of a CTU row waits
+       for all of the first CTU of the row above, because it reads only the
+       line buffer and the line buffer takes a CTU's rows only once the CTU
+       is complete. With that CTU's last block (124, 124) 602 cycles after
+       the block (8, 124), the last that the 16x16 CU at (0, 128) reads,
+       sort_valid came 808 cycles after the block (8, 124) at four lanes and
+       778 at six in pictures 256 to 640 wide, and 815 and 785 in a picture
+       128 wide, against 240; that is 206 and 176 (213 and 183) after the
+       CTU's last block.
      - low
-     - None in release 3.0. The interface chapter states the wait in
-       pictures narrower than three CTUs.
-     - narrow_row_start (FIGURE narrow_row_start_cycles), which fails on
-       every release and stays outside the sign-off runs; make bench-before
-       shows it failing on release 3.0's RTL
+     - None in release 3.0. The interface chapter (Candidate lists and
+       sorted lists; Throughput and latency) and the specification
+       (Pipeline and budgets) state the wait and the miss at every width.
+       In decode order the reconstruction reaches such a CU only after the
+       whole CTU above. In a picture one CTU wide that CTU's last block is
+       the last beat before the CU's own, and sort_valid comes 213 cycles
+       (183 at six lanes) after it; in wider pictures the rest of the row
+       above comes in between, and no run measured the wait with that
+       traffic.
+     - narrow_row_start (FIGURE narrow_row_start_cycles, 128 wide), which
+       fails on every release and stays outside the sign-off runs; make
+       bench-before shows it failing on release 3.0's RTL, and with
+       tests/row_start_probe.patch (row start cases) at 128 to 640 wide at
+       four and six lanes

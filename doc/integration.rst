@@ -40,7 +40,10 @@ writes while the core is in reset      the core could start with the   the first
 list of a finished picture             never returned                  input order with ORDER
 beat after a picture's last CTU        taken into CTU (0, 0), lost     dropped with REC
 first CU of a CTU row                  waited for the whole row above  starts after the copy of the
-                                                                       row's first CTU
+                                                                       first CTU of the row above, so
+                                                                       only once that CTU is complete,
+                                                                       at every width (F7, a miss of
+                                                                       the 240-cycle latency)
 GEOM or LOST list behind the writer    GEOM or LOST only               also ORDER
 GEOM list at (0, 0) after core reset   GEOM only                       GEOM and LOST
 mbist_en                               same cycle, untimed             sampled at each edge, acts

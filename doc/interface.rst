@@ -109,9 +109,16 @@ It returns sorted lists in the order in which lists were accepted. A CU is
 scored only once every available sample that it reads has been written (the
 CU waits otherwise), and, where it reads the three rows above its CTU row,
 once the line buffer holds them at every x that it reads.
-In pictures at least three CTUs wide this never waits. In narrower pictures
-the line buffer takes a CTU's bottom rows only once that CTU is complete, so
-a CU below it waits for the whole CTU above (Throughput and latency).
+In pictures at least three CTUs wide this condition never delays a CU
+beyond the waits on the writer's CTU below. At every picture
+width the line buffer takes a CTU's bottom rows only by the copy that
+follows that CTU's last block, so a CU that reads them waits for the whole
+CTU above. Every CU that reads the line buffer but one at x = 0 at the top
+of a CTU row also reads samples of its own CTU row, which come only after
+that copy in decode order; a CU at x = 0 at the top of a CTU row, of any
+size, reads nothing else, and so waits for the whole first CTU of the row
+above however early the samples that it reads were written (Throughput and
+latency).
 A CU that reads any sample of its own CTU also waits until the writer fills
 that CTU, so that every CTU before it has been completed and copied. A CU at
 the top-left corner of its CTU reads no sample of its own CTU. Where a CTU
@@ -119,7 +126,8 @@ lies to its left in the same CTU row, such a CU may start as soon as the
 writer fills that CTU, while it is still being written or copied. A CU at
 x = 0 at the top of a CTU row reads only the line buffer, and may start once
 the copy of the first CTU of the row above has ended and the writer has
-moved on, while the rest of that row is still being written. A list
+moved on, while the rest of that row is still being written (in a picture
+one CTU wide, once the writer fills the CU's own CTU). A list
 that waits for samples that never come is cleared only by a core reset. The
 CU's own samples are normally sent after its sorted list has been returned.
 
@@ -177,7 +185,19 @@ samples are all written follow each other every 192 cycles. From the transfer
 of the last beat that a waiting 16x16 CU reads to sort_valid, with nothing
 else in progress, at most 240 cycles pass. This also holds when that beat
 completes the CTU to the CU's left, whose copy then runs beside the CU's
-load.
+load. A CU at x = 0 at the top of a CTU row waits until the first CTU of the
+row above is complete and copied (Candidate lists and sorted lists), so for
+it the bound counts from the later of its own last beat and that CTU's last
+beat: sort_valid comes 206 cycles after that CTU's last beat at four lanes
+and 176 at six, 213 and 183 in a picture one CTU wide. The requirement's
+bound, from the last neighbour sample accepted, is missed for such a CU
+wherever that CTU's last beat comes more than 34 cycles after the CU's own
+(64 at six lanes; 27 and 57 in a picture one CTU wide), at every picture
+width. Where the CTU's last block came
+602 cycles after the block (8, 124), the last that the 16x16 CU at (0, 128)
+reads, sort_valid came 808 cycles after that block at four lanes and 778 at
+six in pictures 256 to 640 wide, and 815 and 785 in a picture 128 wide
+(design review F7, a listed miss; make bench-before's row start cases).
 
 Registers
 ---------

@@ -461,8 +461,9 @@ CU                         6 rounds of W + H  interval (cycles)
 
 The sustained interval between independent 16x16 CUs is 6 x 32 = 192 cycles
 with four lanes. The latency from the last neighbour beat accepted to
-sort_valid is bounded by 240 cycles for a 16x16 CU without contention. This
-bound closes the loop with the reconstruction block.
+sort_valid is bounded by 240 cycles for a 16x16 CU without contention,
+except for a CU at x = 0 at the top of a CTU row (below). This bound closes
+the loop with the reconstruction block.
 
 =====================================================================  ========
 step (16x16, four lanes)                                               cycles
@@ -476,13 +477,23 @@ bound                                                                  240
 =====================================================================  ========
 
 The first step counts from a beat that the CU reads from the store. A CU
-at x = 0 at the top of a CTU row reads only the line buffer, so its last
-neighbour beat completes the first CTU of the row above, and that CTU's copy
-into the line buffer comes first. Such a CU has no left template, so its
-rounds take 16 cycles, and its latency from that beat to sort_valid is 206
-cycles at four lanes and 176 at six (testbench run row_start_latency, 16x16,
-pictures 256 to 640 wide). In pictures one CTU wide the copy waits for the
-whole CTU, so the bound does not hold there (design review F7).
+at x = 0 at the top of a CTU row reads only the line buffer, which takes the
+bottom rows of the first CTU of the row above only by the copy that follows
+that CTU's last block, at every picture width. Such a CU therefore starts
+only once that CTU is complete and copied, and its latency counts from that
+CTU's last beat, not from its own last neighbour beat. It has no left
+template, so its rounds take 16 cycles, and sort_valid comes 206 cycles
+after that CTU's last beat at four lanes and 176 at six in pictures 256 to
+640 wide (testbench run row_start_latency, where that beat is also the CU's
+last, and make bench-before's row start cases, where it comes 602 cycles
+later), and 213 and 183 in a picture one CTU wide (row start cases). The
+bound of 240 from the CU's last neighbour beat is therefore missed wherever
+the CTU's last beat comes more than 34 cycles after it (64 at six lanes; 27
+and 57 in a picture one CTU wide), at every width. In the row start cases,
+with the CTU's last block 602 cycles after the block (8, 124) that the
+16x16 CU at (0, 128) reads last, sort_valid came 808 cycles after that
+block at four lanes and 778 at six in pictures 256 to 640 wide, and 815 and
+785 in a picture 128 wide. This is a listed miss (design review F7).
 
 Only 6 cycles are spare, so a stage added anywhere in this chain must be paid
 for by removing another. The testbench prints the figures latency16_cycles,
@@ -551,9 +562,11 @@ LANES  rounds  16x16 interval       16x16 latency        idle in last round
 =====  ======  ===================  ===================  =====================
 
 The latencies assume that the load, drain and output steps stay as in the
-budget above. For the first CU of a CTU row, whose last neighbour beat is
-copied into the line buffer first, the testbench measured 206 cycles at four
-lanes and 176 at six (row_start_latency), and five lanes were not run.
+budget above. For a CU at x = 0 at the top of a CTU row, counted from the
+last beat of the first CTU of the row above, whose copy into the line buffer
+comes first, the testbench measured 206 cycles at four lanes and 176 at six
+(row_start_latency), and five lanes were not run; from the CU's own last
+neighbour beat the bound is missed (design review F7).
 
 Status
 ------

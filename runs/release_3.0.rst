@@ -166,3 +166,59 @@ Every own check of the table above gave the same figures, the proof of the
 routed netlist was EQUIVALENT, and the floorplan check passed. The rebuilt
 layout equals fix/release_3.0.digest. The lock check does not apply in a
 clean checkout.
+
+Row start at every width
+------------------------
+
+The wait of design review F7 is not limited to pictures one CTU wide. A CU
+at x = 0 at the top of a CTU row reads only the line buffer, which takes
+the bottom rows of the first CTU of the row above only by the copy that
+follows that CTU's last block, and the loader lets such a CU start
+(ctu_above) only once the writer has left that CTU. The CU therefore waits
+for the whole CTU at every width. row_start_latency did not show it,
+because there the block that the CU waits for also completes the CTU. The
+miss is listed, not fixed: meeting the bound would need such a CU to read
+the bottom rows of a CTU that is still being written, a change of the
+loader and the writer and a new layout. Release 3.0's RTL, bench and layout
+are unchanged; the documents state the wait and the miss at every width
+(interface chapter, Candidate lists and sorted lists, Throughput and
+latency; specification, Pipeline and budgets; design review F7).
+
+tests/row_start_probe.patch, on a copy of release 3.0's bench, runs
+narrow_row_start at the width that +row_start_width gives: CTU (0, 0) is
+written but for the blocks (8, 124) and (124, 124), the 16x16 CU at
+(0, 128) is offered, 300 cycles later the block (8, 124), the last that it
+reads, and 600 cycles after that block's transfer the block (124, 124),
+followed by every block of the CTUs to the right in row 0. With the beat
+server's gap the block (124, 124) is taken 602 cycles after the block
+(8, 124). ``make fix-bench-before`` at commit f51dbb7 ran it at four lanes
+and, with a copy of imr_pkg, at six; each run failed with its figures, as
+the target expects (PASS bench-before):
+
+=======  ================================  ================================
+width    four lanes: sort_valid after      six lanes: sort_valid after
+         (8, 124) / (124, 124)             (8, 124) / (124, 124)
+=======  ================================  ================================
+128      815 / 213                         785 / 183
+256      808 / 206                         778 / 176
+384      808 / 206                         778 / 176
+512      808 / 206                         778 / 176
+640      808 / 206                         778 / 176
+=======  ================================  ================================
+
+From the CTU's last block the figures are row_start_latency's (206 and 176
+cycles) in pictures 256 to 640 wide; a picture one CTU wide adds 7 cycles,
+since there the CU starts only once the writer fills its own CTU. From the
+CU's own last block the figure is the CTU's lateness plus those cycles in
+both cases measured (the CTU completed by the CU's last block, and 602
+cycles after it), so the bound of 240 holds only where the CTU ends at most
+34 cycles after the CU's last block (64 at six lanes; 27 and 57 one CTU
+wide). With 806 cycles expected at 384 wide and
+four lanes the target failed, as it must
+(``make fix-bench-before ROW_START_FIGURES="4:384:806:206 6:384:778:176"``):
+
+::
+
+    UNEXPECTED, not failed with "16x16 CU at (0, 128) in a picture 384 wide: sort_valid 806 cycles after block (8, 124) and 206 after block (124, 124), over 240" (exit 0): +period_ns=0.90625 +test=narrow_row_start +row_start_width=384: BENCH FAIL 16x16 CU at (0, 128) in a picture 384 wide: sort_valid 808 cycles after block (8, 124) and 206 after block (124, 124), over 240 (test narrow_row_start, cycle 7390, 6696734375) (...)
+    FAIL: 1 of 1 runs not as expected in build/fix/checks/bench_before/release_3.0_lanes_4
+    FAIL bench-before

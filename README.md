@@ -163,8 +163,10 @@ The first table gives release 3.0 from the recorded sign-off run of its
 layout (runs/release_3.0.rst, the content of commit b501e3c with the
 hand-off check of commit 3e5b6b1), with release 2.1's figure from its release
 run on a clean checkout of commit 2ddb211 (runs/release_2.1.rst) beside it.
-Figures of the project's own checks come from the same layout. The targets
-of 3.0 are release 2.0's.
+Figures of the project's own checks come from the same layout. The row
+start figures at every width come from `make fix-bench-before` at commit
+f51dbb7, on release 3.0's unchanged RTL (runs/release_3.0.rst, Row start at
+every width). The targets of 3.0 are release 2.0's.
 
 | target | specification | release 3.0 | release 2.1 |
 |---|---|---|---|
@@ -180,7 +182,7 @@ of 3.0 are release 2.0's.
 | static IR drop | at most 3% per rail, macros at 2.2, 3.85 and 1.32 mW | VDD 1.88%, VSS 2.31% (estimate) | VDD 1.88%, VSS 2.33% |
 | power, workload at TT | recorded | 166.8 mW (conservative estimate) | 168.3 mW |
 | clock tree, core_clk | reported | insertion 350 to 383 ps at SS, register skew 33.1 ps (39.9 ps at FF) | 362 to 404 ps, 42.4 ps |
-| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90; 206 for the first CU of a CTU row (row_start_latency); 815 in a picture one CTU wide (F7, open) | 229, 192, 90; the first CU of a CTU row waited 2,865 to 9,265 |
+| latency, interval, rec_ready at a CTU's end | 240, 192, 84 to 98 cycles | 229, 192, at most 90; missed for a CU at x = 0 at the top of a CTU row at every width, which waits for the whole CTU above: 206 after that CTU's last beat (row_start_latency), 808 after the CU's own last beat where that CTU ends 602 cycles later (815 one CTU wide; F7, open, make bench-before's row start cases) | 229, 192, 90; the first CU of a CTU row waited 2,865 to 9,265 |
 | MBIST, all 22 macros | under 6,000 cycles | 2,565 in RTL and on the routed netlist; the twelve rows of 1.0 and 1.1 pass on the routed netlist at 3.0's edges | 2,565, the same rows |
 | scan | 16 chains within 5% | 16 chains of 983 to 984 flops; shift simulated through all | the same, spares set aside |
 | capture hold between the trees | reported | +71.0 ps at FF | +40.3 ps |
@@ -266,11 +268,18 @@ Open and known weak:
   ps, working registers among the 19 pins). A spare plan for release 3.0
   needs more leaf capacity there, such as a clock buffer for each far group
   (runs/release_3.0.rst, Spare cells).
-- In a picture one CTU wide, a 16x16 CU below CTU (0, 0) waits for all of
-  that CTU, because the line buffer takes a CTU's rows only once it is
-  complete: 815 cycles from the last beat it reads to sort_valid (785 at six
-  lanes) against 240 (design review F7, test narrow_row_start, kept outside
-  the sign-off runs and shown failing by `make fix-bench-before`).
+- The 240-cycle latency is missed for a CU at x = 0 at the top of a CTU
+  row, at every picture width. Such a CU reads only the line buffer, which
+  takes a CTU's rows only once that CTU is complete, so it waits for the
+  whole first CTU of the row above: sort_valid comes 206 cycles after that
+  CTU's last beat at four lanes (176 at six; 213 and 183 one CTU wide),
+  however early the CU's own last beat came. With that CTU's last block 602
+  cycles after the block (8, 124), the last that the 16x16 CU at (0, 128)
+  reads, sort_valid came 808 cycles after that block in pictures 256 to 640
+  wide (778 at six lanes) and 815 in a picture 128 wide (785), against 240
+  (design review F7; test narrow_row_start and the row start cases of
+  tests/row_start_probe.patch, kept outside the sign-off runs and shown
+  failing by `make fix-bench-before`).
 - Mutant 1 (the writer's line-buffer write enable ignoring the loader's
   read) survives in release 3.0 as before, but its argument of equivalence
   in runs/mutants.rst no longer holds: a CU at the top of a CTU row may now
@@ -384,7 +393,7 @@ for the small pictures, ImageMagick.
 | `make ci` | the test command, in three lanes side by side (tests/ci_lanes.sh, each lane's log in build/ci): the bench, mutants and lock through sign-off, the index checks, the release 1.1 patches applied with the bench on the patched RTL, the bench on the grade's RTL and its index checks, the bench on release 3.0's RTL with its index checks and make fix-bench-before, make check-release-list (design review G5), release 3.0's flow through placement with its checks, the early sign-off of its placed layout and the equivalence of its netlist |
 | `make signoff` | release 3.0 from a clean checkout: release 2.0's layout against its digests (the frozen check's start), release 3.0's layout to GDS in build/fix, the whole sign-off of signoff/imr_1g1_fix.toml with `--record` (`SIGNOFF_MODE=--release` for a release), the own checks on its layout with the memory test rows of 1.0 and 1.1 at its edges, the proof of its routed netlist, the floorplan check, its hand-off views and `make fix-bench-before` |
 | `make signoff-2.1` | release 2.1 from a clean checkout: the layouts of release 1.0 and 2.0 with their checks against the releases' digests, the spare ECO on release 2.0's routed database to GDS in build/spare, the whole sign-off of signoff/imr_1g1_spare.toml, the own checks on the spare layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the spare check and its failing cases, the S4 scan case, the floorplan check and the hand-off views with the spare map |
-| `make fix-gds`, `fix-checks`, `fix-equiv-routed`, `fix-handoff HANDOFF_BUILD=build/fix`, `fix-bench-before` and the like | any target of this table on release 3.0 (build/fix, fix/design.json, constraints/imr_fix_*.sdc, flow/config_fix.mk); fix-bench-before runs the new tests on release 1.1's RTL, where each must fail with its defect's message, and the narrow picture's case on 3.0's |
+| `make fix-gds`, `fix-checks`, `fix-equiv-routed`, `fix-handoff HANDOFF_BUILD=build/fix`, `fix-bench-before` and the like | any target of this table on release 3.0 (build/fix, fix/design.json, constraints/imr_fix_*.sdc, flow/config_fix.mk); fix-bench-before runs the new tests on release 1.1's RTL, where each must fail with its defect's message, and the row start cases on 3.0's at 128 to 640 wide and four and six lanes, each failing with its figures (listed miss F7) |
 | `make signoff-2.0` | release 2.0 from a clean checkout: release 1.0's layout and the grade's, each against its release's digests, the whole sign-off of signoff/imr_1g1.toml, the own checks on the grade's layout with the memory test rows of 1.0 and 1.1, the proof of its routed netlist, the floorplan check and the grade's hand-off views |
 | `make grade-spare-gds`, `grade-spare-plan`, `grade-spare-picture`, `grade-spare-handoff` | the spare ECO (eco/spares.tcl) on release 2.0's routed database in build/spare; the derived plan as eco/spare_plan.tsv; the picture of the spare layout; its hand-off views with imr_spares.tsv |
 | `make grade-check-spares`, `grade-check-spares-bad`, `grade-check-scan-spare-used` | the spare groups against the plan and their reach, with the spare map; the same check on copies without an interior group and without one cell of a group, which it must fail; the scan check on a copy with a spare flop connected as a working register, which it must fail |
