@@ -183,21 +183,23 @@ Throughput and latency
 With four lanes a 16x16 CU is scored in 6 rounds of 32 cycles, so CUs whose
 samples are all written follow each other every 192 cycles. From the transfer
 of the last beat that a waiting 16x16 CU reads to sort_valid, with nothing
-else in progress, at most 240 cycles pass. This also holds when that beat
-completes the CTU to the CU's left, whose copy then runs beside the CU's
-load. A CU at x = 0 at the top of a CTU row waits until the first CTU of the
-row above is complete and copied (Candidate lists and sorted lists), so for
-it the bound counts from the later of its own last beat and that CTU's last
-beat: sort_valid comes 206 cycles after that CTU's last beat at four lanes
-and 176 at six, 213 and 183 in a picture one CTU wide. The requirement's
-bound, from the last neighbour sample accepted, is missed for such a CU
-wherever that CTU's last beat comes more than 34 cycles after the CU's own
-(64 at six lanes; 27 and 57 in a picture one CTU wide), at every picture
-width. Where the CTU's last block came
-602 cycles after the block (8, 124), the last that the 16x16 CU at (0, 128)
-reads, sort_valid came 808 cycles after that block at four lanes and 778 at
-six in pictures 256 to 640 wide, and 815 and 785 in a picture 128 wide
-(design review F7, a listed miss; make bench-before's row start cases).
+else in progress, at most 240 cycles pass, except for a CU at x = 0 at the
+top of a CTU row. This also holds when that beat completes the CTU to the
+CU's left, whose copy then runs beside the CU's load.
+
+A CU at x = 0 at the top of a CTU row waits until the first CTU of the row
+above is complete and copied (Candidate lists and sorted lists), so for it
+the 240 cycles count from the later of its own last beat and that CTU's
+last beat: sort_valid comes 206 cycles after that CTU's last beat at four
+lanes and 176 at six, 213 and 183 in a picture one CTU wide. The
+specification's bound, from the last neighbour sample accepted, is missed
+for such a CU wherever that CTU's last beat comes more than 34 cycles after
+the CU's own (64 at six lanes; 27 and 57 in a picture one CTU wide), at
+every picture width. Where the CTU's last block came 602 cycles after the
+block (8, 124), the last that the 16x16 CU at (0, 128) reads, sort_valid
+came 808 cycles after that block at four lanes and 778 at six in pictures
+256 to 640 wide, and 815 and 785 in a picture 128 wide (design review F7, a
+listed miss; make bench-before's row start cases).
 
 Registers
 ---------
