@@ -311,9 +311,9 @@ Open and known weak:
   working gate that it finds by query.
 - The spare cells' own function is not simulated, since their inputs are
   tied and their outputs unloaded.
-- `.ci/run` on a clean clone of commit a7505af, with only PATH, LANG and an
-  empty HOME set, passed all thirteen steps in 648 s, in three lanes side by
-  side. The lane of release 1.0's bench and mutants sets that time. CI builds
+- `.ci/run` on a clean clone of commit f23c672, with only PATH, LANG,
+  TMPDIR and an empty HOME set, passed all thirteen steps in 653 s, in three
+  lanes side by side, the row start cases among them. The lane of release 1.0's bench and mutants sets that time. CI builds
   no routed layout, so it leaves release 3.0's sign-off and everything of
   release 2.1 to `make signoff` and `make signoff-2.1`.
 - The cell count is 87,262 (release 1.0: 87,073) against the estimate of
