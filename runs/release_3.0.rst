@@ -167,6 +167,21 @@ routed netlist was EQUIVALENT, and the floorplan check passed. The rebuilt
 layout equals fix/release_3.0.digest. The lock check does not apply in a
 clean checkout.
 
+On another machine, a clean checkout of commit 2828c55 (release 3.0's
+sources with the row start cases in bench-before and the documents of
+design review F7 at every width), under the same empty environment, ran
+``make signoff SIGNOFF_MODE=--release`` whole in 75 minutes and exited 0
+with the same lines but the last, which now reads
+
+::
+
+    PASS bench-before: each new test fails on release 1.1's RTL, and the row start cases on 3.0's at every width, as expected
+
+Release 2.0's layout equalled its digests, ``make check-3.0-layout`` found
+the rebuilt layout equal to fix/release_3.0.digest, and the own checks gave
+the same figures (SLVT 11.0%, macro margin 98.8 ps, utilization 61.8%,
+capture hold +71.0 ps at FF), the proof of the routed netlist EQUIVALENT.
+
 Row start at every width
 ------------------------
 

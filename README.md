@@ -46,7 +46,10 @@ layout equal to fix/release_3.0.digest, and gave `SIGNOFF PASS imr_1g1_fix:
 twelve memory test rows, the proof of the routed netlist, the floorplan and
 hand-off checks and `make fix-bench-before` passed, in 73 minutes
 (runs/release_3.0.rst, Release run). The records of that run were added
-after it and change nothing that the run reads.
+after it and change nothing that the run reads. A clean checkout of commit
+2828c55, which adds the row start cases to `make fix-bench-before` and
+states design review F7 at every width, repeated the whole release run on
+another machine in 75 minutes with the same results and the same layout.
 
 **Release 2.1** is release 2.0's routed layout with 2,144 spare cells in 152
 groups, added as an ECO (eco/spares.tcl) so that a later fix of the function
