@@ -113,12 +113,11 @@ In pictures at least three CTUs wide this condition never delays a CU
 beyond the waits on the writer's CTU below. At every picture
 width the line buffer takes a CTU's bottom rows only by the copy that
 follows that CTU's last block, so a CU that reads them waits for the whole
-CTU above. Every CU that reads the line buffer but one at x = 0 at the top
-of a CTU row also reads samples of its own CTU row, which come only after
-that copy in decode order; a CU at x = 0 at the top of a CTU row, of any
-size, reads nothing else, and so waits for the whole first CTU of the row
-above however early the samples that it reads were written (Throughput and
-latency).
+CTU above. A CU at x = 0 at the top of a CTU row, of any size, reads
+nothing but the line buffer, and so waits for the whole first CTU of the
+row above however early the samples that it reads were written (Throughput
+and latency). Every other CU that reads the line buffer also reads samples
+of its own CTU row, which come only after that copy in decode order.
 A CU that reads any sample of its own CTU also waits until the writer fills
 that CTU, so that every CTU before it has been completed and copied. A CU at
 the top-left corner of its CTU reads no sample of its own CTU. Where a CTU
